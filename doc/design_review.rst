@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan of SZEGED-RECT was reviewed before any design work by reviewers who had no part in it and were
+given only the requirements and the plan. They worked concrete cases through it and reported only
+faults they could show. Findings 1 to 11 come from that review, and the plan and the specification were
+changed as listed. Findings 12 and 13 come from a second review of later changes. The fix of 12 is in
+the specification, and the fix of 13 is a change to the flow that is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 27 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Tap-fetch lookahead too short. With a 1 degree rotation and 5% zoom, at row 390 and x = 790 and
+       791, lane 0 needs rows 392 and 393 and lane 1 rows 393 and 394, all in words 97 and 98. The
+       even macro needs three new words in one cycle. With D = 4 and three cycles from request to
+       crossing register the third word is a cycle late, and the row is flagged inside the envelope.
+     - high
+     - D = 6, so L = 13. A three-entry miss queue per macro counts a word in flight as a hit. The
+       envelope is proved by a cycle-model sweep, and the cache is enlarged if the sweep needs it.
+     - ``+test=lane_split`` (no flag, bit-exact), ``+test=envelope``, ``model/envelope_sweep.py``
+       over rotation, zoom and distortion
+   * - 2
+     - Write-buffer overflow flags the wrong row. At B = 5 an overflow during output row 100 drops a
+       word of input row 106. Row 100 does not read row 106 but is flagged, and rows 101 to 124 read
+       the stale word unflagged.
+     - medium
+     - A write is never dropped. A full buffer takes the macro cycle, and the read that misses its
+       slot flags the row in progress.
+     - ``+test=outside``, checking which rows are flagged and that later rows are exact
+   * - 3
+     - Preload reads a word not yet written. At B = 0 with dx = +1023.5 at grid column 0, pixel (0, n)
+       needs words 127 and 128 of row n. The preload starts at beat 1024, but word 128 is complete
+       only after beat 1031, so a stale word of row n-24 is cached and used unflagged.
+     - medium
+     - No read targets a word of the row being written at or beyond its write pointer, buffered words
+       included. The preload waits for the word.
+     - ``+test=preload_b0``
+   * - 4
+     - Border rule contradicts clamping. A source x of -0.5 gives x0 = -1. The requirements clamp the
+       column to 0 but the plan gave the border value, while the right edge clamped.
+     - medium
+     - Every tap clamps. The border value is used only where no tap lies in the image (x0 < -1,
+       x0 > 1279, y0 < -1 or y0 > 799).
+     - ``+test=border`` with x at -1, -0.5, 1279.5 and 1280 and y at -1, -0.5, 799.5 and 800
+   * - 5
+     - status_error not countable. Both cameras miss in one cycle and give one bit for two errors,
+       misses go on for many cycles, and an early packet counts as 1180 errors.
+     - medium
+     - Each event is defined with the beat that causes it, and events in one cycle give one pulse.
+     - ``+test=errors`` counts pulses against the model's event list in every error case
+   * - 6
+     - Macro clock in two gated groups. Reads were on the line-datapath gate and writes on the write
+       gate, but a macro has one A_CLK. Between rows 373 beats (46 words) arrive with the line datapath
+       gated, so the write buffer overflows. On the write gate the timed rows after row 799 have no
+       macro clock.
+     - high
+     - The macros and their pin-edge registers stay on the free clock, and A_MEN idles them.
+     - ``+test=workload`` with gating active through the frame end and the timed rows, and the same
+       run on the gate-level netlist
+   * - 7
+     - Logic channel packed. With the macros in two rows the 537 x 1579 um channel held 23,460 of
+       28,700 cells at 63% local density (74% inside the halos), plus 572 macro pins, while the strips
+       stayed nearly empty.
+     - medium
+     - The macros go in the four corners and the logic in an H-shaped region, a centre 1290 um wide
+       and two side channels. The floorplan check holds the local density.
+     - Placement run record under ``runs/`` with the density map and the congestion at global route
+   * - 8
+     - Fanout copies do not hold 24 loads. The mesh weight fx gates 23 bits in each of 4 multipliers.
+       One copy per camera half drives 46 loads, and flat synthesis merges the copies into one flop
+       with 92 loads.
+     - medium
+     - A cloning stage after placement splits the sinks by location from placed timing. Synthesis
+       keeps the clones, and loads are counted through buffers and inverters.
+     - Fanout check on the routed netlist, which must be seen to fail once on a netlist built without
+       the cloning stage. Open, the check is not written yet.
+   * - 9
+     - Placed-cell allowance already used. The caches, tags, pin-edge, crossing and write-buffer flops
+       alone are 3,232 cells. Clock, reset and scan-enable trees at fanout 8, hold buffers on the SRAM
+       inputs (about 1 ns hold at the slow corner) and one tie cell per tied SRAM pin add 3,300 to
+       3,650.
+     - medium
+     - We expect 32,000 to 35,000 placed cells. Every flop uses its reset pin, and tied SRAM pins share
+       tie cells. The first synthesis replaces the estimates.
+     - Cell counts at first synthesis and after placement, in the run records under ``runs/``
+   * - 10
+     - No preload for the timed rows. At B = 11 output rows 789 to 799 start at T(799) + kP. Input rows
+       800 to 810 never come, so beat 1024 of row n+B never happens.
+     - medium
+     - For n+B > 799 the preload starts at S(n) - P + 1024 and the mesh fetch at S(n) - P + 768.
+     - ``+test=workload`` and ``+test=offsets`` over full frames at B = 11 and B = 23, checking the
+       timing and data of the last B rows
+   * - 11
+     - One lane breaks the line timing. With one lane a row lasts 1291 cycles, so the ring overwrite
+       at beat 1024 and the next row's preload come while the row still has 266 cycles to run.
+     - medium
+     - We build two lanes per camera, and the line timing is derived for 640-cycle rows only.
+     - None beyond the two-lane runs. ``+test=workload`` measures the 640-cycle row, and the limit of
+       the derivation is stated in the specification.
+   * - 12
+     - A short input row starts the next output row while the previous one is still being sent. At
+       B = 12 input row 100 ends after 300 beats, so output row 88 would start at T(99) + 300 while
+       row 87 is sent until T(99) + 652.
+     - high
+     - A wrong-length row aborts the frame. The row in progress finishes flagged, the remaining rows
+       are abandoned and pixel beats are ignored until the next frame start. The P of that frame is
+       never used.
+     - ``+test=errors`` with short and long rows, checking the event, the flagged row and that no
+       abandoned row is sent
+   * - 13
+     - Registers cloned after scan stitching are in no scan chain. The cloning stage of finding 8 runs
+       after the chains are stitched by placement, so the copies of the fx weight flop can be neither
+       loaded nor observed through the chains.
+     - medium
+     - Planned. The chains are stitched again after the cloning stage and hold is repaired in both
+       modes. The cloning stage is not built yet.
+     - Chain check that every flop of the final netlist is in exactly one of the 8 chains, followed by
+       the scan shift simulation through all 8 chains. Open, the check is not written yet.
+
+The table records faults and their fixes, not results. The status of each covering test or run is kept
+in the results table of the README and in ``tb/pending`` and ``signoff/pending``.

@@ -1,0 +1,243 @@
+SZEGED-RECT specification
+=========================
+
+SZEGED-RECT rectifies the two image streams of a stereo camera pair. It sits between the ISP and the
+disparity engine and is hardened as one flat block, ``szeged_rect``, in IHP SG13G2. It receives left and
+right 8-bit luma from two synchronized 1280 x 800 sensors as one 16-bit AXI4-Stream, keeps a band of the
+most recent input rows of each camera in SRAM, and for every output pixel looks up a source point in a
+displacement mesh, filters the 2x2 neighbourhood of that point and sends two rectified pairs per cycle.
+There is one clock, ``clk``, at 85 MHz (11.76 ns) at the slow corner.
+
+The ports, the configuration packet and the outcome of every collision are given in the interface
+description (SZEGED-RECT interface, all sections). This document gives the function, the timing that the
+disparity engine depends on, the micro-architecture and the physical plan.
+
+Function
+--------
+
+Coordinates
+~~~~~~~~~~~
+
+Output pixel (x, n) of camera c, with 0 <= x < W and 0 <= n < H, takes its displacement from mesh cell
+(x >> 6, n >> 6). The mesh holds 21 x 14 grid points at 64-pixel spacing for each camera. Each point holds
+dx and dy, signed 16-bit numbers in units of 1/32 pixel. With fx = x & 63 and fy = n & 63, and d00, d10,
+d01, d11 the values at grid points (x >> 6, n >> 6), (x >> 6) + 1, the row below and both, the
+displacement is::
+
+    d = ((64-fx)(64-fy) d00 + fx (64-fy) d10 + (64-fx) fy d01 + fx fy d11 + 2048) >>> 12
+
+This is the bilinear value rounded half up to 5 fraction bits (``>>>`` is an arithmetic shift, so the
+rounding is toward plus infinity at exact halves). The source point in 1/32 pixel is
+
+    sx = 32 x + dx,   sy = 32 n + dy
+
+and its floor and fraction give the tap origin and the weights::
+
+    x0 = sx >>> 5,  wx = sx & 31,  y0 = sy >>> 5,  wy = sy & 31
+
+The mesh is evaluated separably. For each grid column j the vertical sum
+V(j) = (64-fy) d(j, gy) + fy d(j, gy+1) is formed once per output row (gy = n >> 6), and each lane forms
+d = (64 V(j) + fx (V(j+1) - V(j)) + 2048) >>> 12, which is exactly equal to the four-term formula.
+V fits in 22 signed bits, the source points in 18 signed bits.
+
+Taps, clamps and border
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Output row n may only read the band of input rows [lo(n), hi(n)], with lo(n) = max(0, n+B-23) and
+hi(n) = min(799, n+B), where B is the programmed band offset.
+
+- Columns clamp to the image: xa = clamp(x0, 0, 1279), xb = clamp(x0+1, 0, 1279).
+- Rows clamp to the band: ya = clamp(y0, lo, hi), yb = clamp(y0+1, lo, hi).
+- A source point with no tap inside the image gives the border value instead. That is the case when
+  x0 < -1, x0 > 1279, y0 < -1 or y0 > 799. Note that the test for the border uses the image, not the
+  band, so a source row outside the band but inside the image is clamped, not replaced.
+
+With p00 = P(xa, ya), p10 = P(xb, ya), p01 = P(xa, yb) and p11 = P(xb, yb) taken from the input image of
+the same camera, the output pixel is::
+
+    q = ((32-wx)(32-wy) p00 + wx (32-wy) p10 + (32-wx) wy p01 + wx wy p11 + 512) >> 10
+
+which is the bilinear value rounded half up to 8 bits.
+
+Line timing
+-----------
+
+Input row r of a frame ends with its tlast beat, sampled at clock edge T(r). All times are counted in
+rising edges of ``clk``. Output row n starts at
+
+- S(n) = T(n+B) while n+B <= 799,
+- S(n) = T(799) + (n+B-799) P for the rows after input row 799, with P = T(799) - T(798).
+
+The first beat of output row n is sampled by the receiver at edge S(n) + L, with the latency L = 13 for
+every row, lane and camera. The row's W/2 beats follow on consecutive edges. A full-width row therefore
+takes 640 cycles, and at 60 frames per second (1,416,667 cycles per frame) the output is busy 36% of the
+time.
+
+The constant L is made of these register stages, counted from the edge that samples the input beat:
+
+=====  =========================================  ================
+stage  register                                   unit
+=====  =========================================  ================
+0      input register                             rect_input
+1      row start and beat counter                 rect_line_control
+2      V(j), V(j+1) read by grid column           rect_mesh_fetch
+3      interpolated displacement                  rect_coord
+4      source point, clamps, border (lookahead)   rect_coord
+5-9    tap requests, SRAM read, crossing          rect_tap_fetch
+10     selected taps                              rect_tap_fetch
+11     filtered pixel                             rect_bilinear
+12     output register                            rect_output
+=====  =========================================  ================
+
+The receiver samples the output register one edge after it is loaded, so L = 12 + 1 = 13. The
+lookahead D from stage 4 to stage 10 is 6 cycles (see Tap fetch).
+
+Frames
+~~~~~~
+
+A frame starts with a beat that has ``s_axis_tuser[0]`` set and ``s_axis_tuser[1]`` clear, which is the
+first pixel of input row 0. Rows are 1280 beats, and tlast marks the last beat of each. The frame is
+active from its first beat until the edge that samples the last beat of output row H-1, which is its end.
+While a frame is active, configuration beats and frame starts are errors (see Errors).
+
+A frame that starts while the engine is unconfigured is ignored: it produces no output and no error event.
+Pixel beats that arrive while no frame is active, and beats after input row 799, are ignored.
+
+At S(n) the band holds input rows n+B-23 to n+B complete, and row n+B+1 is being written. Writing row R
+replaces words 0 to 31 of row R-24 only in its last 256 pixels, at least 1024 beats after S(R-B-1), and
+output row R-B-1 has ended 653 cycles after S(R-B-1). Rows older than R-24 are never read by a row in
+progress.
+
+Minimum vertical blanking
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next frame start must come after the end of the frame. The end follows T(799) by
+
+    E = max(0, H-1+B-799) P + L + W/2 - 1 cycles
+
+which for H = 800, B = 23, W = 1280 and P = 1280 is 30,092 cycles, 23.5 line periods. A new configuration
+packet needs 1180 more beats after the end. The sustained 60 frames-per-second workload uses 1,416,667 cycles
+a frame, of which 1,024,000 carry pixels.
+
+Errors and frame abort
+~~~~~~~~~~~~~~~~~~~~~~
+
+``status_error`` is a one-cycle pulse for each error event. Events that fall into one cycle give one
+pulse. An event caused by a beat sampled at edge E is seen on ``status_error`` at edge E+3. The event of a
+flagged row is seen with that row's last beat.
+
+=========================================================  ===========================================
+event                                                      beat that causes it
+=========================================================  ===========================================
+rejected configuration packet                              its tlast beat
+configuration beat while a frame is active                 the first beat of that packet
+frame start while a frame is active                        the frame-start beat
+input row shorter than 1280 beats                          its tlast beat
+input row longer than 1280 beats                           its 1281st beat
+output row flagged with ``m_axis_tuser[1]``                its last output beat
+=========================================================  ===========================================
+
+A configuration packet that arrives while a frame is active is ignored up to its tlast, with one event.
+A frame start during an active frame and an input row of the wrong length both abort the frame.
+
+- The output row in progress finishes its W/2 beats with ``m_axis_tuser[1]`` set on its last beat. A row
+  is in progress at an abort sampled at edge E when S(n) < E and its last beat is sampled at edge E+3 or
+  later. A row whose last beat comes earlier ends unchanged.
+- Rows with S(n) >= E are abandoned, and the period P of an aborted frame is never used.
+- After a wrong-length row the frame ends with the row in progress, or at E when there is none, and pixel
+  beats are ignored until the next frame start.
+- A frame start during an active frame starts the new frame at the same beat, when the engine is
+  configured.
+
+Reset
+~~~~~
+
+``rst_n`` clears every register of the block asynchronously and releases through a two-stage
+synchronizer, which ``scan_mode`` bypasses. Its minimum length is 2 cycles of ``clk``, that is low across
+two rising edges. With E0 the first rising edge at which ``rst_n`` is high, beats sampled at E0 and E0+1
+are ignored and the beat sampled at E0+2 is the first that is accepted. A reset leaves the engine
+unconfigured and every output low, and the SRAM contents are kept but unused until a new packet is
+accepted. A reset in mid-traffic ends the frame without any error event.
+
+Operating envelope
+------------------
+
+Between horizontally adjacent output pixels of one row the source point of each camera moves by
+0 <= sx(x+1) - sx(x) <= 48 and |sy(x+1) - sy(x)| <= 4 (in 1/32 pixel), that is 0 to 1.5 pixels in x and at
+most 1/8 pixel in y. Within the envelope the output never stalls and no row is flagged by a missed read.
+A row that leaves the envelope may be flagged, and a row that is not flagged is always exact. Border pixels
+do not fetch from the band and are free of the envelope.
+
+Micro-architecture
+------------------
+
+Units
+~~~~~
+
+We build two filter lanes per camera (``LANES`` = 2). The line timing below is derived for 640-cycle rows
+only, because a 1280-cycle row would overlap the preload of the next row and the ring overwrite of its
+oldest band row.
+
+===================  ==========================================================================
+unit                 job
+===================  ==========================================================================
+rect_input           registers the stream at the west edge
+rect_config          parses packets, holds the four registers, writes the mesh SRAM
+rect_line_control    frame and row state, S(n), preload and mesh start, beat generation, events
+rect_mesh_fetch      reads the mesh for each output row and forms V for the 21 grid columns
+rect_coord (x4)      per lane and camera: horizontal interpolation, source point, clamps, border
+rect_tap_fetch (x2)  per camera: write packing, word caches, request queue, band SRAM slots
+rect_bilinear (x4)   per lane and camera: 2x2 weighting, rounding, border
+rect_output          assembles the 32-bit beat, tlast, tuser and status_error at the east edge
+===================  ==========================================================================
+
+Wrappers hold the SRAMs with their pin-edge registers (rect_band_ram, rect_mesh_ram), the clock gates
+(rect_clock_gate, on ``sg13g2_slgcp_1``) and the reset synchronizer (rect_reset_sync).
+
+Band caches
+~~~~~~~~~~~
+
+Each camera has an even-row and an odd-row 2048 x 64 macro. A word holds 8 pixels, pixel i of the word in
+bits [8i+7:8i], so a row is 160 words and each macro holds a ring of 12.8 rows. Row r of a frame goes to
+the macro of its parity, at address ((r >> 1) 160 + word) mod 2048. Each macro gives one access per
+cycle. Reads take priority, and a write buffer of two words per camera uses the cycles that reads leave
+free. A write is never dropped: when the buffer is full the write takes the macro cycle, and a read that
+then misses its slot flags the row in progress. No read targets a word of the row being written at or
+beyond its write pointer, buffered words included, so such a read waits.
+
+Mesh fetch
+~~~~~~~~~~
+
+At beat 768 of input row n+B (for the rows after input row 799, at S(n) - P + 768) the mesh fetch reads
+the 42 mesh words of grid rows gy and gy+1 and forms V(j) for j = 0 to 20, for the four components (left
+dx, left dy, right dx, right dy), with one shared multiplier. It has 256 cycles, and the previous output
+row stopped reading V at least 120 cycles earlier.
+
+Preload and tap fetch
+~~~~~~~~~~~~~~~~~~~~~
+
+At beat 1024 of input row n+B (for the rows after input row 799, at S(n) - P + 1024) the first beats of
+output row n are sent through the coordinate pipeline as preload beats. The tap fetch enters their words
+into its caches and fetches them, so that row n starts with a warm cache. The coordinate pipeline then runs
+D = 6 cycles ahead of the filters. At that lookahead point the request logic compares the words that each
+lane needs, at most two per lane and macro, with a tagged cache of words for each macro. Misses enter a
+request queue for each macro, in which a word already requested counts as a hit. A miss takes three cycles
+from the request to the crossing register, so a word that is requested at the lookahead point arrives
+three cycles before its use.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+A 2048-word read takes 9.05 ns from the clock to data out at the slow corner. With 5% derate that is
+9.50 ns of the 11.41 ns that remain after 350 ps of uncertainty, so the read data is registered at the
+macro's pin edge and crosses to the filters in the next cycle. The mesh macro needs 6.48 ns.
+
+Clocks and test
+---------------
+
+There is one clock, ``clk``. Mode ``func`` runs at 11.76 ns and mode ``shift`` at 40 ns with
+``scan_mode`` = ``scan_en`` = 1. Every flop is a scan flop in one of 8 chains, stitched by placement.
+Four groups of registers are clock-gated: the line datapath (coordinates, tap request logic, filters and
+output pipeline), the write packing, the configuration parser and the mesh vertical interpolation. The five
+macros and their pin-edge registers stay on the free-running clock, because each macro serves reads and
+writes through one ``A_CLK``, and ``A_MEN`` idles a macro instead.

@@ -1,0 +1,162 @@
+SZEGED-RECT verification
+========================
+
+The block is verified by one self-checking top-level testbench, ``szeged_rect_tb``, and a bit-exact
+reference model in Python, ``model/rect_model.py``. Both are written from the SZEGED-RECT specification
+and the SZEGED-RECT interface, not from the RTL. The bench drives the input stream, predicts every output
+beat and every ``status_error`` pulse at its exact edge, and compares all outputs in every cycle.
+
+Checking
+--------
+
+The bench holds its own scoreboard, a SystemVerilog port of the model's formulas. It watches the beats
+that it drives at every rising edge, exactly as the block samples them, and keeps the engine state that
+the specification defines: configuration, frame activity, the input row and beat counts, T(r), the line
+period P and the scheduled output rows with their S(n).
+
+- Pixel content is a hash of (frame, row, column, camera), so the expected value of every tap is computed
+  when it is needed and no image is stored.
+- The source points of a row are computed at its first beat with the separable mesh form. The same pass
+  decides whether the row is inside the operating envelope.
+- Outputs are compared at the falling edge before the edge that samples them. When ``m_axis_tvalid`` is
+  expected low, every ``m_axis_*`` output must be zero.
+- ``status_error`` must be high exactly at the edges of the predicted events (causing beat plus 3) and at
+  the last beat of every flagged row, and low otherwise. Events in one cycle give one pulse.
+
+A row is judged at its last beat, because only then is its flag known:
+
+===============================================  =========================================================
+row                                              rule
+===============================================  =========================================================
+in progress at an abort                          must be flagged, data not checked
+outside the envelope, flagged                    data not checked, pulse required at the last beat
+outside the envelope, not flagged                must be bit-exact
+inside the envelope                              must be unflagged and bit-exact
+===============================================  =========================================================
+
+Idle cycles of the input carry random ``s_axis_tdata``, ``s_axis_tuser`` and ``s_axis_tlast`` so that
+only ``s_axis_tvalid`` qualifies a beat. The scan inputs are held at zero.
+
+The bench prints ``FIGURE line_cycles`` and ``FIGURE line_latency`` in the workload run. Both are measured
+on the block's own outputs: the edges from the first beat of output row 0 to its tlast, and from S(0) to
+that first beat. The expected values are 640 and 13. A watchdog ends a run that passes its cycle limit
+with BENCH FAIL.
+
+Test inputs
+-----------
+
+The meshes are written by ``model/mesh_gen.py`` into ``tests/cases`` as ``$readmemh`` files of 1176
+16-bit words in packet order. Each file names its generator in its first line. The generator also
+reports, for the frame size that the bench uses with each mesh, how many rows leave the envelope and how
+many pixel pairs have their tap row change between the two lanes.
+
+=============  ================================================================================
+mesh           content
+=============  ================================================================================
+identity       zero displacement
+workload       0.6 and -0.4 degree rotation, 1% zoom, mild radial distortion, per camera
+rot5           5 degree rotation, opposite per camera
+zoom067        zoom 0.67 (x step 1.49 pixels), the right camera also rotated by 2 degrees
+zoom150        zoom 1.5 with radial distortion
+lanes          1 degree rotation with 5% zoom, source rows centred in a band with B = 23
+env_a/b/c      envelope corners: x step 0 or 1.5 pixels, y step 0 or a zigzag of +-1/8 pixel
+outside        x step 4 and -2 pixels in grid row 0, identity in grid row 1
+border_a/b     source points at -2 to 0 and 1278.5 to 1280.5 in x and y on all four edges
+bottom         shear over most of the frame, then the bottom edge up to y = 800 in rows 768-799
+far_right      dx of +1023.5 and +1023.97 pixels at every grid point
+=============  ================================================================================
+
+The corner meshes use W = 640, so that an x step of 0 (dx falling by 2048 per cell) and of 1.5 pixels
+both stay inside the 16-bit range over the whole row. Every mesh except ``outside`` is inside the
+envelope on every row of its frame.
+
+Runs
+----
+
+Short frames send only the H + B input rows that their output rows need and start the next packet after
+the end of the frame, so most runs cost a few tens of thousands of cycles. Only the timed rows after
+input row 799 need a full frame.
+
+==============================  ==============================================================  ==========
+run                             content                                                         cycles
+==============================  ==============================================================  ==========
+``+test=workload``              1280 x 800, B = 11, rows of 1728 cycles (60 frames per second),  1,402,832
+                                11 timed rows, clock gating through frame end, figures
+``+test=band23``                W = 320, B = 23, 800 rows with no horizontal blanking, 23 timed   1,058,659
+                                rows, bottom edge clamp and border, pixel beats after row 799,
+                                a packet during the timed rows, next frame at minimum blanking
+``+test=bands``                 B = 11, 0 and 5 with the rot5, zoom067 and zoom150 meshes, B = 0     40,789
+                                with dx near +1023.5 at grid column 0, random input gaps
+``+test=envelope``              the three corner meshes                                              42,986
+``+test=lanes``                 1 degree rotation with 5% zoom, W = 1280, B = 23                     36,428
+``+test=outside``               outside mesh, W = 256, H = 60, rows 0-53 outside the envelope        78,156
+``+test=border``                both border meshes, random input gaps                                21,063
+``+test=sizes``                 W = 2, 6 and 1280, H = 1 and 3, next frame at minimum blanking       25,237
+``+test=errors``                every error event and collision of the interface                     74,448
+``+test=reset +seed=1``         resets in mid-traffic from random points                             45,286
+``+test=reset +seed=2``         the same with other reset points and phases                          39,782
+==============================  ==============================================================  ==========
+
+Errors
+~~~~~~
+
+The error run raises each event of the interface at a chosen edge:
+
+- packets rejected for length (10 and 1181 beats) and for each field (W odd, 0 and 1282, H 0 and 801,
+  B = 24), each followed by a frame start that the unconfigured engine must ignore
+- packets cut by a pixel beat and by a frame start
+- a packet between two input rows of a frame and one that runs past the end of the frame, after which the
+  old configuration must still be in use
+- frame starts during a frame at three edges before the last beat of the row in progress (one pulse for
+  the abort and the flagged row), at two edges before it (row unflagged), between S(n) and the first beat,
+  and with no row in progress
+- a frame start and a packet whose first beat falls on the edge of the last beat of the frame
+- a short row during an output row, followed by rows of any length that must be ignored
+- a long row, and a short row whose event falls on the last beat of the row in progress
+- a short row past beat 768 with no row in progress, followed at once by a packet, then a frame that uses
+  the new mesh
+
+Reset
+~~~~~
+
+Every reset is low across exactly two rising edges, falls at a random point of its cycle and is placed
+in mid-traffic: inside a packet, inside an input row before any output, during an output row, between
+an error event and its pulse, and at random points of frames with input gaps. Beats keep arriving
+throughout. After each reset the bench drives one-beat packets at E0 and E0+1, which must be ignored,
+and starts a good packet at E0+2, the first accepted edge. A packet cut by a reset is followed once by
+its tail, which must be rejected as a packet of the wrong length. All outputs must be low from the
+assertion of ``rst_n``.
+
+Design review cases
+-------------------
+
+=============================================  ==========================================================
+review case                                    covered by
+=============================================  ==========================================================
+Tap-fetch lookahead at a row change between    ``lanes`` (86 such pairs in rows 0-3, no flag, bit-exact),
+the two lanes                                  ``envelope``
+Write-buffer overflow flags the wrong row      ``outside``: rows 54-59 read band rows written during
+                                               flagged rows and must be exact
+Preload reads a word not yet written           ``bands``, far_right mesh with B = 0
+Border rule against clamping                   ``border`` and the bottom edge in ``band23``
+status_error not countable                     ``errors``, every pulse compared by edge
+Macro clock in two gated groups                ``workload`` and ``band23`` through the timed rows
+No preload for the timed rows                  ``workload`` (B = 11) and ``band23`` (B = 23)
+=============================================  ==========================================================
+
+Reference model
+---------------
+
+``model/rect_model.py`` holds the pixel arithmetic, the envelope test of a row, S(n), the minimum
+vertical blanking and an edge-by-edge model of events, aborts and resets. Called on a mesh file it
+prints output rows, the rows outside the envelope or a CRC of every row::
+
+    python3 model/rect_model.py tests/cases/workload.hex --band 11 --envelope
+
+Before the RTL existed, we checked the bench against a behavioural stand-in of the block that stores
+whole frames, and compared that stand-in row by row with the Python model over the workload, band23 and
+border frames (checksums of all 1610 rows equal). The bench was also seen to fail on a single wrong
+pixel bit, on a row one cycle late and on a missing error pulse.
+
+On the RTL all eleven runs pass and take about 7 s of Verilator together, 3.3 s of it in the workload
+run. In the outside run the RTL flags rows 3 to 15 and produces every other row exactly.

@@ -1,0 +1,143 @@
+source flow/common.tcl
+
+# NETLIST
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+}
+read_libraries
+read_verilog $results_dir/1_2_yosys.v
+link_design szeged_rect
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SYNTHESIS CLEAN-UP
+eliminate_dead_logic
+# ABC buffers every long net, and the resizer rebuilds them from placed wires anyway.
+remove_buffers
+require_clean_setup
+
+# CORE SIZE
+set cell_count 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        incr cell_count
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set row_height 3.78
+set site_width 0.48
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_lx $core_margin_x
+set core_ly $core_margin_y
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $core_margin_x}]
+set die_uy [expr {$core_uy + $core_margin_y}]
+
+utl::report [format "Synthesized cells %d, cell area %.0f um2, macro area %.0f um2" $cell_count $cell_area $macro_area]
+utl::report [format "Core %.2f x %.2f um, utilization %.3f" $core_width $core_height \
+    [expr {($cell_area + $macro_area) / $core_width / $core_height}]]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_ux $die_uy] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+# TRACKS
+# The platform's tracks miss the cell pin grid, so Metal1 to Metal5 use the site width and the row pitch divisor.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+set_routing_layers -signal [join $signal_layers -]
+
+# MACROS
+proc find_macro {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "$name.*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 3 "Expected one macro matching $name, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+foreach {name corner orientation} [concat $band_macros $mesh_macro] {
+    set inst [find_macro $name]
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    switch $corner {
+        north-west { set x $core_lx; set y [expr {$core_uy - $height}] }
+        north-east { set x [expr {$core_ux - $width}]; set y [expr {$core_uy - $height}] }
+        south-west { set x $core_lx; set y $core_ly }
+        south-east { set x [expr {$core_ux - $width}]; set y $core_ly }
+        north {
+            set x [expr {$core_lx + round(($core_width - $width) / 2 / $site_width) * $site_width}]
+            set y [expr {$core_uy - $height}]
+        }
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus LOCKED
+
+    # Keep-out ring, as an instance halo and as a hard blockage clipped to the core
+    set halo [expr {round($macro_halo * $dbu)}]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    set box [$inst getBBox]
+    set blockage_lx [expr {max($core_lx, [$box xMin] / double($dbu) - $macro_halo)}]
+    set blockage_ly [expr {max($core_ly, [$box yMin] / double($dbu) - $macro_halo)}]
+    set blockage_ux [expr {min($core_ux, [$box xMax] / double($dbu) + $macro_halo)}]
+    set blockage_uy [expr {min($core_uy, [$box yMax] / double($dbu) + $macro_halo)}]
+    create_blockage -region [list $blockage_lx $blockage_ly $blockage_ux $blockage_uy] -inst [$inst getName]
+}
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole block, mostly on SRAM pins. Every eight pins
+# along a macro edge share one, which keeps the fanout within the library limit.
+foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 2 -max_fanout 8 $library/$cell/$pin
+}
+
+# ROWS
+# The platform has no tap or endcap cells, so rows are only cut around the macros.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+set band_height [expr {[[[find_macro u_band_left_even] getMaster] getHeight] / double($dbu)}]
+set channel_ly [expr {$core_ly + $band_height + $macro_halo}]
+set channel_uy [expr {$core_uy - $band_height - $macro_halo}]
+
+proc port_names {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$channel_ly-$channel_uy
+set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$channel_ly-$channel_uy
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2
+
+report_design_area
+save_stage 2_1_floorplan

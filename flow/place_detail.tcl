@@ -1,0 +1,42 @@
+source flow/common.tcl
+load_stage 3_2_scan_stitch
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ELECTRICAL REPAIR
+# The stitched scan enable and the port buffers are new nets, so slew, load and fanout are mended here.
+free_test_controls
+estimate_parasitics -placement
+repair_design
+global_connect
+functional_mode
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# SUPPLY CHECKS
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr floating
+        }
+    }
+}
+if {$floating > 0} {
+    utl::error FLW 5 "$floating supply pins have no net"
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_checks -corner slow -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 3_3_place_detail

@@ -1,0 +1,19 @@
+source flow/common.tcl
+load_stage 2_3_pdn
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# PORT BUFFERS
+free_test_controls
+buffer_ports
+functional_mode
+
+# GLOBAL PLACEMENT
+# Timing-driven mode is left off, because its resizer pass trips over the unstitched scan flops on IHP.
+global_placement -density $place_density -routability_driven
+
+# PIN ORDER
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2
+
+estimate_parasitics -placement
+report_design_area
+save_stage 3_1_place_global

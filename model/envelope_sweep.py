@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+"""Runs the tap-fetch cycle model over rotated, zoomed and distorted meshes and counts missed reads."""
+
+import argparse
+import multiprocessing
+import os
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import mesh_gen as mg
+import rect_model as rm
+import tap_fetch_cycle as tf
+
+BANDS = (0, 11, 23)
+ROTATIONS = (-5.0, -2.5, 0.0, 2.5, 5.0)
+ZOOMS = (0.67, 0.8, 1.0, 1.25, 1.5)
+DISTORTIONS = (-0.06, 0.0, 0.06)  # barrel, none, pincushion
+
+# rotation, zoom, k1 and a name, for meshes that leave the envelope by a growing margin
+OUTSIDE = (
+    ("rotation 5.5", 5.5, 1.0, 0.0),
+    ("rotation 5, zoom 0.67", 5.0, 0.67, 0.0),
+    ("zoom 0.6", 0.0, 0.6, 0.0),
+    ("rotation 10", 10.0, 1.0, 0.0),
+    ("zoom 0.4", 0.0, 0.4, 0.0),
+    ("rotation 20, zoom 0.8", 20.0, 0.8, 0.0),
+    ("zoom 0.25", 0.0, 0.25, 0.0),
+    ("rotation 45, zoom 0.5", 45.0, 0.5, 0.0),
+    ("barrel 0.6, zoom 0.5", 0.0, 0.5, -0.6),
+)
+
+
+# MESHES
+def lane_split_mapping():
+    """Rotation of 1 degree and zoom 1.05, shifted so that at row 390 the tap rows of an even pixel
+    near x = 790 and its neighbour are 392/393 and 393/394 with both lanes on words 97 and 98."""
+    base = mg.geometric(1.0, 1.05, 0.0)
+    words = mg.build_mesh(base, base)
+    cfg = rm.Config(1280, 800, 11, 0, words)
+    points = rm.source_points(cfg, 390, 0)
+    for offset in (0, 2, -2, 4, -4, 6, -6, 8, -8):
+        x = 790 + offset
+        (sx0, sy0), (sx1, sy1) = points[x], points[x + 1]
+        for shift_x in range(-64, 65):
+            for shift_y in range(-64, 65):
+                if ((sx0 + shift_x) >> 5 == 783 and (sx1 + shift_x) >> 5 == 783
+                        and (sy0 + shift_y) >> 5 == 392 and (sy1 + shift_y) >> 5 == 393):
+                    return lambda x, y: (base(x, y)[0] + shift_x / 32.0, base(x, y)[1] + shift_y / 32.0)
+    raise RuntimeError("no shift places the lane row change near x = 790")
+
+
+def far_right_mapping():
+    return lambda x, y: (x + 1023.5, y)
+
+
+def mapping_of(spec):
+    kind = spec[0]
+    if kind == "geometric":
+        return mg.geometric(spec[1], spec[2], spec[3])
+    if kind == "lane split":
+        return lane_split_mapping()
+    return far_right_mapping()
+
+
+def sample_rows(step):
+    rows = set(range(0, 800, step)) | {1, 390, 799}
+    return sorted(rows)
+
+
+# ONE MESH AND BAND
+def run_case(task):
+    name, spec, band, rows, slots, queue_depth, preload_beats = task
+    mapping = mapping_of(spec)
+    words = mg.build_mesh(mapping, mapping)
+    cfg = rm.Config(1280, 800, band, 0, words)
+    result = {"name": name, "band": band, "rows": 0, "outside": 0, "miss_inside": 0, "miss_outside": 0,
+              "beats_missed": 0, "silent": 0, "peak_inside": 0, "peak": 0}
+    for n in rows:
+        inside = tf.row_in_envelope(cfg, n, 0)
+        misses, peak, silent = tf.simulate_row(cfg, n, 0, slots, queue_depth, preload_beats)
+        result["rows"] += 1
+        result["outside"] += not inside
+        result["beats_missed"] += misses
+        result["silent"] += silent
+        result["peak"] = max(result["peak"], peak)
+        if inside:
+            result["miss_inside"] += misses > 0
+            result["peak_inside"] = max(result["peak_inside"], peak)
+        else:
+            result["miss_outside"] += misses > 0
+    return result
+
+
+def tasks(step, slots, queue_depth, preload_beats):
+    rows = sample_rows(step)
+    jobs = []
+    for rotation in ROTATIONS:
+        for zoom in ZOOMS:
+            for k1 in DISTORTIONS:
+                name = f"rot {rotation:+.1f} zoom {zoom:.2f} k1 {k1:+.2f}"
+                for band in BANDS:
+                    jobs.append((name, ("geometric", rotation, zoom, k1), band, rows, slots, queue_depth,
+                                 preload_beats))
+    for band in BANDS:
+        jobs.append(("lane split at row 390", ("lane split",), band, sorted(set(rows) | {389, 391}), slots,
+                     queue_depth, preload_beats))
+    jobs.append(("far right, B = 0", ("far right",), 0, rows, slots, queue_depth, preload_beats))
+    for name, rotation, zoom, k1 in OUTSIDE:
+        jobs.append((name, ("geometric", rotation, zoom, k1), 11, rows, slots, queue_depth, preload_beats))
+    return jobs
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--step", type=int, default=24, help="simulate every step-th output row")
+    parser.add_argument("--slots", type=int, default=tf.SLOTS)
+    parser.add_argument("--queue", type=int, default=tf.QUEUE_DEPTH)
+    parser.add_argument("--preload", type=int, default=tf.PRELOAD_BEATS)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--verbose", action="store_true", help="print every mesh and band")
+    args = parser.parse_args()
+
+    began = time.time()
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.map(run_case, tasks(args.step, args.slots, args.queue, args.preload), chunksize=1)
+
+    inside_meshes = [r for r in results if r["outside"] == 0]
+    mixed = [r for r in results if 0 < r["outside"]]
+    total_rows = sum(r["rows"] for r in results)
+    print(f"slots {args.slots}, queue {args.queue}, preload beats {args.preload}, "
+          f"every {args.step}th row, {len(results)} mesh and band cases, {total_rows} rows")
+    if args.verbose:
+        for r in results:
+            print(f"  {r['name']:34s} B={r['band']:2d} rows {r['rows']:3d} outside {r['outside']:3d} "
+                  f"missed rows in/out {r['miss_inside']}/{r['miss_outside']} beats {r['beats_missed']:5d} "
+                  f"peak {r['peak']} silent {r['silent']}")
+    print(f"cases wholly inside the envelope: {len(inside_meshes)}, with rows outside: {len(mixed)}")
+    print(f"rows inside the envelope: {total_rows - sum(r['outside'] for r in results)}, "
+          f"flagged: {sum(r['miss_inside'] for r in results)}")
+    print(f"rows outside the envelope: {sum(r['outside'] for r in results)}, "
+          f"flagged: {sum(r['miss_outside'] for r in results)}")
+    print(f"worst queue occupancy inside: {max(r['peak_inside'] for r in results)}, "
+          f"anywhere: {max(r['peak'] for r in results)}")
+    print(f"wrong taps not flagged: {sum(r['silent'] for r in results)}")
+    print("outside meshes (B = 11):")
+    for r in results:
+        if r["name"] in {o[0] for o in OUTSIDE}:
+            print(f"  {r['name']:26s} rows outside {r['outside']:3d}/{r['rows']}, flagged {r['miss_outside']:3d}, "
+                  f"missed beats {r['beats_missed']}")
+    print(f"runtime {time.time() - began:.0f} s")
+    failed = sum(r["miss_inside"] + r["silent"] for r in results)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

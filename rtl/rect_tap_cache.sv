@@ -1,0 +1,437 @@
+// Word cache, miss queue and macro port of one band macro.
+module rect_tap_cache #(
+    parameter int MACRO = 0,
+    parameter int SLOTS = 8,
+    parameter int QUEUE_DEPTH = 3,
+    parameter int SLOT_BITS = $clog2(SLOTS)
+) (
+    input  logic                    clk,
+    input  logic                    clk_line,
+    input  logic                    rst_n,
+    input  logic                    flush,
+    input  logic                    invalidate,
+
+    // stage 4 lookahead point of both lanes
+    input  logic                    look0_valid,
+    input  logic                    look0_border,
+    input  logic [7:0]              look0_xa_word,
+    input  logic [7:0]              look0_xb_word,
+    input  logic [9:0]              look0_ya,
+    input  logic [9:0]              look0_yb,
+    input  logic                    look1_valid,
+    input  logic                    look1_border,
+    input  logic [7:0]              look1_xa_word,
+    input  logic [7:0]              look1_xb_word,
+    input  logic [9:0]              look1_ya,
+    input  logic [9:0]              look1_yb,
+
+    // write side (free clock)
+    input  logic [9:0]              commit_row,
+    input  logic [7:0]              commit_count,
+    input  logic                    write_force,
+    input  logic                    write_ready,
+    input  logic [10:0]             write_addr,
+    input  logic [63:0]             write_data,
+    output logic                    write_taken,
+
+    // macro port
+    output logic                    men,
+    output logic                    wen,
+    output logic                    ren,
+    output logic [10:0]             addr,
+    output logic [63:0]             din,
+    input  logic [63:0]             dout,
+
+    // slot of each lane word for stage 5
+    output logic [SLOT_BITS-1:0]    slot0_a,
+    output logic [SLOT_BITS-1:0]    slot0_b,
+    output logic [SLOT_BITS-1:0]    slot1_a,
+    output logic [SLOT_BITS-1:0]    slot1_b,
+    output logic                    fail0_a,
+    output logic                    fail0_b,
+    output logic                    fail1_a,
+    output logic                    fail1_b,
+
+    // slot contents for stage 10
+    output logic [SLOTS*64-1:0]     slot_data,
+    output logic [SLOTS-1:0]        slot_pending,
+    output logic                    arrive_valid,
+    output logic [SLOT_BITS-1:0]    arrive_slot
+);
+
+    localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+    localparam logic PARITY = 1'(MACRO);
+
+    // REQUEST STATE
+    logic [SLOTS-1:0]     tag_valid;
+    logic [8:0]           tag_row [SLOTS];   // row >> 1
+    logic [7:0]           tag_word [SLOTS];
+    logic [SLOTS-1:0]     pending;
+    logic [2:0]           busy [SLOTS];
+    logic [63:0]          data [SLOTS];
+
+    logic [SLOT_BITS-1:0] queue_slot [QUEUE_DEPTH];
+    logic [10:0]          queue_addr [QUEUE_DEPTH];
+    logic [9:0]           queue_row [QUEUE_DEPTH];
+    logic [7:0]           queue_word [QUEUE_DEPTH];
+    logic [COUNT_BITS-1:0] queue_count;
+
+    // MACRO SIDE
+    logic [SLOT_BITS-1:0] port_slot;
+    logic                 read1_valid;
+    logic [SLOT_BITS-1:0] read1_slot;
+    logic                 read2_valid;
+    logic [SLOT_BITS-1:0] read2_slot;
+
+    // CANDIDATE WORDS
+    logic       need0;
+    logic       need1;
+    logic [9:0] row0;
+    logic [9:0] row1;
+
+    assign need0 = look0_valid & ~look0_border & ~flush & (look0_ya[0] == PARITY | look0_yb[0] == PARITY);
+    assign need1 = look1_valid & ~look1_border & ~flush & (look1_ya[0] == PARITY | look1_yb[0] == PARITY);
+    assign row0 = (look0_ya[0] == PARITY) ? look0_ya : look0_yb;
+    assign row1 = (look1_ya[0] == PARITY) ? look1_ya : look1_yb;
+
+    logic [9:0]  cand_row [4];
+    logic [7:0]  cand_word [4];
+    logic [3:0]  cand_valid;
+    logic        same_1a_0a;
+    logic        same_1a_0b;
+    logic        same_1b_0a;
+    logic        same_1b_0b;
+
+    assign cand_row[0] = row0;
+    assign cand_row[1] = row0;
+    assign cand_row[2] = row1;
+    assign cand_row[3] = row1;
+    assign cand_word[0] = look0_xa_word;
+    assign cand_word[1] = look0_xb_word;
+    assign cand_word[2] = look1_xa_word;
+    assign cand_word[3] = look1_xb_word;
+
+    assign same_1a_0a = need0 & row1 == row0 & cand_word[2] == cand_word[0];
+    assign same_1a_0b = need0 & row1 == row0 & cand_word[2] == cand_word[1];
+    assign same_1b_0a = need0 & row1 == row0 & cand_word[3] == cand_word[0];
+    assign same_1b_0b = need0 & row1 == row0 & cand_word[3] == cand_word[1];
+
+    assign cand_valid[0] = need0;
+    assign cand_valid[1] = need0 & cand_word[1] != cand_word[0];
+    assign cand_valid[2] = need1 & ~same_1a_0a & ~same_1a_0b;
+    assign cand_valid[3] = need1 & cand_word[3] != cand_word[2] & ~same_1b_0a & ~same_1b_0b;
+
+    // TAG COMPARE
+    logic [SLOTS-1:0]     hit_vector [4];
+    logic [3:0]           hit;
+    logic [3:0]           miss;
+    logic [SLOT_BITS-1:0] hit_slot [4];
+    logic [SLOTS-1:0]     hit_any;
+
+    always_comb begin
+        hit_any = '0;
+        for (int c = 0; c < 4; c++) begin
+            hit_slot[c] = '0;
+            for (int s = 0; s < SLOTS; s++) begin
+                hit_vector[c][s] = cand_valid[c] & tag_valid[s] & ~invalidate
+                                 & tag_row[s] == cand_row[c][9:1] & tag_word[s] == cand_word[c];
+                if (hit_vector[c][s]) begin
+                    hit_slot[c] = SLOT_BITS'(s);
+                end
+            end
+            hit[c] = |hit_vector[c];
+            miss[c] = cand_valid[c] & ~hit[c];
+            hit_any = hit_any | hit_vector[c];
+        end
+    end
+
+    // RING ADDRESS AND WRITE-POINTER WAIT
+    logic [10:0] cand_addr [4];
+    logic [3:0]  cand_wait;
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            cand_addr[c] = {cand_row[c][4:1], 7'b0} + {cand_row[c][6:1], 5'b0} + {3'b0, cand_word[c]};
+            cand_wait[c] = cand_row[c] > commit_row | (cand_row[c] == commit_row & cand_word[c] >= commit_count);
+        end
+    end
+
+    // ISSUE DECISION
+    logic                 queue_empty;
+    logic                 head_wait;
+    logic                 pop;
+    logic                 direct;
+    logic [SLOTS-1:0]     free;
+    logic [1:0]           first_miss;
+    logic                 any_miss;
+    logic [2:0]           limit;
+
+    assign queue_empty = queue_count == '0;
+    assign head_wait = queue_row[0] > commit_row | (queue_row[0] == commit_row & queue_word[0] >= commit_count);
+    assign pop = ~queue_empty & ~head_wait & ~write_force & ~flush;
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            free[s] = ~pending[s] & busy[s] == 3'd0 & ~hit_any[s];
+        end
+        any_miss = |miss;
+        first_miss = 2'd3;
+        for (int c = 3; c >= 0; c--) begin
+            if (miss[c]) begin
+                first_miss = 2'(c);
+            end
+        end
+    end
+
+    assign direct = queue_empty & any_miss & (|free) & ~cand_wait[first_miss] & ~write_force & ~flush;
+    assign limit = queue_empty ? 3'(QUEUE_DEPTH) + 3'(direct) : 3'(QUEUE_DEPTH) - 3'(queue_count) + 3'(pop);
+
+    // ALLOCATION
+    logic [3:0]           allocated;
+    logic [SLOT_BITS-1:0] victim [4];
+    logic [SLOTS-1:0]     victim_used;
+    logic [SLOTS-1:0]     remaining;
+    logic [2:0]           accepted;
+    logic                 found;
+
+    always_comb begin
+        remaining = free;
+        victim_used = '0;
+        accepted = '0;
+        for (int c = 0; c < 4; c++) begin
+            victim[c] = '0;
+            allocated[c] = 1'b0;
+            found = 1'b0;
+            for (int s = 0; s < SLOTS; s++) begin
+                if (remaining[s] & ~found) begin
+                    victim[c] = SLOT_BITS'(s);
+                    found = 1'b1;
+                end
+            end
+            if (miss[c] & found & accepted < limit) begin
+                allocated[c] = 1'b1;
+                remaining[victim[c]] = 1'b0;
+                victim_used[victim[c]] = 1'b1;
+                accepted = accepted + 3'd1;
+            end
+        end
+    end
+
+    // SLOT OF EACH LANE WORD
+    logic [SLOT_BITS-1:0] cand_slot [4];
+    logic [3:0]           cand_fail;
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            cand_slot[c] = hit[c] ? hit_slot[c] : victim[c];
+            cand_fail[c] = miss[c] & ~allocated[c];
+        end
+    end
+
+    assign slot0_a = cand_slot[0];
+    assign fail0_a = cand_fail[0];
+    assign slot0_b = cand_valid[1] ? cand_slot[1] : cand_slot[0];
+    assign fail0_b = cand_valid[1] ? cand_fail[1] : cand_fail[0];
+
+    always_comb begin
+        if (cand_valid[2]) begin
+            slot1_a = cand_slot[2];
+            fail1_a = cand_fail[2];
+        end else if (same_1a_0a) begin
+            slot1_a = cand_slot[0];
+            fail1_a = cand_fail[0];
+        end else begin
+            slot1_a = slot0_b;
+            fail1_a = fail0_b;
+        end
+        if (cand_valid[3]) begin
+            slot1_b = cand_slot[3];
+            fail1_b = cand_fail[3];
+        end else if (cand_word[3] == cand_word[2]) begin
+            slot1_b = slot1_a;
+            fail1_b = fail1_a;
+        end else if (same_1b_0a) begin
+            slot1_b = cand_slot[0];
+            fail1_b = cand_fail[0];
+        end else begin
+            slot1_b = slot0_b;
+            fail1_b = fail0_b;
+        end
+    end
+
+    // MACRO PORT
+    // The direct path takes the first miss to the port in the cycle after stage 4, because a
+    // third word of one beat only arrives in time for stage 10 when its request leaves then.
+    logic                 read_go;
+    logic [SLOT_BITS-1:0] read_slot;
+    logic [10:0]          read_addr;
+
+    assign read_go = pop | direct;
+    assign read_slot = pop ? queue_slot[0] : victim[first_miss];
+    assign read_addr = pop ? queue_addr[0] : cand_addr[first_miss];
+    assign write_taken = write_force | (~read_go & write_ready);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            men       <= 1'b0;
+            wen       <= 1'b0;
+            ren       <= 1'b0;
+            addr      <= '0;
+            din       <= '0;
+            port_slot <= '0;
+        end else begin
+            men <= write_taken | read_go;
+            wen <= write_taken;
+            ren <= ~write_taken & read_go;
+            if (write_taken) begin
+                addr <= write_addr;
+                din  <= write_data;
+            end else if (read_go) begin
+                addr      <= read_addr;
+                port_slot <= read_slot;
+            end
+        end
+    end
+
+    // READ TRACKING
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read1_valid <= 1'b0;
+            read1_slot  <= '0;
+            read2_valid <= 1'b0;
+            read2_slot  <= '0;
+        end else begin
+            read1_valid <= men & ren & ~wen & ~flush;
+            read1_slot  <= port_slot;
+            read2_valid <= read1_valid & ~flush;
+            read2_slot  <= read1_slot;
+        end
+    end
+
+    assign arrive_valid = read2_valid;
+    assign arrive_slot = read2_slot;
+
+    // QUEUE UPDATE
+    logic [SLOT_BITS-1:0]  next_slot [QUEUE_DEPTH];
+    logic [10:0]           next_addr [QUEUE_DEPTH];
+    logic [9:0]            next_row [QUEUE_DEPTH];
+    logic [7:0]            next_word [QUEUE_DEPTH];
+    logic [COUNT_BITS:0]   fill;
+
+    always_comb begin
+        for (int p = 0; p < QUEUE_DEPTH; p++) begin
+            if (pop & p < QUEUE_DEPTH - 1) begin
+                next_slot[p] = queue_slot[p+1];
+                next_addr[p] = queue_addr[p+1];
+                next_row[p]  = queue_row[p+1];
+                next_word[p] = queue_word[p+1];
+            end else begin
+                next_slot[p] = queue_slot[p];
+                next_addr[p] = queue_addr[p];
+                next_row[p]  = queue_row[p];
+                next_word[p] = queue_word[p];
+            end
+        end
+        fill = (COUNT_BITS+1)'(queue_count) - (COUNT_BITS+1)'(pop);
+        for (int c = 0; c < 4; c++) begin
+            if (allocated[c] & ~(direct & first_miss == 2'(c))) begin
+                for (int p = 0; p < QUEUE_DEPTH; p++) begin
+                    if (fill == (COUNT_BITS+1)'(p)) begin
+                        next_slot[p] = victim[c];
+                        next_addr[p] = cand_addr[c];
+                        next_row[p]  = cand_row[c];
+                        next_word[p] = cand_word[c];
+                    end
+                end
+                fill = fill + 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_line or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_count <= '0;
+            for (int p = 0; p < QUEUE_DEPTH; p++) begin
+                queue_slot[p] <= '0;
+                queue_addr[p] <= '0;
+                queue_row[p]  <= '0;
+                queue_word[p] <= '0;
+            end
+        end else if (flush) begin
+            queue_count <= '0;
+        end else begin
+            queue_count <= COUNT_BITS'(fill);
+            for (int p = 0; p < QUEUE_DEPTH; p++) begin
+                queue_slot[p] <= next_slot[p];
+                queue_addr[p] <= next_addr[p];
+                queue_row[p]  <= next_row[p];
+                queue_word[p] <= next_word[p];
+            end
+        end
+    end
+
+    // TAGS AND SLOT STATE
+    // A slot read by a beat is kept for BUSY more cycles, so that no later beat can reload it
+    // before the stage-10 select of that beat.
+    localparam logic [2:0] BUSY = 3'd4;
+
+    always_ff @(posedge clk_line or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_valid <= '0;
+            pending   <= '0;
+            for (int s = 0; s < SLOTS; s++) begin
+                tag_row[s]  <= '0;
+                tag_word[s] <= '0;
+                busy[s]     <= '0;
+            end
+        end else if (flush) begin
+            tag_valid <= '0;
+            pending   <= '0;
+            for (int s = 0; s < SLOTS; s++) begin
+                busy[s] <= '0;
+            end
+        end else begin
+            for (int s = 0; s < SLOTS; s++) begin
+                if (hit_any[s] | victim_used[s]) begin
+                    busy[s] <= BUSY;
+                end else if (busy[s] != 3'd0) begin
+                    busy[s] <= busy[s] - 3'd1;
+                end
+                if (invalidate) begin
+                    tag_valid[s] <= 1'b0;
+                end
+                if (read2_valid & read2_slot == SLOT_BITS'(s)) begin
+                    pending[s] <= 1'b0;
+                end
+            end
+            for (int c = 0; c < 4; c++) begin
+                if (allocated[c]) begin
+                    tag_valid[victim[c]] <= 1'b1;
+                    tag_row[victim[c]]   <= cand_row[c][9:1];
+                    tag_word[victim[c]]  <= cand_word[c];
+                    pending[victim[c]]   <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // CROSSING REGISTERS
+    always_ff @(posedge clk_line or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < SLOTS; s++) begin
+                data[s] <= '0;
+            end
+        end else if (read2_valid) begin
+            data[read2_slot] <= dout;
+        end
+    end
+
+    always_comb begin
+        for (int s = 0; s < SLOTS; s++) begin
+            slot_data[64*s +: 64] = data[s];
+        end
+    end
+
+    assign slot_pending = pending;
+
+endmodule

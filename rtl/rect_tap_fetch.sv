@@ -1,0 +1,414 @@
+// Band writes, word caches and tap selection of one camera.
+module rect_tap_fetch #(
+    parameter int SLOTS = 8,
+    parameter int QUEUE_DEPTH = 3
+) (
+    input  logic        clk,
+    input  logic        clk_line,
+    input  logic        clk_write,
+    input  logic        rst_n,
+
+    input  logic        wr_valid,
+    input  logic [9:0]  wr_row,
+    input  logic [10:0] wr_col,
+    input  logic [7:0]  wr_pixel,
+    input  logic        tap_flush,
+
+    input  logic        look0_valid,
+    input  logic        look0_preload,
+    input  logic [10:0] look0_xa,
+    input  logic [10:0] look0_xb,
+    input  logic [9:0]  look0_ya,
+    input  logic [9:0]  look0_yb,
+    input  logic [4:0]  look0_wx,
+    input  logic [4:0]  look0_wy,
+    input  logic        look0_border,
+    input  logic        look1_valid,
+    input  logic        look1_preload,
+    input  logic [10:0] look1_xa,
+    input  logic [10:0] look1_xb,
+    input  logic [9:0]  look1_ya,
+    input  logic [9:0]  look1_yb,
+    input  logic [4:0]  look1_wx,
+    input  logic [4:0]  look1_wy,
+    input  logic        look1_border,
+
+    output logic        even_men,
+    output logic        even_wen,
+    output logic        even_ren,
+    output logic [10:0] even_addr,
+    output logic [63:0] even_din,
+    input  logic [63:0] even_dout,
+    output logic        odd_men,
+    output logic        odd_wen,
+    output logic        odd_ren,
+    output logic [10:0] odd_addr,
+    output logic [63:0] odd_din,
+    input  logic [63:0] odd_dout,
+
+    output logic [7:0]  tap0_p00,
+    output logic [7:0]  tap0_p10,
+    output logic [7:0]  tap0_p01,
+    output logic [7:0]  tap0_p11,
+    output logic [4:0]  tap0_wx,
+    output logic [4:0]  tap0_wy,
+    output logic        tap0_border,
+    output logic [7:0]  tap1_p00,
+    output logic [7:0]  tap1_p10,
+    output logic [7:0]  tap1_p01,
+    output logic [7:0]  tap1_p11,
+    output logic [4:0]  tap1_wx,
+    output logic [4:0]  tap1_wy,
+    output logic        tap1_border,
+    output logic        tap_miss
+);
+
+    localparam int SLOT_BITS = $clog2(SLOTS);
+
+    // WRITE PACKING
+    logic [55:0] packed_pixels;
+
+    rect_write_pack u_write_pack (
+        .clk_write    (clk_write),
+        .rst_n        (rst_n),
+        .wr_valid     (wr_valid),
+        .wr_byte      (wr_col[2:0]),
+        .wr_pixel     (wr_pixel),
+        .packed_pixels(packed_pixels)
+    );
+
+    // WRITE BUFFER
+    logic        push;
+    logic [10:0] push_addr;
+    logic [7:0]  push_word;
+    logic [63:0] push_data;
+
+    assign push = wr_valid & wr_col[2:0] == 3'd7;
+    assign push_word = wr_col[10:3];
+    assign push_addr = {wr_row[4:1], 7'b0} + {wr_row[6:1], 5'b0} + {3'b0, push_word};
+    assign push_data = {wr_pixel, packed_pixels};
+
+    logic [1:0]  buffer_count;
+    logic        buffer_odd [2];
+    logic [10:0] buffer_addr [2];
+    logic [9:0]  buffer_row [2];
+    logic [7:0]  buffer_word [2];
+    logic [63:0] buffer_data [2];
+
+    logic        force_write;
+    logic        even_taken;
+    logic        odd_taken;
+    logic        write_taken;
+
+    // A full buffer takes the macro cycle when the next word arrives, so that no write is dropped.
+    assign force_write = buffer_count == 2'd2 & push;
+    assign write_taken = even_taken | odd_taken;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_count <= '0;
+            for (int e = 0; e < 2; e++) begin
+                buffer_odd[e]  <= 1'b0;
+                buffer_addr[e] <= '0;
+                buffer_row[e]  <= '0;
+                buffer_word[e] <= '0;
+                buffer_data[e] <= '0;
+            end
+        end else begin
+            buffer_count <= buffer_count + 2'(push) - 2'(write_taken);
+            if (write_taken) begin
+                buffer_odd[0]  <= buffer_odd[1];
+                buffer_addr[0] <= buffer_addr[1];
+                buffer_row[0]  <= buffer_row[1];
+                buffer_word[0] <= buffer_word[1];
+                buffer_data[0] <= buffer_data[1];
+            end
+            if (push) begin
+                for (int e = 0; e < 2; e++) begin
+                    if (buffer_count - 2'(write_taken) == 2'(e)) begin
+                        buffer_odd[e]  <= wr_row[0];
+                        buffer_addr[e] <= push_addr;
+                        buffer_row[e]  <= wr_row;
+                        buffer_word[e] <= push_word;
+                        buffer_data[e] <= push_data;
+                    end
+                end
+            end
+        end
+    end
+
+    // WRITE POINTER
+    logic [9:0] commit_row;
+    logic [7:0] commit_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_row   <= '0;
+            commit_count <= '0;
+        end else if (write_taken) begin
+            commit_row   <= buffer_row[0];
+            commit_count <= buffer_word[0] + 8'd1;
+        end
+    end
+
+    // ROW START
+    // The first preload beat of a row drops every tag, because row numbers restart with each frame.
+    logic preload_run;
+    logic invalidate;
+
+    assign invalidate = look0_valid & look0_preload & ~preload_run;
+
+    always_ff @(posedge clk_line or negedge rst_n) begin
+        if (!rst_n) begin
+            preload_run <= 1'b0;
+        end else if (tap_flush) begin
+            preload_run <= 1'b0;
+        end else if (look0_valid) begin
+            preload_run <= look0_preload;
+        end
+    end
+
+    // MACRO CACHES
+    logic [SLOT_BITS-1:0] even_slot [4];
+    logic [SLOT_BITS-1:0] odd_slot [4];
+    logic [3:0]           even_fail;
+    logic [3:0]           odd_fail;
+    logic [SLOTS*64-1:0]  even_data;
+    logic [SLOTS*64-1:0]  odd_data;
+    logic [SLOTS-1:0]     even_pending;
+    logic [SLOTS-1:0]     odd_pending;
+    logic                 even_arrive;
+    logic                 odd_arrive;
+    logic [SLOT_BITS-1:0] even_arrive_slot;
+    logic [SLOT_BITS-1:0] odd_arrive_slot;
+
+    rect_tap_cache #(
+        .MACRO      (0),
+        .SLOTS      (SLOTS),
+        .QUEUE_DEPTH(QUEUE_DEPTH)
+    ) u_even (
+        .clk          (clk),
+        .clk_line     (clk_line),
+        .rst_n        (rst_n),
+        .flush        (tap_flush),
+        .invalidate   (invalidate),
+        .look0_valid  (look0_valid),
+        .look0_border (look0_border),
+        .look0_xa_word(look0_xa[10:3]),
+        .look0_xb_word(look0_xb[10:3]),
+        .look0_ya     (look0_ya),
+        .look0_yb     (look0_yb),
+        .look1_valid  (look1_valid),
+        .look1_border (look1_border),
+        .look1_xa_word(look1_xa[10:3]),
+        .look1_xb_word(look1_xb[10:3]),
+        .look1_ya     (look1_ya),
+        .look1_yb     (look1_yb),
+        .commit_row   (commit_row),
+        .commit_count (commit_count),
+        .write_force  (force_write & ~buffer_odd[0]),
+        .write_ready  (buffer_count != 2'd0 & ~buffer_odd[0]),
+        .write_addr   (buffer_addr[0]),
+        .write_data   (buffer_data[0]),
+        .write_taken  (even_taken),
+        .men          (even_men),
+        .wen          (even_wen),
+        .ren          (even_ren),
+        .addr         (even_addr),
+        .din          (even_din),
+        .dout         (even_dout),
+        .slot0_a      (even_slot[0]),
+        .slot0_b      (even_slot[1]),
+        .slot1_a      (even_slot[2]),
+        .slot1_b      (even_slot[3]),
+        .fail0_a      (even_fail[0]),
+        .fail0_b      (even_fail[1]),
+        .fail1_a      (even_fail[2]),
+        .fail1_b      (even_fail[3]),
+        .slot_data    (even_data),
+        .slot_pending (even_pending),
+        .arrive_valid (even_arrive),
+        .arrive_slot  (even_arrive_slot)
+    );
+
+    rect_tap_cache #(
+        .MACRO      (1),
+        .SLOTS      (SLOTS),
+        .QUEUE_DEPTH(QUEUE_DEPTH)
+    ) u_odd (
+        .clk          (clk),
+        .clk_line     (clk_line),
+        .rst_n        (rst_n),
+        .flush        (tap_flush),
+        .invalidate   (invalidate),
+        .look0_valid  (look0_valid),
+        .look0_border (look0_border),
+        .look0_xa_word(look0_xa[10:3]),
+        .look0_xb_word(look0_xb[10:3]),
+        .look0_ya     (look0_ya),
+        .look0_yb     (look0_yb),
+        .look1_valid  (look1_valid),
+        .look1_border (look1_border),
+        .look1_xa_word(look1_xa[10:3]),
+        .look1_xb_word(look1_xb[10:3]),
+        .look1_ya     (look1_ya),
+        .look1_yb     (look1_yb),
+        .commit_row   (commit_row),
+        .commit_count (commit_count),
+        .write_force  (force_write & buffer_odd[0]),
+        .write_ready  (buffer_count != 2'd0 & buffer_odd[0]),
+        .write_addr   (buffer_addr[0]),
+        .write_data   (buffer_data[0]),
+        .write_taken  (odd_taken),
+        .men          (odd_men),
+        .wen          (odd_wen),
+        .ren          (odd_ren),
+        .addr         (odd_addr),
+        .din          (odd_din),
+        .dout         (odd_dout),
+        .slot0_a      (odd_slot[0]),
+        .slot0_b      (odd_slot[1]),
+        .slot1_a      (odd_slot[2]),
+        .slot1_b      (odd_slot[3]),
+        .fail0_a      (odd_fail[0]),
+        .fail0_b      (odd_fail[1]),
+        .fail1_a      (odd_fail[2]),
+        .fail1_b      (odd_fail[3]),
+        .slot_data    (odd_data),
+        .slot_pending (odd_pending),
+        .arrive_valid (odd_arrive),
+        .arrive_slot  (odd_arrive_slot)
+    );
+
+    // STAGES 5 TO 9
+    // Per lane: fails, odd slots a/b, even slots a/b, yb[0], ya[0], xb[2:0], xa[2:0], wy, wx, border.
+    localparam int LANE_BITS = 4 + 4 * SLOT_BITS + 2 + 6 + 10 + 1;
+
+    logic [LANE_BITS-1:0] look_lane [2];
+    logic [LANE_BITS-1:0] stage_lane [5][2];
+    logic [4:0]           stage_valid;
+    logic [4:0]           stage_preload;
+
+    assign look_lane[0] = {odd_fail[1:0], even_fail[1:0], odd_slot[1], odd_slot[0], even_slot[1], even_slot[0],
+                           look0_yb[0], look0_ya[0], look0_xb[2:0], look0_xa[2:0], look0_wy, look0_wx, look0_border};
+    assign look_lane[1] = {odd_fail[3:2], even_fail[3:2], odd_slot[3], odd_slot[2], even_slot[3], even_slot[2],
+                           look1_yb[0], look1_ya[0], look1_xb[2:0], look1_xa[2:0], look1_wy, look1_wx, look1_border};
+
+    always_ff @(posedge clk_line or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid   <= '0;
+            stage_preload <= '0;
+            for (int s = 0; s < 5; s++) begin
+                stage_lane[s][0] <= '0;
+                stage_lane[s][1] <= '0;
+            end
+        end else begin
+            stage_valid <= tap_flush ? 5'd0 : {stage_valid[3:0], look0_valid};
+            if (look0_valid) begin
+                stage_preload[0] <= look0_preload;
+                stage_lane[0][0] <= look_lane[0];
+                stage_lane[0][1] <= look_lane[1];
+            end
+            for (int s = 1; s < 5; s++) begin
+                if (stage_valid[s-1]) begin
+                    stage_preload[s] <= stage_preload[s-1];
+                    stage_lane[s][0] <= stage_lane[s-1][0];
+                    stage_lane[s][1] <= stage_lane[s-1][1];
+                end
+            end
+        end
+    end
+
+    // STAGE 10 TAP SELECT
+    // A word that reaches the pin-edge register in the cycle before stage 10 is taken from there,
+    // in parallel with its load into the slot.
+    logic [7:0] pick [2][2][2];   // lane, macro, word
+    logic       pick_ok [2][2][2];
+    logic [7:0] tap [2][4];
+    logic [1:0] lane_ok;
+
+    always_comb begin
+        for (int l = 0; l < 2; l++) begin
+            for (int m = 0; m < 2; m++) begin
+                for (int w = 0; w < 2; w++) begin
+                    logic [SLOT_BITS-1:0] slot;
+                    logic [2:0]           byte_index;
+                    logic                 arriving;
+                    logic [63:0]          word;
+
+                    slot = stage_lane[4][l][19 + (2 * m + w) * SLOT_BITS +: SLOT_BITS];
+                    byte_index = w != 0 ? stage_lane[4][l][16:14] : stage_lane[4][l][13:11];
+                    if (m != 0) begin
+                        arriving = odd_arrive & odd_arrive_slot == slot;
+                        word = arriving ? odd_dout : odd_data[64 * slot +: 64];
+                        pick_ok[l][m][w] = ~odd_pending[slot] | arriving;
+                    end else begin
+                        arriving = even_arrive & even_arrive_slot == slot;
+                        word = arriving ? even_dout : even_data[64 * slot +: 64];
+                        pick_ok[l][m][w] = ~even_pending[slot] | arriving;
+                    end
+                    pick_ok[l][m][w] = pick_ok[l][m][w] & ~stage_lane[4][l][19 + 4 * SLOT_BITS + 2 * m + w];
+                    pick[l][m][w] = word[8 * byte_index +: 8];
+                end
+            end
+        end
+        for (int l = 0; l < 2; l++) begin
+            logic ya_odd;
+            logic yb_odd;
+
+            ya_odd = stage_lane[4][l][17];
+            yb_odd = stage_lane[4][l][18];
+            tap[l][0] = pick[l][ya_odd][0];
+            tap[l][1] = pick[l][ya_odd][1];
+            tap[l][2] = pick[l][yb_odd][0];
+            tap[l][3] = pick[l][yb_odd][1];
+            lane_ok[l] = stage_lane[4][l][0]
+                       | (pick_ok[l][ya_odd][0] & pick_ok[l][ya_odd][1] & pick_ok[l][yb_odd][0] & pick_ok[l][yb_odd][1]);
+        end
+    end
+
+    // STAGE 10 REGISTERS
+    logic [LANE_BITS-1:0] last_lane [2];
+
+    assign last_lane[0] = stage_lane[4][0];
+    assign last_lane[1] = stage_lane[4][1];
+
+    always_ff @(posedge clk_line or negedge rst_n) begin
+        if (!rst_n) begin
+            tap0_p00    <= '0;
+            tap0_p10    <= '0;
+            tap0_p01    <= '0;
+            tap0_p11    <= '0;
+            tap0_wx     <= '0;
+            tap0_wy     <= '0;
+            tap0_border <= 1'b0;
+            tap1_p00    <= '0;
+            tap1_p10    <= '0;
+            tap1_p01    <= '0;
+            tap1_p11    <= '0;
+            tap1_wx     <= '0;
+            tap1_wy     <= '0;
+            tap1_border <= 1'b0;
+            tap_miss    <= 1'b0;
+        end else begin
+            tap_miss <= stage_valid[4] & ~stage_preload[4] & ~tap_flush & ~(&lane_ok);
+            if (stage_valid[4]) begin
+                tap0_p00    <= tap[0][0];
+                tap0_p10    <= tap[0][1];
+                tap0_p01    <= tap[0][2];
+                tap0_p11    <= tap[0][3];
+                tap0_wx     <= last_lane[0][5:1];
+                tap0_wy     <= last_lane[0][10:6];
+                tap0_border <= last_lane[0][0];
+                tap1_p00    <= tap[1][0];
+                tap1_p10    <= tap[1][1];
+                tap1_p01    <= tap[1][2];
+                tap1_p11    <= tap[1][3];
+                tap1_wx     <= last_lane[1][5:1];
+                tap1_wy     <= last_lane[1][10:6];
+                tap1_border <= last_lane[1][0];
+            end
+        end
+    end
+
+endmodule
