@@ -19,7 +19,7 @@ DISTORTIONS = (-0.06, 0.0, 0.06)  # barrel, none, pincushion
 
 # rotation, zoom, k1 and a name, for meshes that leave the envelope by a growing margin
 OUTSIDE = (
-    ("rotation 5.5", 5.5, 1.0, 0.0),
+    ("rotation 8", 8.0, 1.0, 0.0),
     ("rotation 5, zoom 0.67", 5.0, 0.67, 0.0),
     ("zoom 0.6", 0.0, 0.6, 0.0),
     ("rotation 10", 10.0, 1.0, 0.0),

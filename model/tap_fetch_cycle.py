@@ -16,7 +16,6 @@ WRITE_BUFFER = 2
 PRELOAD_BEATS = 4
 ROW_WORDS = 160
 RING_WORDS = 2048
-LOOKAHEAD = 6
 
 # Clock edges after the last line beat at stage 4 for which clk_line must still tick,
 # so that a full queue and one forced write still settle.
@@ -101,7 +100,6 @@ class TapFetch:
         # statistics
         self.queue_peak = [0, 0]
         self.silent = 0
-        self.forced_writes = 0
 
     def waits(self, row, word):
         return row > self.commit_row or (row == self.commit_row and word >= self.commit_count)
@@ -198,7 +196,6 @@ class TapFetch:
             if wants_force:
                 port_next[macro] = ("w", buffer_head)
                 write_taken = True
-                self.forced_writes += 1
             elif port_next[macro] is None and buffer_head is not None and buffer_head[0] == macro:
                 port_next[macro] = ("w", buffer_head)
                 write_taken = True
@@ -549,7 +546,8 @@ def main():
     for n in rows:
         misses, peak, silent = simulate_row(cfg, n, args.camera, args.slots, args.queue, args.preload)
         inside = row_in_envelope(cfg, n, args.camera)
-        print(f"row {n}: misses {misses}, queue peak {peak}, silent {silent}, inside {inside}")
+        print(f"row {n}: beats with tap_miss {misses}, queue peak {peak}, wrong taps not flagged {silent}, "
+              f"inside the envelope {inside}")
     return 0
 
 

@@ -1,0 +1,62 @@
+export FLOW_VARIANT ?= base
+
+RESULTS := build/flow/results/ihp-sg13g2/szeged_rect/$(FLOW_VARIANT)
+LOGS := build/flow/logs/ihp-sg13g2/szeged_rect/$(FLOW_VARIANT)
+ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow
+OPENROAD := openroad -exit -no_init -threads 4
+
+RTL := $(wildcard rtl/*.sv)
+CONSTRAINTS := constraints/szeged_rect.func.sdc constraints/szeged_rect.shift.sdc
+SETTINGS := flow/common.tcl
+
+.PHONY: synth floorplan place place-detail check-floorplan check-floorplan-bad clean
+
+# SYNTHESIS
+synth: $(RESULTS)/1_2_yosys.v
+
+$(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk $(CONSTRAINTS)
+	$(ORFS) synth
+
+# FLOORPLAN
+floorplan: $(RESULTS)/2_3_pdn.odb
+
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS)
+	mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl
+
+$(RESULTS)/2_2_scan_replace.odb: $(RESULTS)/2_1_floorplan.odb flow/scan_replace.tcl
+	$(OPENROAD) -log $(LOGS)/2_2_scan_replace.log flow/scan_replace.tcl
+
+$(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan_replace.odb flow/pdn.tcl
+	$(OPENROAD) -log $(LOGS)/2_3_pdn.log flow/pdn.tcl
+
+# PLACEMENT
+place: $(RESULTS)/3_1_place_global.odb
+
+$(RESULTS)/3_1_place_global.odb: $(RESULTS)/2_3_pdn.odb flow/place_global.tcl
+	$(OPENROAD) -log $(LOGS)/3_1_place_global.log flow/place_global.tcl
+
+place-detail: $(RESULTS)/3_3_place_detail.odb
+
+$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_place_global.odb flow/scan_stitch.tcl
+	$(OPENROAD) -log $(LOGS)/3_2_scan_stitch.log flow/scan_stitch.tcl
+
+$(RESULTS)/3_3_place_detail.odb: $(RESULTS)/3_2_scan_stitch.odb flow/place_detail.tcl
+	$(OPENROAD) -log $(LOGS)/3_3_place_detail.log flow/place_detail.tcl
+
+# FLOORPLAN CHECK
+check-floorplan: $(RESULTS)/3_3_place_detail.odb scripts/check_floorplan.tcl
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Both cases must fail, each on the check that its fault belongs to.
+check-floorplan-bad: $(RESULTS)/3_3_place_detail.odb scripts/check_floorplan.tcl
+	mkdir -p $(LOGS)
+	! CHECK_SETTINGS=tests/cases/wrong_orientation.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_wrong_orientation.log
+	grep -q "^macro  *FAIL  u_band_right_even" $(LOGS)/check_wrong_orientation.log
+	$(OPENROAD) tests/cases/pin_north.tcl
+	! CHECK_PLACED_DB=$(RESULTS)/pin_north.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_pin_north.log
+	grep -q "^pins  *FAIL" $(LOGS)/check_pin_north.log
+	@echo "check-floorplan-bad: both bad inputs were rejected"
+
+clean:
+	rm -rf build/flow
