@@ -111,11 +111,12 @@ progress.
 Minimum vertical blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The next frame start must come after the end of the frame. The end follows T(799) by
+The next frame start must come after the end of the frame. When H-1+B >= 799 the end follows T(799) by
 
     E = max(0, H-1+B-799) P + L + W/2 - 1 cycles
 
-which for H = 800, B = 23, W = 1280 and P = 1280 is 30,092 cycles, 23.5 line periods. A new configuration
+which for H = 800, B = 23, W = 1280 and P = 1280 is 30,092 cycles, 23.5 line periods. A shorter frame
+ends L + W/2 - 1 cycles after T(H-1+B), before input row 799. A new configuration
 packet needs 1180 more beats after the end. The sustained 60 frames-per-second workload uses 1,416,667 cycles
 a frame, of which 1,024,000 carry pixels.
 
@@ -130,6 +131,7 @@ flagged row is seen with that row's last beat.
 event                                                      beat that causes it
 =========================================================  ===========================================
 rejected configuration packet                              its tlast beat
+configuration packet cut by a non-configuration beat       that beat
 configuration beat while a frame is active                 the first beat of that packet
 frame start while a frame is active                        the frame-start beat
 input row shorter than 1280 beats                          its tlast beat
@@ -216,14 +218,61 @@ row stopped reading V at least 120 cycles earlier.
 Preload and tap fetch
 ~~~~~~~~~~~~~~~~~~~~~
 
-At beat 1024 of input row n+B (for the rows after input row 799, at S(n) - P + 1024) the first beats of
-output row n are sent through the coordinate pipeline as preload beats. The tap fetch enters their words
-into its caches and fetches them, so that row n starts with a warm cache. The coordinate pipeline then runs
-D = 6 cycles ahead of the filters. At that lookahead point the request logic compares the words that each
-lane needs, at most two per lane and macro, with a tagged cache of words for each macro. Misses enter a
-request queue for each macro, in which a word already requested counts as a hit. A miss takes three cycles
-from the request to the crossing register, so a word that is requested at the lookahead point arrives
-three cycles before its use.
+At beat 1024 of input row n+B (for the rows after input row 799, at S(n) - P + 1024) the first four beats
+of output row n are sent through the coordinate pipeline as preload beats. The tap fetch enters their words
+into its caches and fetches them, so that row n starts with a warm cache. The first preload beat of a row
+clears every tag. The coordinate pipeline then runs D = 6 cycles ahead of the filters.
+
+Each macro has a cache of 8 word slots, tagged with (row >> 1, word). In the cycle after stage 4 the
+request logic compares the words that the two lanes need in that macro, at most four, with the tags, picks
+victims and decides the issue.
+
+- A miss takes the lowest free slot at once, so a later beat that needs the same word sees a hit.
+- A slot is free when no read is pending for it and no beat has used it for 4 cycles, so every beat in
+  flight keeps its word until its stage-10 select.
+- With the queue empty the first miss goes straight to the macro port register. Further misses join a
+  3-entry queue for the macro.
+- A request for the row being written waits while its word is at or beyond the last word written to the
+  macro, buffered words included.
+- The write buffer holds 2 words. It writes in cycles without a read, and when it is full an arriving word
+  forces a write.
+- A read loaded into the port register at edge e reaches the pin-edge register at e+1 and its slot at
+  e+2. Stage 10 takes a word that reaches the pin-edge register in the cycle before stage 10 directly from
+  that register. This bypass is needed because the third new word of one beat at a lane row change
+  would otherwise arrive one cycle late.
+- ``tap_miss`` is asserted for a line beat whose word could not be queued or had not arrived at stage 10,
+  and the row is then flagged.
+
+The line clock stays enabled until edge S(n) + W/2 + 11, one edge past stage 11 of the last beat, so that
+a full queue and a forced write settle before the gate closes.
+
+Envelope sweep
+~~~~~~~~~~~~~~
+
+We proved the envelope with a cycle model of the request logic that matches the RTL register for register
+(``model/tap_fetch_cycle.py``, swept by ``model/envelope_sweep.py``). The sweep covers rotations of -5,
+-2.5, 0, 2.5 and 5 degrees, zooms of 0.67, 0.8, 1.0, 1.25 and 1.5, barrel, no and pincushion distortion
+(k1 = -0.06, 0, +0.06), band offsets 0, 11 and 23, a lane row change at row 390, B = 0 with dx = +1023.5 at
+grid column 0 (the preload waits for the write pointer), and nine meshes outside the envelope. Every 24th
+output row is simulated, plus rows 1, 390 and 799, with input rows back to back (P = 1280), so rows
+between the samples are not covered by the sweep. The run takes about 65 s on 4 cores.
+
+==================================  ==============================
+item                                result
+==================================  ==============================
+cache slots per macro               8 (6 also gave no miss)
+miss queue per macro                3, plus the direct issue
+worst queue occupancy               2 inside, 3 outside
+mesh and band cases                 238, with 8,812 rows
+rows inside the envelope, flagged   7,544, none flagged
+rows outside the envelope, flagged  1,268, 61 flagged
+wrong taps in an unflagged row      0
+==================================  ==============================
+
+Meshes slightly outside the envelope do not miss. Rotations of 8 to 20 degrees and zooms of 0.4 to 0.6
+give no flag. Misses, each of them flagged, start at a zoom of 0.25, at a rotation of 45 degrees with a zoom
+of 0.5, and at a barrel distortion of 0.6 with a zoom of 0.5. We kept 8 slots, as planned, because the
+sweep samples rows and the two spare slots are the margin for the rows it does not simulate.
 
 Latency budget
 ~~~~~~~~~~~~~~

@@ -41,6 +41,9 @@ module rect_config (
   logic        refuse_first;
   logic        parse_beat;
   logic [10:0] index;
+  logic        width_bad;
+  logic        height_bad;
+  logic        offset_bad;
   logic        field_bad;
   logic        bad_now;
   logic        packet_good;
@@ -57,14 +60,14 @@ module rect_config (
   assign index = accept_first ? 11'd0 : beat_count;
 
   // FIELD CHECKS
-  always_comb begin
-    case (index)
-      11'd0:   field_bad = in_data[0] | (in_data < 16'd2) | (in_data > 16'(MAX_WIDTH));
-      11'd1:   field_bad = (in_data == 16'd0) | (in_data > 16'(MAX_HEIGHT));
-      11'd2:   field_bad = in_data > 16'(MAX_OFFSET);
-      default: field_bad = index == 11'(PACKET_BEATS);
-    endcase
-  end
+  assign width_bad = in_data[0] | (in_data < 16'd2) | (in_data > 16'(MAX_WIDTH));
+  assign height_bad = (in_data == 16'd0) | (in_data > 16'(MAX_HEIGHT));
+  assign offset_bad = in_data > 16'(MAX_OFFSET);
+  // Beat 1181 marks the packet bad, and the flag holds after beat_count wraps.
+  assign field_bad = ((index == 11'd0) & width_bad) |
+                     ((index == 11'd1) & height_bad) |
+                     ((index == 11'd2) & offset_bad) |
+                     (index == 11'(PACKET_BEATS));
 
   assign bad_now = (packet_bad & ~accept_first) | field_bad;
   assign packet_good = ~bad_now & (index == 11'(PACKET_BEATS - 1));
@@ -142,7 +145,8 @@ module rect_config (
 
   // MESH WRITE
   // Beat 4 onwards carries the points, four beats each, so the point and the
-  // component come straight from the beat index.
+  // component come straight from the beat index. Address and data follow every
+  // beat, and only mesh_wr_en marks the fourth beat of a point.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       point_low <= '0;
@@ -150,18 +154,17 @@ module rect_config (
       mesh_wr_addr <= '0;
       mesh_wr_data <= '0;
     end else begin
-      mesh_wr_en <= 1'b0;
-      if (parse_beat & ~bad_now & (index[10:2] != 9'd0)) begin
-        case (index[1:0])
-          2'd0: point_low[15:0] <= in_data;
-          2'd1: point_low[31:16] <= in_data;
-          2'd2: point_low[47:32] <= in_data;
-          default: begin
-            mesh_wr_en <= 1'b1;
-            mesh_wr_addr <= index[10:2] - 9'd1;
-            mesh_wr_data <= {in_data, point_low};
-          end
-        endcase
+      mesh_wr_en <= parse_beat & ~bad_now & (index[10:2] != 9'd0) & (index[1:0] == 2'd3);
+      mesh_wr_addr <= index[10:2] - 9'd1;
+      mesh_wr_data <= {in_data, point_low};
+      if (parse_beat & (index[1:0] == 2'd0)) begin
+        point_low[15:0] <= in_data;
+      end
+      if (parse_beat & (index[1:0] == 2'd1)) begin
+        point_low[31:16] <= in_data;
+      end
+      if (parse_beat & (index[1:0] == 2'd2)) begin
+        point_low[47:32] <= in_data;
       end
     end
   end

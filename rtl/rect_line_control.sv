@@ -45,7 +45,7 @@ module rect_line_control #(
   localparam int PRELOAD_BEAT = 1024;
   localparam int OUTPUT_DELAY = 10;     // stage 1 to stage 11
   localparam int SETTLE_CYCLES = 15;    // stage 11 plus margin for the tap fetch queues
-  localparam int PERIOD_BITS = 20;
+  localparam int PERIOD_BITS = 20;      // line period below 2^20 cycles
 
   // frame state
   logic                   input_open;   // input rows of the frame still counted
@@ -123,6 +123,8 @@ module rect_line_control #(
   assign row_start = real_start | timed_start;
   assign final_row = next_row == (cfg_height - 10'd1);
 
+  // A timed row has no input beats, so its pulses come from the cycle count and
+  // are loaded at S(n) - P + 768 and S(n) - P + 1024.
   assign mesh_now = ~abort & ((counted & band_row & (column == 11'(MESH_BEAT))) |
                               (timed & (count == PERIOD_BITS'(MESH_BEAT - 1))));
   assign preload_now = ~abort & ((counted & band_row & (column == 11'(PRELOAD_BEAT))) |

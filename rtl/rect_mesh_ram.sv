@@ -35,6 +35,8 @@ module rect_mesh_ram (
   );
 
   // PIN-EDGE REGISTER
+  // Load only after a read, so that the unknown output of a macro that has not
+  // been read since power-up never reaches the mesh fetch.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= 1'b0;

@@ -19,7 +19,7 @@ module szeged_rect (
 
   localparam int LANES = 2;
 
-  // RESET AND CLOCKS
+  // reset and clocks
   logic rst_sync_n;
   logic clk_line;
   logic clk_write;
@@ -151,8 +151,10 @@ module szeged_rect (
   logic [63:0] right_odd_din;
   logic [63:0] right_odd_dout;
 
+  // Scan chains are stitched by the flow, so the RTL ties the outputs low.
   assign scan_out = 8'd0;
 
+  // RESET AND CLOCKS
   rect_reset_sync u_reset (
     .clk       (clk),
     .rst_n     (rst_n),
