@@ -48,6 +48,7 @@
       "+test=envelope",
       "+test=lanes",
       "+test=outside",
+      "+test=stress",
       "+test=border",
       "+test=sizes",
       "+test=errors",

@@ -64,11 +64,15 @@ outside        x step 4 and -2 pixels in grid row 0, identity in grid row 1
 border_a/b     source points at -2 to 0 and 1278.5 to 1280.5 in x and y on all four edges
 bottom         shear over most of the frame, then the bottom edge up to y = 800 in rows 768-799
 far_right      dx of +1023.5 and +1023.97 pixels at every grid point
+corner         x step 1.5 pixels and a y zigzag of +-1/8 pixel with a lane row change every 8
+               pixels in both cameras, source rows 15 to 23 below the output row
+ramp           like corner in grid row 0, rising to an x step of 4 pixels at grid row 1
 =============  ================================================================================
 
 The corner meshes use W = 640, so that an x step of 0 (dx falling by 2048 per cell) and of 1.5 pixels
-both stay inside the 16-bit range over the whole row. Every mesh except ``outside`` is inside the
-envelope on every row of its frame.
+both stay inside the 16-bit range over the whole row. The ``corner`` and ``ramp`` meshes hold x at
+1270 pixels once the x step has reached it, so the rest of the row stays inside the image. Every mesh
+except ``outside`` and ``ramp`` is inside the envelope on every row of its frame.
 
 Runs
 ----
@@ -85,14 +89,17 @@ run                             content                                         
 ``+test=band23``                W = 320, B = 23, 800 rows with no horizontal blanking, 23 timed   1,058,659
                                 rows, bottom edge clamp and border, pixel beats after row 799,
                                 a packet during the timed rows, next frame at minimum blanking
-``+test=bands``                 B = 11, 0 and 5 with the rot5, zoom067 and zoom150 meshes, B = 0     40,789
-                                with dx near +1023.5 at grid column 0, random input gaps
+``+test=bands``                 B = 11, 0 and 5 with the rot5, zoom067 and zoom150 meshes, B = 0     46,037
+                                with dx near +1023.5 at grid column 0, random input gaps, then
+                                far_right again with a 60-cycle input pause before beat 1029
 ``+test=envelope``              the three corner meshes                                              42,986
 ``+test=lanes``                 1 degree rotation with 5% zoom, W = 1280, B = 23                     36,428
 ``+test=outside``               outside mesh, W = 256, H = 60, rows 0-53 outside the envelope        78,156
+``+test=stress``                corner mesh (H = 32) and ramp mesh (H = 64), W = 1280, B = 23,      185,468
+                                input rows back to back
 ``+test=border``                both border meshes, random input gaps                                21,063
 ``+test=sizes``                 W = 2, 6 and 1280, H = 1 and 3, next frame at minimum blanking       25,237
-``+test=errors``                every error event and collision of the interface                     74,448
+``+test=errors``                every error event and collision of the interface                     80,811
 ``+test=reset +seed=1``         resets in mid-traffic from random points                             45,286
 ``+test=reset +seed=2``         the same with other reset points and phases                          39,782
 ==============================  ==============================================================  ==========
@@ -110,6 +117,8 @@ The error run raises each event of the interface at a chosen edge:
 - frame starts during a frame at three edges before the last beat of the row in progress (one pulse for
   the abort and the flagged row), at two edges before it (row unflagged), between S(n) and the first beat,
   and with no row in progress
+- a frame start at beat 1099 of input row 0 with B = 0, after the preload of row 0 but before S(0), so
+  that the next frame finds the words of the old frame in the caches unless they were dropped
 - a frame start and a packet whose first beat falls on the edge of the last beat of the frame
 - a short row during an output row, followed by rows of any length that must be ignored
 - a long row, and a short row whose event falls on the last beat of the row in progress
@@ -126,6 +135,21 @@ throughout. After each reset the bench drives one-beat packets at E0 and E0+1, w
 and starts a good packet at E0+2, the first accepted edge. A packet cut by a reset is followed once by
 its tail, which must be rejected as a packet of the wrong length. All outputs must be low from the
 assertion of ``rst_n``.
+
+Stress
+~~~~~~
+
+The stress run first sends the corner mesh, which keeps both cameras at the worst corner of the
+envelope. Every row has 80 lane row changes per camera, and the input rows come back to back so that
+the write buffer competes with the reads in every output row. No row may be flagged.
+
+The ramp mesh then raises the x step row by row. The RTL leaves rows 1 to 42 unflagged although they are
+outside the envelope, so they must be exact, and it flags rows 43 to 63. Rows near the onset read band
+rows that were written while the write buffer of the camera was full, so a buffered word that lands at
+a wrong address is seen there.
+
+A run ``+test=mesh`` with ``+mesh``, ``+width``, ``+height``, ``+band``, ``+blanking`` and ``+gaps`` sends
+one frame of any mesh in ``tests/cases``. It is not part of the regression.
 
 Design review cases
 -------------------
@@ -158,5 +182,5 @@ whole frames, and compared that stand-in row by row with the Python model over t
 border frames (checksums of all 1610 rows equal). The bench was also seen to fail on a single wrong
 pixel bit, on a row one cycle late and on a missing error pulse.
 
-On the RTL all eleven runs pass and take about 7 s of Verilator together, 3.3 s of it in the workload
+On the RTL all twelve runs pass and take about 8 s of Verilator together, 3.8 s of it in the workload
 run. In the outside run the RTL flags rows 3 to 15 and produces every other row exactly.

@@ -1,12 +1,11 @@
 # PATHS
 set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
 set results_dir build/flow/results/ihp-sg13g2/szeged_rect/$variant
-set reports_dir build/flow/reports/ihp-sg13g2/szeged_rect/$variant
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set sdc_file constraints/szeged_rect.func.sdc
-file mkdir $results_dir $reports_dir
+file mkdir $results_dir
 
 # FLOORPLAN
 set core_utilization 0.54
@@ -31,6 +30,8 @@ set supply_layer TopMetal1
 
 # PLACEMENT
 set place_density 0.50
+# About 70% of a tile is the most that routes on Metal2 to Metal5, and the clock tree and timing
+# repair add about 15% of cell area, so a placed tile is held to 0.70 / 1.15 = 0.60.
 set density_tile 100.0
 set density_limit 0.60
 set scan_chain_count 8

@@ -113,6 +113,30 @@ foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     repair_tie_fanout -separation 2 -max_fanout 8 $library/$cell/$pin
 }
 
+# MACRO LEGALITY
+set halo [expr {round($macro_halo * $dbu)}]
+set macros [lmap {name corner orientation} [concat $band_macros $mesh_macro] {find_macro $name}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set core [$block getCoreArea]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        utl::error FLW 6 "Macro [$inst getName] lies outside the core"
+    }
+    if {[$inst getOrient] in {MX R180} && ![[$inst getMaster] getSymmetryX]} {
+        utl::error FLW 7 "Macro [$inst getName] may not be mirrored in y"
+    }
+    if {[$inst getOrient] in {MY R180} && ![[$inst getMaster] getSymmetryY]} {
+        utl::error FLW 7 "Macro [$inst getName] may not be mirrored in x"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMin] - $halo < [$other_box xMax] && [$other_box xMin] < [$box xMax] + $halo
+                && [$box yMin] - $halo < [$other_box yMax] && [$other_box yMin] < [$box yMax] + $halo} {
+            utl::error FLW 8 "Macros [$inst getName] and [$other getName] overlap within their halos"
+        }
+    }
+}
+
 # ROWS
 # The platform has no tap or endcap cells, so rows are only cut around the macros.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

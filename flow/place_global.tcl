@@ -6,9 +6,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 free_test_controls
 buffer_ports
 functional_mode
+global_connect
 
 # GLOBAL PLACEMENT
-# Timing-driven mode is left off, because its resizer pass trips over the unstitched scan flops on IHP.
+# Timing-driven mode stays off, as it must on IHP with scan flops in the netlist.
 global_placement -density $place_density -routability_driven
 
 # PIN ORDER

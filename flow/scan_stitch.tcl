@@ -61,9 +61,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     foreach item [concat $outward $inward] {
         lappend order [lindex $item 2]
     }
-    if {[lindex $order end] in $synchronizer} {
-        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    set index [expr {[llength $order] - 1}]
+    while {[lindex $order $index] in $synchronizer} {
+        incr index -1
     }
+    set tail [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $tail
     lappend chains $order
 }
 
@@ -111,4 +115,5 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     utl::report "Chain $chain: [llength $order] flops"
 }
 
+global_connect
 save_stage 3_2_scan_stitch

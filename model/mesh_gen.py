@@ -100,6 +100,23 @@ def stepped_x(start, step):
     return lambda x, y: start + step * x
 
 
+def ramp_x(start, step, knee):
+    return lambda x, y: start + step * min(x, knee)
+
+
+def growing_load(start, offset, phase, final_step, final_height):
+    """x step and zigzag height rise from 1.5 and 8 pixels at grid row 0 to the final values at grid
+    row 1, so the rows of the first grid cell leave the envelope by a growing margin."""
+
+    def mapping(x, y):
+        share = min(y / 64.0, 1.0)
+        step = 1.5 + (final_step - 1.5) * share
+        height = 8.0 + (final_height - 8.0) * share
+        return start + step * min(x, 1270.0 / step), y + offset + triangle(x + phase, 64, height)
+
+    return mapping
+
+
 # MESHES: name -> (left, right, width, height, band)
 MESHES = {
     "identity": (lambda x, y: (x, y), lambda x, y: (x, y), 1280, 800, 11),
@@ -130,6 +147,9 @@ MESHES = {
                by_grid_row(lambda x, y: (x - 0.4, y + 11.5 - (x - 160) * 0.05), 740,
                            combine(right_edge_x, bottom_frame_y)), 320, 800, 23),
     "far_right": (lambda x, y: (x + 1023.5, y), lambda x, y: (x + 1023.97, y + 0.5), 64, 4, 0),
+    "corner": (combine(ramp_x(0.0, 1.5, 832), zigzag_y(15.125)),
+               combine(ramp_x(1.7, 1.5, 832), zigzag_y(15.375, 64.0)), 1280, 32, 23),
+    "ramp": (growing_load(0.0, 3.125, 0.0, 4.0, 8.0), growing_load(1.7, 3.375, 64.0, 4.0, 8.0), 1280, 64, 23),
 }
 
 

@@ -505,12 +505,15 @@ module szeged_rect_tb;
   endtask
 
   // A row stops before the beat that would be sampled at stop_at, so that another beat can take that edge.
-  task automatic send_row(int row, int length = ROW_BEATS, bit frame_start = 1'b0, longint stop_at = 0);
+  task automatic send_row(int row, int length = ROW_BEATS, bit frame_start = 1'b0, longint stop_at = 0,
+                          int pause_column = -1, int pause_cycles = 0);
     for (int column = 0; column < length; column++) begin
       if (stop_at > 0 && driven_edge + 1 >= stop_at)
         return;
       if (column > 0)
         random_gaps();
+      if (column == pause_column)
+        idle(pause_cycles);
       drive_beat(pixel_word(row, column), {1'b0, frame_start && column == 0}, column == length - 1);
     end
   endtask
@@ -618,6 +621,14 @@ module szeged_rect_tb;
     configure_and_run(1280, 2, 0, "zoom067");
     configure_and_run(1280, 2, 5, "zoom150");
     configure_and_run(64, 4, 0, "far_right");
+
+    // The preload of each row waits on word 128, which is held back by a pause in the input
+    gap_percent = 0;
+    send_packet(64, 3, 0, 8'h4B, "far_right");
+    new_frame();
+    for (int r = 0; r < 3; r++)
+      send_row(r, ROW_BEATS, r == 0, 0, 1029, 60);
+    wait_frame_done();
   endtask
 
   task automatic test_envelope();
@@ -628,6 +639,16 @@ module szeged_rect_tb;
 
   task automatic test_lanes();
     configure_and_run(1280, 4, 23, "lanes");
+  endtask
+
+  // The corner mesh stays inside the envelope at its worst corner and must never be flagged. The ramp
+  // mesh then overloads the band macros more with every row, so unflagged rows near the onset and the
+  // band rows written while the write buffer was full are checked.
+  task automatic test_stress();
+    configure_and_run(1280, 32, 23, "corner");
+    configure_and_run(1280, 64, 23, "ramp");
+    $display("stress: %0d rows outside the envelope, flagged rows:%s%s", rows_outside, flagged_list,
+             rows_flagged > 64 ? " ..." : "");
   endtask
 
   task automatic test_outside();
@@ -717,6 +738,14 @@ module szeged_rect_tb;
     idle(1);
     at = row_last_edge(1) + 10;
     frame_start_at(at, 2);
+    send_rows(0, 4);
+    wait_frame_done();
+
+    // Frame start after the preload of row 0 but before its start, so the new frame must not reuse
+    // the words cached for the old one
+    new_frame();
+    send_row(0, ROW_BEATS, 1'b1, driven_edge + 1100);
+    new_frame();
     send_rows(0, 4);
     wait_frame_done();
 
@@ -841,6 +870,23 @@ module szeged_rect_tb;
     wait_frame_done();
   endtask
 
+  task automatic test_mesh();
+    string mesh = "identity";
+    int width = 1280;
+    int height = 4;
+    int band = 0;
+    int blanking = 0;
+    void'($value$plusargs("mesh=%s", mesh));
+    void'($value$plusargs("width=%d", width));
+    void'($value$plusargs("height=%d", height));
+    void'($value$plusargs("band=%d", band));
+    void'($value$plusargs("blanking=%d", blanking));
+    void'($value$plusargs("gaps=%d", gap_percent));
+    configure_and_run(width, height, band, mesh, blanking);
+    $display("%s: %0d rows outside the envelope, flagged rows:%s%s", mesh, rows_outside, flagged_list,
+             rows_flagged > 64 ? " ..." : "");
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -868,10 +914,12 @@ module szeged_rect_tb;
       "envelope": test_envelope();
       "lanes": test_lanes();
       "outside": test_outside();
+      "stress": test_stress();
       "border": test_border();
       "sizes": test_sizes();
       "errors": test_errors();
       "reset": test_reset();
+      "mesh": test_mesh();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_frame_done();
