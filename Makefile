@@ -9,7 +9,14 @@ RTL := $(wildcard rtl/*.sv)
 CONSTRAINTS := constraints/szeged_rect.func.sdc constraints/szeged_rect.shift.sdc
 SETTINGS := flow/common.tcl
 
-.PHONY: synth floorplan place place-detail check-floorplan check-floorplan-bad clean
+.PHONY: test synth floorplan place place-detail early check-floorplan check-floorplan-bad clean
+
+SIGNOFF_JOBS ?= 4
+
+# FUNCTION
+test:
+	signoff run signoff/szeged_rect.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
 
 # SYNTHESIS
 synth: $(RESULTS)/1_2_yosys.v
@@ -43,6 +50,10 @@ $(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_place_global.odb flow/scan_stitch
 
 $(RESULTS)/3_3_place_detail.odb: $(RESULTS)/3_2_scan_stitch.odb flow/place_detail.tcl
 	$(OPENROAD) -log $(LOGS)/3_3_place_detail.log flow/place_detail.tcl
+
+# EARLY SIGN-OFF
+early: $(RESULTS)/3_3_place_detail.odb
+	signoff run signoff/szeged_rect.toml --early $(RESULTS)/3_3_place_detail.odb -j $(SIGNOFF_JOBS)
 
 # FLOORPLAN CHECK
 check-floorplan: $(RESULTS)/3_3_place_detail.odb scripts/check_floorplan.tcl

@@ -1,0 +1,18 @@
+
+# VIEW
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+if {![info exists ::env(LAYOUT_ROUTING)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+}
+
+# A resolution of one micron for every 1.2 pixels keeps the picture near 2500 pixels wide.
+save_image -resolution 1.2 $::env(LAYOUT_PNG)
