@@ -29,9 +29,13 @@ module rect_coord #(
     localparam logic LANE_BIT = 1'(LANE);
 
     // STAGE 2 BEAT COPY
+    // Each interpolator has its own weight register, because flat synthesis
+    // would otherwise merge the copies of all lanes into one heavily loaded flop.
     logic       beat2_valid;
     logic       beat2_preload;
     logic [9:0] beat2_index;
+    logic [4:0] weight_dx;
+    logic [4:0] weight_dy;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -47,18 +51,36 @@ module rect_coord #(
         end
     end
 
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            weight_dx <= '0;
+        else if (beat_valid)
+            weight_dx <= beat_index[4:0];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            weight_dy <= '0;
+        else if (beat_valid)
+            weight_dy <= beat_index[4:0];
+    end
+
     // STAGE 3 HORIZONTAL INTERPOLATION
-    logic [5:0]         fx;
+    logic [5:0]         fx_dx;
+    logic [5:0]         fx_dy;
     logic signed [22:0] slope_dx;
     logic signed [22:0] slope_dy;
     logic signed [29:0] numerator_dx;
     logic signed [29:0] numerator_dy;
 
-    assign fx = {beat2_index[4:0], LANE_BIT};
+    assign fx_dx = {weight_dx, LANE_BIT};
+    assign fx_dy = {weight_dy, LANE_BIT};
     assign slope_dx = 23'(v_dx1) - 23'(v_dx0);
     assign slope_dy = 23'(v_dy1) - 23'(v_dy0);
-    assign numerator_dx = $signed({{2{v_dx0[21]}}, v_dx0, 6'b0}) + $signed({1'b0, fx}) * slope_dx + 30'sd2048;
-    assign numerator_dy = $signed({{2{v_dy0[21]}}, v_dy0, 6'b0}) + $signed({1'b0, fx}) * slope_dy + 30'sd2048;
+    assign numerator_dx = $signed({{2{v_dx0[21]}}, v_dx0, 6'b0}) + $signed({1'b0, fx_dx}) * slope_dx + 30'sd2048;
+    assign numerator_dy = $signed({{2{v_dy0[21]}}, v_dy0, 6'b0}) + $signed({1'b0, fx_dy}) * slope_dy + 30'sd2048;
 
     logic               beat3_valid;
     logic               beat3_preload;

@@ -114,7 +114,6 @@ module rect_mesh_fetch (
     // DIFFERENCE STAGE
     logic               product_valid;
     logic [1:0]         product_component;
-    logic [4:0]         product_column;
     logic signed [15:0] product_top;
     logic signed [16:0] product_difference;
 
@@ -122,14 +121,12 @@ module rect_mesh_fetch (
         if (!rst_n) begin
             product_valid      <= 1'b0;
             product_component  <= '0;
-            product_column     <= '0;
             product_top        <= '0;
             product_difference <= '0;
         end else begin
             product_valid <= busy && column != 5'd0 && phase < 3'd4;
             if (busy && column != 5'd0 && phase < 3'd4) begin
                 product_component  <= phase[1:0];
-                product_column     <= column - 5'd1;
                 product_top        <= top_value;
                 product_difference <= 17'(bottom_value) - 17'(top_value);
             end
@@ -145,95 +142,92 @@ module rect_mesh_fetch (
     assign weighted_difference = $signed({1'b0, row_fy}) * product_difference;
     assign vertical_sum = top_scaled + weighted_difference;
 
-    // The sum is registered before the register file because every bit fans
-    // out to 84 entries.
-    logic               result_valid;
-    logic [1:0]         result_component;
-    logic [4:0]         result_column;
+    // COLUMN ADVANCE
+    // Beats of a row come with consecutive indices from 0. The read port takes
+    // V(j) and V(j+1) from entries 1 and 2 when a beat enters column j > 0, and
+    // the chains move by one column on the next edge.
+    logic [4:0] read_column;
+    logic       column_entry;
+    logic       row_advance;
+
+    assign read_column = beat_index[9:5];
+    assign column_entry = beat_valid && beat_index[4:0] == 5'd0;
+    assign row_advance = column_entry && read_column != 5'd0;
+
+    // RESULT STAGE
     logic signed [21:0] result_value;
+    logic [3:0]         shift;  // one chain enable per component
 
     always_ff @(posedge clk_mesh or negedge rst_n) begin
-        if (!rst_n) begin
-            result_valid     <= 1'b0;
-            result_component <= '0;
-            result_column    <= '0;
-            result_value     <= '0;
-        end else begin
-            result_valid <= product_valid;
-            if (product_valid) begin
-                result_component <= product_component;
-                result_column    <= product_column;
-                result_value     <= vertical_sum[21:0];
-            end
+        if (!rst_n)
+            result_value <= '0;
+        else if (product_valid)
+            result_value <= vertical_sum[21:0];
+    end
+
+    for (genvar c = 0; c < 4; c++) begin : g_shift
+        always_ff @(posedge clk_mesh or negedge rst_n) begin
+            if (!rst_n)
+                shift[c] <= 1'b0;
+            else
+                shift[c] <= (product_valid && product_component == 2'(c)) || row_advance;
         end
     end
 
     // V REGISTER FILE
+    // Results of one component enter at column 20 in column order, so after a
+    // fetch entry j of each chain holds V(j). Loading by shift keeps one
+    // enable mux per bit and no write decode.
     logic signed [21:0] vertical [4][COLUMNS];
+    logic signed [21:0] next [4][COLUMNS];
+
+    for (genvar c = 0; c < 4; c++) begin : g_next
+        for (genvar j = 0; j < COLUMNS - 1; j++) begin : g_column
+            assign next[c][j] = vertical[c][j + 1];
+        end
+        assign next[c][COLUMNS - 1] = result_value;
+    end
 
     for (genvar c = 0; c < 4; c++) begin : g_component
         for (genvar j = 0; j < COLUMNS; j++) begin : g_column
             always_ff @(posedge clk_mesh or negedge rst_n) begin
                 if (!rst_n)
                     vertical[c][j] <= '0;
-                else if (result_valid && result_component == 2'(c) && result_column == 5'(j))
-                    vertical[c][j] <= result_value;
+                else if (shift[c])
+                    vertical[c][j] <= next[c][j];
             end
         end
     end
 
-    assign clock_request = mesh_start | busy | product_valid | result_valid;
+    assign clock_request = mesh_start | busy | product_valid | (|shift) | row_advance;
 
     // READ PORT
-    // Beats of a row come with consecutive indices from 0, so V(j) is the
-    // previous V(j+1) whenever a beat enters a new grid column, and only V(j+1)
-    // needs a full column mux. Beats of one row stay below column 20.
-    logic [4:0]         read_column;
-    logic               column_entry;
+    logic signed [21:0] near [4];
     logic signed [21:0] far [4];
 
-    assign read_column = beat_index[9:5];
-    assign column_entry = beat_index[4:0] == 5'd0;
-
-    always_comb begin
-        for (int c = 0; c < 4; c++) begin
-            far[c] = '0;
-            for (int j = 0; j < COLUMNS - 1; j++) begin
-                if (read_column == 5'(j))
-                    far[c] = far[c] | vertical[c][j + 1];
-            end
-        end
+    for (genvar c = 0; c < 4; c++) begin : g_read
+        assign near[c] = read_column == 5'd0 ? vertical[c][0] : vertical[c][1];
+        assign far[c] = read_column == 5'd0 ? vertical[c][1] : vertical[c][2];
     end
 
     always_ff @(posedge clk_line or negedge rst_n) begin
         if (!rst_n) begin
             v_left_dx0  <= '0;
-            v_left_dy0  <= '0;
-            v_right_dx0 <= '0;
-            v_right_dy0 <= '0;
-        end else if (beat_valid && read_column == 5'd0) begin
-            v_left_dx0  <= vertical[0][0];
-            v_left_dy0  <= vertical[1][0];
-            v_right_dx0 <= vertical[2][0];
-            v_right_dy0 <= vertical[3][0];
-        end else if (beat_valid && column_entry) begin
-            v_left_dx0  <= v_left_dx1;
-            v_left_dy0  <= v_left_dy1;
-            v_right_dx0 <= v_right_dx1;
-            v_right_dy0 <= v_right_dy1;
-        end
-    end
-
-    always_ff @(posedge clk_line or negedge rst_n) begin
-        if (!rst_n) begin
             v_left_dx1  <= '0;
+            v_left_dy0  <= '0;
             v_left_dy1  <= '0;
+            v_right_dx0 <= '0;
             v_right_dx1 <= '0;
+            v_right_dy0 <= '0;
             v_right_dy1 <= '0;
-        end else if (beat_valid) begin
+        end else if (column_entry) begin
+            v_left_dx0  <= near[0];
             v_left_dx1  <= far[0];
+            v_left_dy0  <= near[1];
             v_left_dy1  <= far[1];
+            v_right_dx0 <= near[2];
             v_right_dx1 <= far[2];
+            v_right_dy0 <= near[3];
             v_right_dy1 <= far[3];
         end
     end

@@ -14,5 +14,5 @@ if {![info exists ::env(LAYOUT_ROUTING)]} {
     gui::set_display_controls "Shape Types/Routing/*" visible false
 }
 
-# A resolution of one micron for every 1.2 pixels keeps the picture near 2500 pixels wide.
-save_image -resolution 1.2 $::env(LAYOUT_PNG)
+# Three microns a pixel keeps the picture near 1000 pixels wide.
+save_image -resolution 3 $::env(LAYOUT_PNG)
