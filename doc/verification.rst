@@ -67,12 +67,13 @@ far_right      dx of +1023.5 and +1023.97 pixels at every grid point
 corner         x step 1.5 pixels and a y zigzag of +-1/8 pixel with a lane row change every 8
                pixels in both cameras, source rows 15 to 23 below the output row
 ramp           like corner in grid row 0, rising to an x step of 4 pixels at grid row 1
+ramp_zigzag    like ramp, rising to an x step of 3 pixels and a zigzag of 16 pixels per cell
 =============  ================================================================================
 
 The corner meshes use W = 640, so that an x step of 0 (dx falling by 2048 per cell) and of 1.5 pixels
 both stay inside the 16-bit range over the whole row. The ``corner`` and ``ramp`` meshes hold x at
 1270 pixels once the x step has reached it, so the rest of the row stays inside the image. Every mesh
-except ``outside`` and ``ramp`` is inside the envelope on every row of its frame.
+except ``outside`` and the two ramps is inside the envelope on every row of its frame.
 
 Runs
 ----
@@ -95,8 +96,8 @@ run                             content                                         
 ``+test=envelope``              the three corner meshes                                              42,986
 ``+test=lanes``                 1 degree rotation with 5% zoom, W = 1280, B = 23                     36,428
 ``+test=outside``               outside mesh, W = 256, H = 60, rows 0-53 outside the envelope        78,156
-``+test=stress``                corner mesh (H = 32) and ramp mesh (H = 64), W = 1280, B = 23,      185,468
-                                input rows back to back
+``+test=stress``                corner mesh (H = 32), then ramp and ramp_zigzag (H = 64),           298,667
+                                W = 1280, B = 23, input rows back to back
 ``+test=border``                both border meshes, random input gaps                                21,063
 ``+test=sizes``                 W = 2, 6 and 1280, H = 1 and 3, next frame at minimum blanking       25,237
 ``+test=errors``                every error event and collision of the interface                     80,811
@@ -143,10 +144,12 @@ The stress run first sends the corner mesh, which keeps both cameras at the wors
 envelope. Every row has 80 lane row changes per camera, and the input rows come back to back so that
 the write buffer competes with the reads in every output row. No row may be flagged.
 
-The ramp mesh then raises the x step row by row. The RTL leaves rows 1 to 42 unflagged although they are
-outside the envelope, so they must be exact, and it flags rows 43 to 63. Rows near the onset read band
-rows that were written while the write buffer of the camera was full, so a buffered word that lands at
-a wrong address is seen there.
+The two ramp meshes then raise the load row by row. The RTL flags rows 43 to 63 of ramp and rows 53, 56
+to 58 and 60 to 62 of ramp_zigzag. Every other row of both frames is outside the envelope but
+unflagged, so it must be exact. Rows near the onset read band rows that were written while the write
+buffer of the camera was full, so a buffered word that lands at a wrong address is seen there. In
+ramp_zigzag three or more words of one macro often miss in one cycle while most slots are busy, so a
+slot given to two words is seen as well.
 
 A run ``+test=mesh`` with ``+mesh``, ``+width``, ``+height``, ``+band``, ``+blanking`` and ``+gaps`` sends
 one frame of any mesh in ``tests/cases``. It is not part of the regression.
@@ -183,4 +186,34 @@ border frames (checksums of all 1610 rows equal). The bench was also seen to fai
 pixel bit, on a row one cycle late and on a missing error pulse.
 
 On the RTL all twelve runs pass and take about 8 s of Verilator together, 3.8 s of it in the workload
-run. In the outside run the RTL flags rows 3 to 15 and produces every other row exactly.
+run and 0.8 s in the stress run. In the outside run the RTL flags rows 3 to 15 and produces every other row exactly.
+
+Mutants
+-------
+
+The last mutant check on these runs caught 23 of 30 mutants over all modules (one proved equivalent,
+one set aside) and 14 of 20 in control logic. The control bar is met and the bar over all modules is
+not. The errors run catches the lost tap flush after an abort, because the next frame then reads the
+words cached for the old one. The stress run catches the write buffer entry that keeps a stale
+address and the victim search that gives one slot to two words.
+
+We found no input that shows the other survivors at the outputs. The reasons are these:
+
+- Taking the highest free slot instead of the lowest (left even and left odd victim search) only
+  renames the slots. Beats differ only in the data of a failed read, and such a row is flagged.
+- Bit 4 of byte 0 in the right write packer toggles on every write beat that holds it. Byte 0 is held
+  for exactly six write beats before its word is pushed, so the pushed word is unchanged.
+- Loading the mesh pin-edge register in every cycle takes the same value, because the macro output
+  changes only after a read.
+- A word entered twice into the right even cache (tag compare with row bit 5 lost, or the lane 1
+  duplicate test lost) costs a read but never gives a wrong tap. The second case needs a negative x
+  step, which is outside the envelope.
+- A slot that is never free, stays busy, or is free only every other cycle leaves 7 slots. In the
+  cycle model row 20 of the corner mesh has no miss even with 4 slots, so the loss shows only outside
+  the envelope, where every miss is flagged.
+- Without the armed state the line clock stops between the preload and the row start. A preload read
+  that waits on the write pointer is then repeated by the free-running port and reaches its slot at
+  the first line-clock edge of the row, before any beat uses it.
+- The stale address of a lane 0 word queued at position 2 of the right odd queue, the ignored pending
+  bit of the right even macro and the stuck bit 7 of a buffered word index need a late or early read
+  in a row that is otherwise unflagged. The ramp meshes and a right-camera ramp did not give one.

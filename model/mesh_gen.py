@@ -150,6 +150,8 @@ MESHES = {
     "corner": (combine(ramp_x(0.0, 1.5, 832), zigzag_y(15.125)),
                combine(ramp_x(1.7, 1.5, 832), zigzag_y(15.375, 64.0)), 1280, 32, 23),
     "ramp": (growing_load(0.0, 3.125, 0.0, 4.0, 8.0), growing_load(1.7, 3.375, 64.0, 4.0, 8.0), 1280, 64, 23),
+    "ramp_zigzag": (growing_load(0.0, 3.125, 0.0, 3.0, 16.0), growing_load(1.7, 3.375, 64.0, 3.0, 16.0),
+                    1280, 64, 23),
 }
 
 

@@ -641,12 +641,12 @@ module szeged_rect_tb;
     configure_and_run(1280, 4, 23, "lanes");
   endtask
 
-  // The corner mesh stays inside the envelope at its worst corner and must never be flagged. The ramp
-  // mesh then overloads the band macros more with every row, so unflagged rows near the onset and the
-  // band rows written while the write buffer was full are checked.
+  // Worst corner of the envelope, then two loads that rise past it row by row. Unflagged rows outside the
+  // envelope must still be exact, which checks the rows near the onset of the misses.
   task automatic test_stress();
     configure_and_run(1280, 32, 23, "corner");
     configure_and_run(1280, 64, 23, "ramp");
+    configure_and_run(1280, 64, 23, "ramp_zigzag");
     $display("stress: %0d rows outside the envelope, flagged rows:%s%s", rows_outside, flagged_list,
              rows_flagged > 64 ? " ..." : "");
   endtask
@@ -895,6 +895,7 @@ module szeged_rect_tb;
     case (test_name)
       "workload": cycle_limit = 1500000;
       "band23": cycle_limit = 1150000;
+      "stress": cycle_limit = 400000;
       default: cycle_limit = 200000;
     endcase
 
