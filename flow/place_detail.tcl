@@ -10,6 +10,13 @@ repair_design
 global_connect
 functional_mode
 
+# SETUP REPAIR
+# Placed timing is judged before the clock tree, so setup is repaired here on ideal clocks. Hold
+# waits for the tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -max_passes 10
+global_connect
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

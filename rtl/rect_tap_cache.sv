@@ -84,19 +84,22 @@ module rect_tap_cache #(
     logic [SLOT_BITS-1:0] read2_slot;
 
     // CANDIDATE WORDS
+    // yb is ya or ya + 1, so the row of this parity that a lane needs is yb in the even macro and
+    // ya in the odd macro. That keeps the parity select out of the tag compare.
     logic       need0;
     logic       need1;
     logic [9:0] row0;
     logic [9:0] row1;
 
-    assign need0 = look0_valid & ~look0_border & ~flush & (look0_ya[0] == PARITY | look0_yb[0] == PARITY);
-    assign need1 = look1_valid & ~look1_border & ~flush & (look1_ya[0] == PARITY | look1_yb[0] == PARITY);
-    assign row0 = (look0_ya[0] == PARITY) ? look0_ya : look0_yb;
-    assign row1 = (look1_ya[0] == PARITY) ? look1_ya : look1_yb;
+    assign need0 = look0_valid & ~look0_border & (look0_ya[0] == PARITY | look0_yb[0] == PARITY);
+    assign need1 = look1_valid & ~look1_border & (look1_ya[0] == PARITY | look1_yb[0] == PARITY);
+    assign row0 = PARITY ? {look0_ya[9:1], 1'b1} : {look0_yb[9:1], 1'b0};
+    assign row1 = PARITY ? {look1_ya[9:1], 1'b1} : {look1_yb[9:1], 1'b0};
 
     logic [9:0]  cand_row [4];
     logic [7:0]  cand_word [4];
     logic [3:0]  cand_valid;
+    logic        same_rows;
     logic        same_1a_0a;
     logic        same_1a_0b;
     logic        same_1b_0a;
@@ -111,10 +114,11 @@ module rect_tap_cache #(
     assign cand_word[2] = look1_xa_word;
     assign cand_word[3] = look1_xb_word;
 
-    assign same_1a_0a = need0 & row1 == row0 & cand_word[2] == cand_word[0];
-    assign same_1a_0b = need0 & row1 == row0 & cand_word[2] == cand_word[1];
-    assign same_1b_0a = need0 & row1 == row0 & cand_word[3] == cand_word[0];
-    assign same_1b_0b = need0 & row1 == row0 & cand_word[3] == cand_word[1];
+    assign same_rows = need0 & row1[9:1] == row0[9:1];
+    assign same_1a_0a = same_rows & cand_word[2] == cand_word[0];
+    assign same_1a_0b = same_rows & cand_word[2] == cand_word[1];
+    assign same_1b_0a = same_rows & cand_word[3] == cand_word[0];
+    assign same_1b_0b = same_rows & cand_word[3] == cand_word[1];
 
     assign cand_valid[0] = need0;
     assign cand_valid[1] = need0 & cand_word[1] != cand_word[0];
@@ -122,6 +126,8 @@ module rect_tap_cache #(
     assign cand_valid[3] = need1 & cand_word[3] != cand_word[2] & ~same_1b_0a & ~same_1b_0b;
 
     // TAG COMPARE
+    // A word named twice in a beat matches the same slot both times, so hit_any only needs the lane
+    // enables and the duplicate checks join later at miss. At most one slot holds a word.
     logic [SLOTS-1:0]     hit_vector [4];
     logic [3:0]           hit;
     logic [3:0]           miss;
@@ -133,11 +139,9 @@ module rect_tap_cache #(
         for (int c = 0; c < 4; c++) begin
             hit_slot[c] = '0;
             for (int s = 0; s < SLOTS; s++) begin
-                hit_vector[c][s] = cand_valid[c] & tag_valid[s] & ~invalidate
+                hit_vector[c][s] = (c < 2 ? need0 : need1) & tag_valid[s] & ~invalidate
                                  & tag_row[s] == cand_row[c][9:1] & tag_word[s] == cand_word[c];
-                if (hit_vector[c][s]) begin
-                    hit_slot[c] = SLOT_BITS'(s);
-                end
+                hit_slot[c] = hit_slot[c] | (hit_vector[c][s] ? SLOT_BITS'(s) : '0);
             end
             hit[c] = |hit_vector[c];
             miss[c] = cand_valid[c] & ~hit[c];
@@ -156,64 +160,138 @@ module rect_tap_cache #(
         end
     end
 
-    // ISSUE DECISION
-    logic                 queue_empty;
-    logic                 head_wait;
-    logic                 pop;
-    logic                 direct;
-    logic [SLOTS-1:0]     free;
-    logic [1:0]           first_miss;
-    logic                 any_miss;
-    logic [2:0]           limit;
-
-    assign queue_empty = queue_count == '0;
-    assign head_wait = queue_row[0] > commit_row | (queue_row[0] == commit_row & queue_word[0] >= commit_count);
-    assign pop = ~queue_empty & ~head_wait & ~write_force & ~flush;
+    // MISS ORDER
+    // order[q] marks the candidate that is the q-th miss of the beat.
+    logic [1:0] miss_rank [4];
+    logic [3:0] order [4];
+    logic [3:0] miss_count;   // thermometer, bit q set for more than q misses
+    logic [9:0] order_row [4];
+    logic [7:0] order_word [4];
+    logic [10:0] order_addr [4];
+    logic       first_wait;
 
     always_comb begin
+        miss_rank[0] = 2'd0;
+        for (int c = 1; c < 4; c++) begin
+            miss_rank[c] = miss_rank[c-1] + 2'(miss[c-1]);
+        end
+        for (int q = 0; q < 4; q++) begin
+            order_row[q] = '0;
+            order_word[q] = '0;
+            order_addr[q] = '0;
+            for (int c = 0; c < 4; c++) begin
+                order[q][c] = miss[c] & miss_rank[c] == 2'(q);
+                order_row[q] = order_row[q] | (order[q][c] ? cand_row[c] : '0);
+                order_word[q] = order_word[q] | (order[q][c] ? cand_word[c] : '0);
+                order_addr[q] = order_addr[q] | (order[q][c] ? cand_addr[c] : '0);
+            end
+            miss_count[q] = |order[q];
+        end
+        first_wait = |(order[0] & cand_wait);
+    end
+
+    // FREE SLOT RANKS
+    // rank[q] marks the q-th lowest free slot, which is the victim of the q-th miss. The number of
+    // free slots below each slot is a saturating thermometer count built as a tree of pairs and quads.
+    logic [SLOTS-1:0]     free;
+    logic [SLOTS-1:0]     rank [4];
+    logic [SLOT_BITS-1:0] rank_slot [4];
+    logic [3:0]           rank_found;
+
+    function automatic logic [3:0] merge_count(input logic [3:0] a, input logic [3:0] b);
+        logic [4:0] x;
+        logic [4:0] y;
+        logic [3:0] sum;
+
+        x = {a, 1'b1};
+        y = {b, 1'b1};
+        for (int k = 1; k <= 4; k++) begin
+            sum[k-1] = 1'b0;
+            for (int i = 0; i <= k; i++) begin
+                sum[k-1] = sum[k-1] | (x[i] & y[k-i]);
+            end
+        end
+        return sum;
+    endfunction
+
+    always_comb begin
+        logic [3:0] single [8];
+        logic [3:0] pair [4];
+        logic [3:0] quad [2];
+
         for (int s = 0; s < SLOTS; s++) begin
             free[s] = ~pending[s] & busy[s] == 3'd0 & ~hit_any[s];
         end
-        any_miss = |miss;
-        first_miss = 2'd3;
-        for (int c = 3; c >= 0; c--) begin
-            if (miss[c]) begin
-                first_miss = 2'(c);
+        for (int s = 0; s < 8; s++) begin
+            single[s] = {3'b0, s < SLOTS ? free[s % SLOTS] : 1'b0};
+        end
+        for (int i = 0; i < 4; i++) begin
+            pair[i] = merge_count(single[2*i], single[2*i+1]);
+        end
+        quad[0] = merge_count(pair[0], pair[1]);
+        quad[1] = merge_count(pair[2], pair[3]);
+        for (int q = 0; q < 4; q++) begin
+            rank[q] = '0;
+            rank_slot[q] = '0;
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+            logic [3:0] below;
+
+            below = 4'b0;
+            if (s >= 4) begin
+                below = quad[0];
             end
+            if ((s & 2) != 0) begin
+                below = merge_count(below, pair[(s >> 1) & 2]);
+            end
+            if ((s & 1) != 0) begin
+                below = merge_count(below, single[s & 6]);
+            end
+            rank[0][s] = free[s] & ~below[0];
+            rank[1][s] = free[s] & below[0] & ~below[1];
+            rank[2][s] = free[s] & below[1] & ~below[2];
+            rank[3][s] = free[s] & below[2] & ~below[3];
+            for (int q = 0; q < 4; q++) begin
+                rank_slot[q] = rank_slot[q] | (rank[q][s] ? SLOT_BITS'(s) : '0);
+            end
+        end
+        rank_found = merge_count(quad[0], quad[1]);
+    end
+
+    // ISSUE DECISION
+    // Flush only acts at the register inputs, so that it stays out of the compare and allocation cone.
+    logic       queue_empty;
+    logic       head_wait;
+    logic       pop;
+    logic       direct;
+    logic [3:0] within_limit;
+    logic [3:0] allocated;   // per miss, in miss order
+
+    assign queue_empty = queue_count == '0;
+    assign head_wait = queue_row[0] > commit_row | (queue_row[0] == commit_row & queue_word[0] >= commit_count);
+    assign pop = ~queue_empty & ~head_wait & ~write_force;
+    assign direct = queue_empty & miss_count[0] & rank_found[0] & ~first_wait & ~write_force;
+
+    always_comb begin
+        for (int q = 0; q < 4; q++) begin
+            if (queue_empty) begin
+                within_limit[q] = q < QUEUE_DEPTH | direct;
+            end else begin
+                within_limit[q] = q + 32'(queue_count) < QUEUE_DEPTH + 32'(pop);
+            end
+            allocated[q] = miss_count[q] & rank_found[q] & within_limit[q];
         end
     end
 
-    assign direct = queue_empty & any_miss & (|free) & ~cand_wait[first_miss] & ~write_force & ~flush;
-    assign limit = queue_empty ? 3'(QUEUE_DEPTH) + 3'(direct) : 3'(QUEUE_DEPTH) - 3'(queue_count) + 3'(pop);
-
     // ALLOCATION
-    logic [3:0]           allocated;
-    logic [SLOT_BITS-1:0] victim [4];
-    logic [SLOTS-1:0]     victim_used;
-    logic [SLOTS-1:0]     remaining;
-    logic [2:0]           accepted;
-    logic                 found;
+    logic [SLOTS-1:0] take [4];
+    logic [SLOTS-1:0] victim_used;
 
     always_comb begin
-        remaining = free;
         victim_used = '0;
-        accepted = '0;
-        for (int c = 0; c < 4; c++) begin
-            victim[c] = '0;
-            allocated[c] = 1'b0;
-            found = 1'b0;
-            for (int s = 0; s < SLOTS; s++) begin
-                if (remaining[s] & ~found) begin
-                    victim[c] = SLOT_BITS'(s);
-                    found = 1'b1;
-                end
-            end
-            if (miss[c] & found & accepted < limit) begin
-                allocated[c] = 1'b1;
-                remaining[victim[c]] = 1'b0;
-                victim_used[victim[c]] = 1'b1;
-                accepted = accepted + 3'd1;
-            end
+        for (int q = 0; q < 4; q++) begin
+            take[q] = allocated[q] ? rank[q] : '0;
+            victim_used = victim_used | take[q];
         end
     end
 
@@ -223,8 +301,8 @@ module rect_tap_cache #(
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin
-            cand_slot[c] = hit[c] ? hit_slot[c] : victim[c];
-            cand_fail[c] = miss[c] & ~allocated[c];
+            cand_slot[c] = hit[c] ? hit_slot[c] : rank_slot[miss_rank[c]];
+            cand_fail[c] = miss[c] & ~allocated[miss_rank[c]];
         end
     end
 
@@ -262,13 +340,14 @@ module rect_tap_cache #(
     // MACRO PORT
     // The direct path takes the first miss to the port in the cycle after stage 4, because a
     // third word of one beat only arrives in time for stage 10 when its request leaves then.
+    // Address, data and slot load in every cycle, because the macro ignores them while men is low.
     logic                 read_go;
     logic [SLOT_BITS-1:0] read_slot;
     logic [10:0]          read_addr;
 
-    assign read_go = pop | direct;
-    assign read_slot = pop ? queue_slot[0] : victim[first_miss];
-    assign read_addr = pop ? queue_addr[0] : cand_addr[first_miss];
+    assign read_go = (pop | direct) & ~flush;
+    assign read_slot = pop ? queue_slot[0] : rank_slot[0];
+    assign read_addr = pop ? queue_addr[0] : order_addr[0];
     assign write_taken = write_force | (~read_go & write_ready);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -280,16 +359,12 @@ module rect_tap_cache #(
             din       <= '0;
             port_slot <= '0;
         end else begin
-            men <= write_taken | read_go;
-            wen <= write_taken;
-            ren <= ~write_taken & read_go;
-            if (write_taken) begin
-                addr <= write_addr;
-                din  <= write_data;
-            end else if (read_go) begin
-                addr      <= read_addr;
-                port_slot <= read_slot;
-            end
+            men       <= write_taken | read_go;
+            wen       <= write_taken;
+            ren       <= ~write_taken & read_go;
+            addr      <= write_taken ? write_addr : read_addr;
+            din       <= write_data;
+            port_slot <= read_slot;
         end
     end
 
@@ -312,38 +387,42 @@ module rect_tap_cache #(
     assign arrive_slot = read2_slot;
 
     // QUEUE UPDATE
+    // Entry p behind the kept ones takes the miss of order p - kept, or p + 1 after a direct issue,
+    // whether or not that miss was allocated, because queue_count alone tells which entries are valid.
     logic [SLOT_BITS-1:0]  next_slot [QUEUE_DEPTH];
     logic [10:0]           next_addr [QUEUE_DEPTH];
     logic [9:0]            next_row [QUEUE_DEPTH];
     logic [7:0]            next_word [QUEUE_DEPTH];
-    logic [COUNT_BITS:0]   fill;
+    logic [COUNT_BITS:0]   kept;
+    logic [COUNT_BITS:0]   next_count;
 
     always_comb begin
-        for (int p = 0; p < QUEUE_DEPTH; p++) begin
-            if (pop & p < QUEUE_DEPTH - 1) begin
-                next_slot[p] = queue_slot[p+1];
-                next_addr[p] = queue_addr[p+1];
-                next_row[p]  = queue_row[p+1];
-                next_word[p] = queue_word[p+1];
-            end else begin
-                next_slot[p] = queue_slot[p];
-                next_addr[p] = queue_addr[p];
-                next_row[p]  = queue_row[p];
-                next_word[p] = queue_word[p];
-            end
+        kept = (COUNT_BITS+1)'(queue_count) - (COUNT_BITS+1)'(pop);
+        next_count = kept - (COUNT_BITS+1)'(direct);
+        for (int q = 0; q < 4; q++) begin
+            next_count = next_count + (COUNT_BITS+1)'(allocated[q]);
         end
-        fill = (COUNT_BITS+1)'(queue_count) - (COUNT_BITS+1)'(pop);
-        for (int c = 0; c < 4; c++) begin
-            if (allocated[c] & ~(direct & first_miss == 2'(c))) begin
-                for (int p = 0; p < QUEUE_DEPTH; p++) begin
-                    if (fill == (COUNT_BITS+1)'(p)) begin
-                        next_slot[p] = victim[c];
-                        next_addr[p] = cand_addr[c];
-                        next_row[p]  = cand_row[c];
-                        next_word[p] = cand_word[c];
-                    end
+        for (int p = 0; p < QUEUE_DEPTH; p++) begin
+            logic [1:0] q;
+
+            q = direct ? 2'(p + 1) : 2'(p - 32'(kept));
+            if (32'(kept) > p) begin
+                if (pop & p < QUEUE_DEPTH - 1) begin
+                    next_slot[p] = queue_slot[p+1];
+                    next_addr[p] = queue_addr[p+1];
+                    next_row[p]  = queue_row[p+1];
+                    next_word[p] = queue_word[p+1];
+                end else begin
+                    next_slot[p] = queue_slot[p];
+                    next_addr[p] = queue_addr[p];
+                    next_row[p]  = queue_row[p];
+                    next_word[p] = queue_word[p];
                 end
-                fill = fill + 1'b1;
+            end else begin
+                next_slot[p] = rank_slot[q];
+                next_addr[p] = order_addr[q];
+                next_row[p]  = order_row[q];
+                next_word[p] = order_word[q];
             end
         end
     end
@@ -360,7 +439,7 @@ module rect_tap_cache #(
         end else if (flush) begin
             queue_count <= '0;
         end else begin
-            queue_count <= COUNT_BITS'(fill);
+            queue_count <= COUNT_BITS'(next_count);
             for (int p = 0; p < QUEUE_DEPTH; p++) begin
                 queue_slot[p] <= next_slot[p];
                 queue_addr[p] <= next_addr[p];
@@ -403,13 +482,15 @@ module rect_tap_cache #(
                 if (read2_valid & read2_slot == SLOT_BITS'(s)) begin
                     pending[s] <= 1'b0;
                 end
-            end
-            for (int c = 0; c < 4; c++) begin
-                if (allocated[c]) begin
-                    tag_valid[victim[c]] <= 1'b1;
-                    tag_row[victim[c]]   <= cand_row[c][9:1];
-                    tag_word[victim[c]]  <= cand_word[c];
-                    pending[victim[c]]   <= 1'b1;
+                if (victim_used[s]) begin
+                    tag_valid[s] <= 1'b1;
+                    pending[s]   <= 1'b1;
+                end
+                for (int q = 0; q < 4; q++) begin
+                    if (take[q][s]) begin
+                        tag_row[s]  <= order_row[q][9:1];
+                        tag_word[s] <= order_word[q];
+                    end
                 end
             end
         end

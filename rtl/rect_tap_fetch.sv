@@ -89,24 +89,60 @@ module rect_tap_fetch #(
     assign push_data = {wr_pixel, packed_pixels};
 
     logic [1:0]  buffer_count;
+    logic        buffer_head;   // entry written first
+    logic        buffer_tail;   // entry for the next push
+    logic        head_odd;      // macro of the head entry
     logic        buffer_odd [2];
     logic [10:0] buffer_addr [2];
     logic [9:0]  buffer_row [2];
     logic [7:0]  buffer_word [2];
     logic [63:0] buffer_data [2];
 
+    logic [10:0] head_addr;
+    logic [9:0]  head_row;
+    logic [7:0]  head_word;
+    logic [63:0] head_data;
     logic        force_write;
     logic        even_taken;
     logic        odd_taken;
     logic        write_taken;
 
+    assign head_addr = buffer_addr[buffer_head];
+    assign head_row = buffer_row[buffer_head];
+    assign head_word = buffer_word[buffer_head];
+    assign head_data = buffer_data[buffer_head];
+
     // A full buffer takes the macro cycle when the next word arrives, so that no write is dropped.
     assign force_write = buffer_count == 2'd2 & push;
     assign write_taken = even_taken | odd_taken;
 
+    // Entries stay in place and two pointers move, so that the late write_taken only reaches
+    // the pointers and the count, not the 94 bits of every entry. The head macro has its own
+    // register because it steers both request decisions and the pointer drives the data select.
+    logic [1:0] remaining;
+
+    assign remaining = buffer_count - 2'(write_taken);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_count <= '0;
+            buffer_head  <= 1'b0;
+            buffer_tail  <= 1'b0;
+            head_odd     <= 1'b0;
+        end else begin
+            buffer_count <= remaining + 2'(push);
+            buffer_head  <= buffer_head ^ write_taken;
+            buffer_tail  <= buffer_tail ^ push;
+            if (remaining == 2'd0) begin
+                head_odd <= wr_row[0];
+            end else if (write_taken) begin
+                head_odd <= buffer_odd[~buffer_head];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int e = 0; e < 2; e++) begin
                 buffer_odd[e]  <= 1'b0;
                 buffer_addr[e] <= '0;
@@ -114,26 +150,12 @@ module rect_tap_fetch #(
                 buffer_word[e] <= '0;
                 buffer_data[e] <= '0;
             end
-        end else begin
-            buffer_count <= buffer_count + 2'(push) - 2'(write_taken);
-            if (write_taken) begin
-                buffer_odd[0]  <= buffer_odd[1];
-                buffer_addr[0] <= buffer_addr[1];
-                buffer_row[0]  <= buffer_row[1];
-                buffer_word[0] <= buffer_word[1];
-                buffer_data[0] <= buffer_data[1];
-            end
-            if (push) begin
-                for (int e = 0; e < 2; e++) begin
-                    if (buffer_count - 2'(write_taken) == 2'(e)) begin
-                        buffer_odd[e]  <= wr_row[0];
-                        buffer_addr[e] <= push_addr;
-                        buffer_row[e]  <= wr_row;
-                        buffer_word[e] <= push_word;
-                        buffer_data[e] <= push_data;
-                    end
-                end
-            end
+        end else if (push) begin
+            buffer_odd[buffer_tail]  <= wr_row[0];
+            buffer_addr[buffer_tail] <= push_addr;
+            buffer_row[buffer_tail]  <= wr_row;
+            buffer_word[buffer_tail] <= push_word;
+            buffer_data[buffer_tail] <= push_data;
         end
     end
 
@@ -146,8 +168,8 @@ module rect_tap_fetch #(
             commit_row   <= '0;
             commit_count <= '0;
         end else if (write_taken) begin
-            commit_row   <= buffer_row[0];
-            commit_count <= buffer_word[0] + 8'd1;
+            commit_row   <= head_row;
+            commit_count <= head_word + 8'd1;
         end
     end
 
@@ -206,10 +228,10 @@ module rect_tap_fetch #(
         .look1_yb     (look1_yb),
         .commit_row   (commit_row),
         .commit_count (commit_count),
-        .write_force  (force_write & ~buffer_odd[0]),
-        .write_ready  (buffer_count != 2'd0 & ~buffer_odd[0]),
-        .write_addr   (buffer_addr[0]),
-        .write_data   (buffer_data[0]),
+        .write_force  (force_write & ~head_odd),
+        .write_ready  (buffer_count != 2'd0 & ~head_odd),
+        .write_addr   (head_addr),
+        .write_data   (head_data),
         .write_taken  (even_taken),
         .men          (even_men),
         .wen          (even_wen),
@@ -255,10 +277,10 @@ module rect_tap_fetch #(
         .look1_yb     (look1_yb),
         .commit_row   (commit_row),
         .commit_count (commit_count),
-        .write_force  (force_write & buffer_odd[0]),
-        .write_ready  (buffer_count != 2'd0 & buffer_odd[0]),
-        .write_addr   (buffer_addr[0]),
-        .write_data   (buffer_data[0]),
+        .write_force  (force_write & head_odd),
+        .write_ready  (buffer_count != 2'd0 & head_odd),
+        .write_addr   (head_addr),
+        .write_data   (head_data),
         .write_taken  (odd_taken),
         .men          (odd_men),
         .wen          (odd_wen),
@@ -304,7 +326,7 @@ module rect_tap_fetch #(
             end
         end else begin
             stage_valid <= tap_flush ? 5'd0 : {stage_valid[3:0], look0_valid};
-            if (look0_valid) begin
+            if (look0_valid & ~tap_flush) begin
                 stage_preload[0] <= look0_preload;
                 stage_lane[0][0] <= look_lane[0];
                 stage_lane[0][1] <= look_lane[1];
