@@ -8,9 +8,9 @@ module rect_coord #(
     input  logic               beat_preload,
     input  logic [9:0]         beat_index,
     input  logic signed [21:0] v_dx0,
-    input  logic signed [21:0] v_dx1,
+    input  logic signed [22:0] v_dx_step,  // V(j+1) - V(j)
     input  logic signed [21:0] v_dy0,
-    input  logic signed [21:0] v_dy1,
+    input  logic signed [22:0] v_dy_step,
     input  logic [9:0]         row_index,
     input  logic [5:0]         row_fy,  // already folded into V
     input  logic [9:0]         band_lo,
@@ -68,41 +68,96 @@ module rect_coord #(
     end
 
     // STAGE 3 HORIZONTAL INTERPOLATION
-    logic [5:0]         fx_dx;
-    logic [5:0]         fx_dy;
-    logic signed [22:0] slope_dx;
-    logic signed [22:0] slope_dy;
-    logic signed [29:0] numerator_dx;
-    logic signed [29:0] numerator_dy;
+    // The source point is summed in units of 1/4096 pixel with 32 x or 32 n
+    // and the rounding half as one more term, so sx and sy are bits [29:12]
+    // of the total. Index 0 is the x axis, index 1 the y axis.
+    logic signed [21:0] origin [2];
+    logic signed [22:0] step [2];
+    logic [5:0]         fx [2];
+    logic [29:0]        offset [2];
 
-    assign fx_dx = {weight_dx, LANE_BIT};
-    assign fx_dy = {weight_dy, LANE_BIT};
-    assign slope_dx = 23'(v_dx1) - 23'(v_dx0);
-    assign slope_dy = 23'(v_dy1) - 23'(v_dy0);
-    assign numerator_dx = $signed({{2{v_dx0[21]}}, v_dx0, 6'b0}) + $signed({1'b0, fx_dx}) * slope_dx + 30'sd2048;
-    assign numerator_dy = $signed({{2{v_dy0[21]}}, v_dy0, 6'b0}) + $signed({1'b0, fx_dy}) * slope_dy + 30'sd2048;
+    assign origin[0] = v_dx0;
+    assign origin[1] = v_dy0;
+    assign step[0]   = v_dx_step;
+    assign step[1]   = v_dy_step;
+    assign fx[0]     = {weight_dx, LANE_BIT};
+    assign fx[1]     = {weight_dy, LANE_BIT};
+    assign offset[0] = {2'b0, beat2_index, LANE_BIT, 5'b0, 1'b1, 11'b0};
+    assign offset[1] = {3'b0, row_index, 5'b0, 1'b1, 11'b0};
 
-    logic               beat3_valid;
-    logic               beat3_preload;
-    logic [9:0]         beat3_index;
-    logic signed [15:0] dx;
-    logic signed [15:0] dy;
+    function automatic logic [29:0] majority(logic [29:0] a, logic [29:0] b, logic [29:0] c);
+        return (a & b) | (a & c) | (b & c);
+    endfunction
+
+    // The total leaves stage 3 in carry-save form, with only the carry out of
+    // the 12 fraction bits resolved, because the full carry chain does not fit
+    // behind the compressor tree. Stage 4 adds the two halves.
+    logic [17:0] source_sum [2];
+    logic [17:0] source_carry [2];
+    logic        source_round [2];
+
+    for (genvar a = 0; a < 2; a++) begin : g_axis
+        logic [29:0] term [8];
+        logic [29:0] first_sum [2];
+        logic [29:0] first_carry [2];
+        logic [29:0] second_sum [2];
+        logic [29:0] second_carry [2];
+        logic [29:0] third_sum;
+        logic [29:0] third_carry;
+        logic [29:0] total_sum;
+        logic [29:0] total_carry;
+        logic [12:0] fraction;
+
+        // PARTIAL PRODUCTS
+        assign term[0] = {{2{origin[a][21]}}, origin[a], 6'b0};
+        for (genvar i = 0; i < 6; i++) begin : g_product
+            assign term[i + 1] = fx[a][i] ? 30'(step[a]) << i : '0;
+        end
+        assign term[7] = offset[a];
+
+        // COMPRESSOR TREE
+        assign first_sum[0]   = term[0] ^ term[1] ^ term[2];
+        assign first_carry[0] = majority(term[0], term[1], term[2]) << 1;
+        assign first_sum[1]   = term[3] ^ term[4] ^ term[5];
+        assign first_carry[1] = majority(term[3], term[4], term[5]) << 1;
+
+        assign second_sum[0]   = first_sum[0] ^ first_carry[0] ^ first_sum[1];
+        assign second_carry[0] = majority(first_sum[0], first_carry[0], first_sum[1]) << 1;
+        assign second_sum[1]   = first_carry[1] ^ term[6] ^ term[7];
+        assign second_carry[1] = majority(first_carry[1], term[6], term[7]) << 1;
+
+        assign third_sum   = second_sum[0] ^ second_carry[0] ^ second_sum[1];
+        assign third_carry = majority(second_sum[0], second_carry[0], second_sum[1]) << 1;
+
+        assign total_sum   = third_sum ^ third_carry ^ second_carry[1];
+        assign total_carry = majority(third_sum, third_carry, second_carry[1]) << 1;
+
+        assign fraction = 13'(total_sum[11:0]) + 13'(total_carry[11:0]);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                source_sum[a]   <= '0;
+                source_carry[a] <= '0;
+                source_round[a] <= 1'b0;
+            end else if (beat2_valid) begin
+                source_sum[a]   <= total_sum[29:12];
+                source_carry[a] <= total_carry[29:12];
+                source_round[a] <= fraction[12];
+            end
+        end
+    end
+
+    logic beat3_valid;
+    logic beat3_preload;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat3_valid   <= 1'b0;
             beat3_preload <= 1'b0;
-            beat3_index   <= '0;
-            dx            <= '0;
-            dy            <= '0;
         end else begin
             beat3_valid <= beat2_valid;
-            if (beat2_valid) begin
+            if (beat2_valid)
                 beat3_preload <= beat2_preload;
-                beat3_index   <= beat2_index;
-                dx            <= numerator_dx[27:12];
-                dy            <= numerator_dy[27:12];
-            end
         end
     end
 
@@ -114,8 +169,8 @@ module rect_coord #(
     logic signed [12:0] x1;
     logic signed [12:0] y1;
 
-    assign sx = $signed({2'b0, beat3_index, LANE_BIT, 5'b0}) + 18'(dx);
-    assign sy = $signed({3'b0, row_index, 5'b0}) + 18'(dy);
+    assign sx = source_sum[0] + source_carry[0] + 18'(source_round[0]);
+    assign sy = source_sum[1] + source_carry[1] + 18'(source_round[1]);
     assign x0 = sx[17:5];
     assign y0 = sy[17:5];
     assign x1 = x0 + 13'sd1;

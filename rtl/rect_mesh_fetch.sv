@@ -13,13 +13,13 @@ module rect_mesh_fetch (
     input  logic [9:0]         beat_index,
     output logic               clock_request,
     output logic signed [21:0] v_left_dx0,
-    output logic signed [21:0] v_left_dx1,
+    output logic signed [22:0] v_left_dx_step,
     output logic signed [21:0] v_left_dy0,
-    output logic signed [21:0] v_left_dy1,
+    output logic signed [22:0] v_left_dy_step,
     output logic signed [21:0] v_right_dx0,
-    output logic signed [21:0] v_right_dx1,
+    output logic signed [22:0] v_right_dx_step,
     output logic signed [21:0] v_right_dy0,
-    output logic signed [21:0] v_right_dy1
+    output logic signed [22:0] v_right_dy_step
 );
 
     localparam int COLUMNS = 21;
@@ -202,33 +202,41 @@ module rect_mesh_fetch (
     assign clock_request = mesh_start | busy | product_valid | (|shift) | row_advance;
 
     // READ PORT
+    // Send V(j+1) - V(j) rather than V(j+1) to keep the subtract out of the
+    // stage-3 multiply of every lane. Both differences are formed from the
+    // chain registers and selected afterwards, because the column select
+    // drives every bit of the port and arrives late.
     logic signed [21:0] near [4];
-    logic signed [21:0] far [4];
+    logic signed [22:0] first_step [4];
+    logic signed [22:0] next_step [4];
+    logic signed [22:0] step [4];
 
     for (genvar c = 0; c < 4; c++) begin : g_read
+        assign first_step[c] = 23'(vertical[c][1]) - 23'(vertical[c][0]);
+        assign next_step[c] = 23'(vertical[c][2]) - 23'(vertical[c][1]);
         assign near[c] = read_column == 5'd0 ? vertical[c][0] : vertical[c][1];
-        assign far[c] = read_column == 5'd0 ? vertical[c][1] : vertical[c][2];
+        assign step[c] = read_column == 5'd0 ? first_step[c] : next_step[c];
     end
 
     always_ff @(posedge clk_line or negedge rst_n) begin
         if (!rst_n) begin
-            v_left_dx0  <= '0;
-            v_left_dx1  <= '0;
-            v_left_dy0  <= '0;
-            v_left_dy1  <= '0;
-            v_right_dx0 <= '0;
-            v_right_dx1 <= '0;
-            v_right_dy0 <= '0;
-            v_right_dy1 <= '0;
+            v_left_dx0      <= '0;
+            v_left_dx_step  <= '0;
+            v_left_dy0      <= '0;
+            v_left_dy_step  <= '0;
+            v_right_dx0     <= '0;
+            v_right_dx_step <= '0;
+            v_right_dy0     <= '0;
+            v_right_dy_step <= '0;
         end else if (column_entry) begin
-            v_left_dx0  <= near[0];
-            v_left_dx1  <= far[0];
-            v_left_dy0  <= near[1];
-            v_left_dy1  <= far[1];
-            v_right_dx0 <= near[2];
-            v_right_dx1 <= far[2];
-            v_right_dy0 <= near[3];
-            v_right_dy1 <= far[3];
+            v_left_dx0      <= near[0];
+            v_left_dx_step  <= step[0];
+            v_left_dy0      <= near[1];
+            v_left_dy_step  <= step[1];
+            v_right_dx0     <= near[2];
+            v_right_dx_step <= step[2];
+            v_right_dy0     <= near[3];
+            v_right_dy_step <= step[3];
         end
     end
 

@@ -75,13 +75,13 @@ module szeged_rect (
   logic [8:0]  mesh_rd_addr;
   logic [63:0] mesh_rd_data;
   logic signed [21:0] v_left_dx0;
-  logic signed [21:0] v_left_dx1;
+  logic signed [22:0] v_left_dx_step;
   logic signed [21:0] v_left_dy0;
-  logic signed [21:0] v_left_dy1;
+  logic signed [22:0] v_left_dy_step;
   logic signed [21:0] v_right_dx0;
-  logic signed [21:0] v_right_dx1;
+  logic signed [22:0] v_right_dx_step;
   logic signed [21:0] v_right_dy0;
-  logic signed [21:0] v_right_dy1;
+  logic signed [22:0] v_right_dy_step;
 
   // lookahead points, one set per lane and camera
   logic        look_left_valid    [LANES];
@@ -289,13 +289,13 @@ module szeged_rect (
     .beat_index   (beat_index),
     .clock_request(mesh_clock_request),
     .v_left_dx0   (v_left_dx0),
-    .v_left_dx1   (v_left_dx1),
+    .v_left_dx_step(v_left_dx_step),
     .v_left_dy0   (v_left_dy0),
-    .v_left_dy1   (v_left_dy1),
+    .v_left_dy_step(v_left_dy_step),
     .v_right_dx0  (v_right_dx0),
-    .v_right_dx1  (v_right_dx1),
+    .v_right_dx_step(v_right_dx_step),
     .v_right_dy0  (v_right_dy0),
-    .v_right_dy1  (v_right_dy1)
+    .v_right_dy_step(v_right_dy_step)
   );
 
   // COORDINATES
@@ -308,9 +308,9 @@ module szeged_rect (
     .beat_preload(beat_preload),
     .beat_index  (beat_index),
     .v_dx0       (v_left_dx0),
-    .v_dx1       (v_left_dx1),
+    .v_dx_step   (v_left_dx_step),
     .v_dy0       (v_left_dy0),
-    .v_dy1       (v_left_dy1),
+    .v_dy_step   (v_left_dy_step),
     .row_index   (row_index),
     .row_fy      (row_fy),
     .band_lo     (band_lo),
@@ -335,9 +335,9 @@ module szeged_rect (
     .beat_preload(beat_preload),
     .beat_index  (beat_index),
     .v_dx0       (v_left_dx0),
-    .v_dx1       (v_left_dx1),
+    .v_dx_step   (v_left_dx_step),
     .v_dy0       (v_left_dy0),
-    .v_dy1       (v_left_dy1),
+    .v_dy_step   (v_left_dy_step),
     .row_index   (row_index),
     .row_fy      (row_fy),
     .band_lo     (band_lo),
@@ -362,9 +362,9 @@ module szeged_rect (
     .beat_preload(beat_preload),
     .beat_index  (beat_index),
     .v_dx0       (v_right_dx0),
-    .v_dx1       (v_right_dx1),
+    .v_dx_step   (v_right_dx_step),
     .v_dy0       (v_right_dy0),
-    .v_dy1       (v_right_dy1),
+    .v_dy_step   (v_right_dy_step),
     .row_index   (row_index),
     .row_fy      (row_fy),
     .band_lo     (band_lo),
@@ -389,9 +389,9 @@ module szeged_rect (
     .beat_preload(beat_preload),
     .beat_index  (beat_index),
     .v_dx0       (v_right_dx0),
-    .v_dx1       (v_right_dx1),
+    .v_dx_step   (v_right_dx_step),
     .v_dy0       (v_right_dy0),
-    .v_dy1       (v_right_dy1),
+    .v_dy_step   (v_right_dy_step),
     .row_index   (row_index),
     .row_fy      (row_fy),
     .band_lo     (band_lo),
