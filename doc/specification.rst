@@ -80,8 +80,8 @@ stage  register                                   unit
 =====  =========================================  ================
 0      input register                             rect_input
 1      row start and beat counter                 rect_line_control
-2      V(j), V(j+1) read by grid column           rect_mesh_fetch
-3      interpolated displacement                  rect_coord
+2      V(j) and V(j+1) - V(j) by grid column      rect_mesh_fetch
+3      source point in carry-save form            rect_coord
 4      source point, clamps, border (lookahead)   rect_coord
 5-9    tap requests, SRAM read, crossing          rect_tap_fetch
 10     selected taps                              rect_tap_fetch
@@ -290,3 +290,48 @@ Four groups of registers are clock-gated: the line datapath (coordinates, tap re
 output pipeline), the write packing, the configuration parser and the mesh vertical interpolation. The five
 macros and their pin-edge registers stay on the free-running clock, because each macro serves reads and
 writes through one ``A_CLK``, and ``A_MEN`` idles a macro instead.
+
+The clock tree is rooted at the west edge. The macros, their pin-edge registers and the free-running
+registers hang on the ungated branch, and the four clock gates drive their own branches. IHP's fanout
+limit of 8 holds on the clock nets too, so the tree uses clusters of at most 8 sinks.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, long axis west to east, at 54% utilization of cells and macros
+together. The macros take 2.117 mm2 (four 784.48 x 626.70 um band macros and one 784.48 x 191.34 um mesh
+macro). The first full synthesis gave 71,465 cells of 0.983 mm2 once the ABC buffers were removed, so
+the core is (2.117 + 0.983) / 0.54 = 5.74 mm2, which is 3031.68 x 1893.78 um after snapping to sites and
+rows. The plan had estimated 0.65 mm2 of cells and a 2860 x 1790 um core, and the tap fetch and the
+coordinate units are the main part of the difference.
+
+============================  ===========  ===========  =============================
+instance                      corner       orientation  pin edge faces
+============================  ===========  ===========  =============================
+u_band_left_even              north-west   R0           south, into the west channel
+u_band_left_odd               north-east   R0           south, into the east channel
+u_band_right_even             south-west   MX           north, into the west channel
+u_band_right_odd              south-east   MX           north, into the east channel
+u_mesh                        north centre R0           south, into the centre
+============================  ===========  ===========  =============================
+
+- The band macros sit flush with the core edges in the four corners, so the logic gets an H-shaped
+  region. The centre is 3031.68 - 2 x 784.48 = 1462.7 um wide over the full height, and the west and
+  east channels are 1893.78 - 2 x 626.70 = 640.4 um high.
+- Each macro has a 20 um halo and a hard placement blockage of the same size.
+- Inputs, the clock, the reset and the scan pins are on the west edge, outputs on the east edge, both
+  within the channels' height on Metal3. No pin is on the north or south edge.
+- Signals are routed on Metal2 to Metal5. Metal1 carries the rails and the cell pins. TopMetal2 is left
+  to the SoC.
+- Local density is held to 0.60 in 100 um tiles. About 70% of a tile routes on Metal2 to Metal5, and the
+  clock tree and timing repair add about 15% of cell area, so a placed tile may hold 0.70 / 1.15 = 0.60.
+
+Power grid
+----------
+
+The block has VDD and VSS only. Metal1 follows the rows. TopMetal1 carries vertical stripes, 2.2 um wide
+at a 75.6 um pitch, over the whole core, and these stripes are also the block's supply pins. The SRAM
+supplies (VDD! and VDDARRAY! on VDD, VSS! on VSS) are upright Metal4 straps, so Metal5 stripes, 2.0 um
+wide at a 40 um pitch, cross every macro and connect up to TopMetal1. The 40 um pitch puts a VDD stripe
+inside the 38.8 um periphery strip of each macro, the only place that VDD! reaches. Static IR drop must
+stay within 3% on each rail.
