@@ -15,4 +15,5 @@ if {![info exists ::env(LAYOUT_ROUTING)]} {
 }
 
 # Three microns a pixel keeps the picture near 1000 pixels wide.
-save_image -resolution 3 $::env(LAYOUT_PNG)
+set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 3}]
+save_image -resolution $resolution $::env(LAYOUT_PNG)
