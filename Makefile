@@ -71,3 +71,26 @@ check-floorplan-bad: $(RESULTS)/3_3_place_detail.odb scripts/check_floorplan.tcl
 
 clean:
 	rm -rf build/flow
+
+# FOUR-STATE RESET CHECK
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_2048x64_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FOURSTATE_BENCH := tests/fourstate/szeged_rect_reset_tb.sv tests/fourstate/sg13g2_slgcp_1.v
+
+.PHONY: check-fourstate check-fourstate-bad
+
+check-fourstate:
+	mkdir -p build/fourstate
+	iverilog -g2012 -DFUNCTIONAL -o build/fourstate/sim -s szeged_rect_reset_tb $(RTL_FILES) $(FOURSTATE_BENCH) $(SRAM_MODELS) 2> build/fourstate/compile.log
+	vvp -n build/fourstate/sim | tee build/fourstate/run.log
+	grep -q "^FOURSTATE PASS" build/fourstate/run.log
+
+# The patched copy must fail, which shows that the check sees an unknown output.
+check-fourstate-bad:
+	rm -rf build/fourstate/bad
+	mkdir -p build/fourstate/bad
+	cp -r rtl build/fourstate/bad/
+	patch -d build/fourstate/bad -p1 < tests/cases/fourstate_lost_reset.patch
+	iverilog -g2012 -DFUNCTIONAL -o build/fourstate/bad/sim -s szeged_rect_reset_tb $(addprefix build/fourstate/bad/,$(RTL_FILES)) $(FOURSTATE_BENCH) $(SRAM_MODELS) 2> build/fourstate/bad/compile.log
+	vvp -n build/fourstate/bad/sim | tee build/fourstate/bad/run.log
+	grep -q "^FOURSTATE FAIL" build/fourstate/bad/run.log
