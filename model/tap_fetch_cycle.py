@@ -19,7 +19,7 @@ RING_WORDS = 2048
 
 # Clock edges after the last line beat at stage 4 for which clk_line must still tick,
 # so that a full queue and one forced write still settle.
-LINE_TAIL = 9
+LINE_TAIL = 10
 
 
 def ring_address(row, word):
@@ -51,7 +51,7 @@ def row_in_envelope(cfg, n, camera):
 
 # CYCLE MODEL
 class Beat:
-    """One lane of a beat in stages 5 to 9."""
+    """One lane of a beat in stages 6 to 10."""
 
     __slots__ = ("preload", "point", "slot", "fail", "frame", "n")
 
@@ -80,9 +80,11 @@ class TapFetch:
         self.data = [[None] * slots for _ in range(2)]
         self.queue = [[], []]
         self.preload_run = 0
+        self.look5 = (None, None)
+        self.invalidate5 = False
         self.pipe = [None] * 5
-        self.stage10 = None
-        self.stage10_fresh = False
+        self.stage11 = None
+        self.stage11_fresh = False
         self.tap_miss = 0
 
         # macro side (clk)
@@ -125,9 +127,11 @@ class TapFetch:
 
     def step(self, look, write, flush, line_tick):
         """look: (preload, point, frame, n) per lane held in stage 4 during the cycle, or None.
-        write: (row, column, frame) of the write bus during the cycle, or None."""
+        write: (row, column, frame) of the write bus during the cycle, or None.
+        The compare and allocation work on the stage 5 copy of the previous cycle's look."""
         slots = self.slots
-        invalidate = look[0] is not None and look[0][0] and not self.preload_run
+        invalidate_next = look[0] is not None and look[0][0] and not self.preload_run
+        invalidate = self.invalidate5
 
         push = None
         if write is not None and (write[1] & 7) == 7:
@@ -146,7 +150,7 @@ class TapFetch:
         keys = [{}, {}]
         write_taken = False
         for macro in (0, 1):
-            found = self.candidates(look, macro) if not flush else []
+            found = self.candidates(self.look5, macro) if not flush else []
             hits = [0] * slots
             misses = []
             for row, word, key, first in found:
@@ -209,12 +213,12 @@ class TapFetch:
             for entry in accepted:
                 used[macro][entry[0]] = 1
 
-        # STAGE 10 SELECTION
-        stage10 = self.stage10
+        # STAGE 11 SELECTION
+        stage11 = self.stage11
         tap_miss = 0
         last = self.pipe[4]
         if last is not None:
-            stage10 = []
+            stage11 = []
             all_ok = True
             for beat in last:
                 xa, xb, ya, yb, wx, wy, border = beat.point
@@ -234,7 +238,7 @@ class TapFetch:
                             ok = ok and tap_ok
                             taps.append(rm.pixel_value(beat.frame, row, column, 0) if tap_ok else None)
                     taps = [taps[0], taps[1], taps[2], taps[3]]
-                stage10.append((beat.preload, beat.point, taps, ok))
+                stage11.append((beat.preload, beat.point, taps, ok))
                 all_ok = all_ok and ok
             tap_miss = int(not last[0].preload and not all_ok)
 
@@ -292,23 +296,25 @@ class TapFetch:
             if flush:
                 self.preload_run = 0
 
-            stage5 = None
-            if look[0] is not None and not flush:
-                stage5 = []
+            stage6 = None
+            if self.look5[0] is not None and not flush:
+                stage6 = []
                 for lane in (0, 1):
-                    preload, point, frame, n = look[lane]
+                    preload, point, frame, n = self.look5[lane]
                     beat = Beat(preload, point, frame, n)
                     for macro in (0, 1):
                         for which in (0, 1):
                             first = keys[macro].get((lane, which))
                             if first is not None:
                                 beat.slot[macro][which], beat.fail[macro][which] = resolved[macro][first]
-                    stage5.append(beat)
-            self.pipe = [stage5] + self.pipe[:4]
+                    stage6.append(beat)
+            self.pipe = [stage6] + self.pipe[:4]
             if flush:
                 self.pipe = [None] * 5
-            self.stage10 = stage10
-            self.stage10_fresh = last is not None and not flush
+            self.look5 = (None, None) if flush else look
+            self.invalidate5 = invalidate_next and not flush
+            self.stage11 = stage11
+            self.stage11_fresh = last is not None and not flush
             self.tap_miss = 0 if flush else tap_miss
 
         # MACRO SIDE UPDATE
@@ -329,7 +335,7 @@ class TapFetch:
     def quiescent(self):
         return (not self.queue[0] and not self.queue[1] and self.port == [None, None]
                 and self.read1 == [None, None] and self.read2 == [None, None]
-                and not self.write_buffer and all(p is None for p in self.pipe))
+                and not self.write_buffer and self.look5[0] is None and all(p is None for p in self.pipe))
 
 
 # ROW SCHEDULE
@@ -461,7 +467,7 @@ def skip_gap(model, timing, r, cycle, target, frame):
 # TESTBENCH VECTORS
 def write_vectors(path, cfg, camera, rows, frame=0, flush_at=None, slots=SLOTS, queue_depth=QUEUE_DEPTH,
                   preload_beats=PRELOAD_BEATS, period=1280, line_tail=LINE_TAIL):
-    """One line per cycle: the inputs held during the cycle and the stage-10 outputs expected in it.
+    """One line per cycle: the inputs held during the cycle and the stage-11 outputs expected in it.
 
     Fields: enable wr_valid wr_row wr_col wr_pixel flush, per lane (valid preload xa xb ya yb wx wy
     border), then fresh tap_miss, and per lane (check_taps p00 p10 p01 p11 wx wy border).
@@ -502,11 +508,11 @@ def write_vectors(path, cfg, camera, rows, frame=0, flush_at=None, slots=SLOTS, 
                     fields += [1, beat[0], xa, xb, ya, yb, wx, wy, int(border)]
 
             # outputs held during this cycle, loaded at the edge that opened it
-            fresh = model.stage10_fresh
+            fresh = model.stage11_fresh
             fields += [int(fresh), model.tap_miss]
             for lane in (0, 1):
                 if fresh:
-                    preload, point, taps, ok = model.stage10[lane]
+                    preload, point, taps, ok = model.stage11[lane]
                     check = taps is not None and not model.tap_miss and not preload
                     fields.append(int(check))
                     fields += taps if check else [0, 0, 0, 0]
@@ -514,7 +520,7 @@ def write_vectors(path, cfg, camera, rows, frame=0, flush_at=None, slots=SLOTS, 
                 else:
                     fields += [0] * 8
             handle.write(" ".join(str(v) for v in fields) + "\n")
-            if fresh and not model.stage10[0][0]:
+            if fresh and not model.stage11[0][0]:
                 line_beats += 1
                 misses += model.tap_miss
             model.step(look, write, flush, enable)

@@ -43,8 +43,8 @@ module rect_line_control #(
   localparam int BAND_ROWS = 23;
   localparam int MESH_BEAT = 768;
   localparam int PRELOAD_BEAT = 1024;
-  localparam int OUTPUT_DELAY = 10;     // stage 1 to stage 11
-  localparam int SETTLE_CYCLES = 15;    // stage 11 plus margin for the tap fetch queues
+  localparam int OUTPUT_DELAY = 11;     // stage 1 to stage 12
+  localparam int SETTLE_CYCLES = 15;    // stage 12 plus margin for the tap fetch queues
   localparam int PERIOD_BITS = 20;      // line period below 2^20 cycles
 
   // frame state

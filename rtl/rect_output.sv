@@ -21,7 +21,7 @@ module rect_output (
   output logic        status_error
 );
 
-  logic miss;          // tap miss of the beat now at stage 11
+  logic miss;          // tap miss of the beat now at stage 12
   logic row_flag;      // earlier beats of this row missed or the row was aborted
   logic flag_now;
   logic flagged_last;

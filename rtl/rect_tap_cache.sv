@@ -42,7 +42,7 @@ module rect_tap_cache #(
     output logic [63:0]             din,
     input  logic [63:0]             dout,
 
-    // slot of each lane word for stage 5
+    // slot of each lane word for stage 6
     output logic [SLOT_BITS-1:0]    slot0_a,
     output logic [SLOT_BITS-1:0]    slot0_b,
     output logic [SLOT_BITS-1:0]    slot1_a,
@@ -52,7 +52,7 @@ module rect_tap_cache #(
     output logic                    fail1_a,
     output logic                    fail1_b,
 
-    // slot contents for stage 10
+    // slot contents for stage 11
     output logic [SLOTS*64-1:0]     slot_data,
     output logic [SLOTS-1:0]        slot_pending,
     output logic                    arrive_valid,
@@ -83,18 +83,53 @@ module rect_tap_cache #(
     logic                 read2_valid;
     logic [SLOT_BITS-1:0] read2_slot;
 
-    // CANDIDATE WORDS
+    // STAGE 5 COPY OF THE LOOKAHEAD POINT
+    // Each cache registers its own copy, so that the compare and allocation start from nearby flops
+    // and not from the coordinate registers. The keep on the block stops flat synthesis from
+    // merging the word and invalidate bits, which are equal in the two caches.
     // yb is ya or ya + 1, so the row of this parity that a lane needs is yb in the even macro and
     // ya in the odd macro. That keeps the parity select out of the tag compare.
     logic       need0;
     logic       need1;
+    logic [8:0] half_row0;   // row >> 1
+    logic [8:0] half_row1;
+    logic [7:0] xa_word0;
+    logic [7:0] xb_word0;
+    logic [7:0] xa_word1;
+    logic [7:0] xb_word1;
+    logic       invalidate_tags;
+
+    (* keep *)
+    always_ff @(posedge clk_line or negedge rst_n) begin
+        if (!rst_n) begin
+            need0           <= 1'b0;
+            need1           <= 1'b0;
+            half_row0       <= '0;
+            half_row1       <= '0;
+            xa_word0        <= '0;
+            xb_word0        <= '0;
+            xa_word1        <= '0;
+            xb_word1        <= '0;
+            invalidate_tags <= 1'b0;
+        end else begin
+            need0           <= ~flush & look0_valid & ~look0_border & (look0_ya[0] == PARITY | look0_yb[0] == PARITY);
+            need1           <= ~flush & look1_valid & ~look1_border & (look1_ya[0] == PARITY | look1_yb[0] == PARITY);
+            half_row0       <= PARITY ? look0_ya[9:1] : look0_yb[9:1];
+            half_row1       <= PARITY ? look1_ya[9:1] : look1_yb[9:1];
+            xa_word0        <= look0_xa_word;
+            xb_word0        <= look0_xb_word;
+            xa_word1        <= look1_xa_word;
+            xb_word1        <= look1_xb_word;
+            invalidate_tags <= ~flush & invalidate;
+        end
+    end
+
+    // CANDIDATE WORDS
     logic [9:0] row0;
     logic [9:0] row1;
 
-    assign need0 = look0_valid & ~look0_border & (look0_ya[0] == PARITY | look0_yb[0] == PARITY);
-    assign need1 = look1_valid & ~look1_border & (look1_ya[0] == PARITY | look1_yb[0] == PARITY);
-    assign row0 = PARITY ? {look0_ya[9:1], 1'b1} : {look0_yb[9:1], 1'b0};
-    assign row1 = PARITY ? {look1_ya[9:1], 1'b1} : {look1_yb[9:1], 1'b0};
+    assign row0 = {half_row0, PARITY};
+    assign row1 = {half_row1, PARITY};
 
     logic [9:0]  cand_row [4];
     logic [7:0]  cand_word [4];
@@ -109,10 +144,10 @@ module rect_tap_cache #(
     assign cand_row[1] = row0;
     assign cand_row[2] = row1;
     assign cand_row[3] = row1;
-    assign cand_word[0] = look0_xa_word;
-    assign cand_word[1] = look0_xb_word;
-    assign cand_word[2] = look1_xa_word;
-    assign cand_word[3] = look1_xb_word;
+    assign cand_word[0] = xa_word0;
+    assign cand_word[1] = xb_word0;
+    assign cand_word[2] = xa_word1;
+    assign cand_word[3] = xb_word1;
 
     assign same_rows = need0 & row1[9:1] == row0[9:1];
     assign same_1a_0a = same_rows & cand_word[2] == cand_word[0];
@@ -139,7 +174,7 @@ module rect_tap_cache #(
         for (int c = 0; c < 4; c++) begin
             hit_slot[c] = '0;
             for (int s = 0; s < SLOTS; s++) begin
-                hit_vector[c][s] = (c < 2 ? need0 : need1) & tag_valid[s] & ~invalidate
+                hit_vector[c][s] = (c < 2 ? need0 : need1) & tag_valid[s] & ~invalidate_tags
                                  & tag_row[s] == cand_row[c][9:1] & tag_word[s] == cand_word[c];
                 hit_slot[c] = hit_slot[c] | (hit_vector[c][s] ? SLOT_BITS'(s) : '0);
             end
@@ -338,8 +373,8 @@ module rect_tap_cache #(
     end
 
     // MACRO PORT
-    // The direct path takes the first miss to the port in the cycle after stage 4, because a
-    // third word of one beat only arrives in time for stage 10 when its request leaves then.
+    // The direct path takes the first miss to the port in the cycle after stage 5, because a
+    // third word of one beat only arrives in time for stage 11 when its request leaves then.
     // Address, data and slot load in every cycle, because the macro ignores them while men is low.
     logic                 read_go;
     logic [SLOT_BITS-1:0] read_slot;
@@ -451,7 +486,7 @@ module rect_tap_cache #(
 
     // TAGS AND SLOT STATE
     // A slot read by a beat is kept for BUSY more cycles, so that no later beat can reload it
-    // before the stage-10 select of that beat.
+    // before the stage-11 select of that beat.
     localparam logic [2:0] BUSY = 3'd4;
 
     always_ff @(posedge clk_line or negedge rst_n) begin
@@ -476,7 +511,7 @@ module rect_tap_cache #(
                 end else if (busy[s] != 3'd0) begin
                     busy[s] <= busy[s] - 3'd1;
                 end
-                if (invalidate) begin
+                if (invalidate_tags) begin
                     tag_valid[s] <= 1'b0;
                 end
                 if (read2_valid & read2_slot == SLOT_BITS'(s)) begin

@@ -302,9 +302,33 @@ module rect_tap_fetch #(
         .arrive_slot  (odd_arrive_slot)
     );
 
-    // STAGES 5 TO 9
-    // Per lane: fails, odd slots a/b, even slots a/b, yb[0], ya[0], xb[2:0], xa[2:0], wy, wx, border.
-    localparam int LANE_BITS = 4 + 4 * SLOT_BITS + 2 + 6 + 10 + 1;
+    // STAGE 5 LANE REGISTERS
+    // Per lane: yb[0], ya[0], xb[2:0], xa[2:0], wy, wx, border.
+    localparam int POINT_BITS = 2 + 6 + 10 + 1;
+
+    logic                  point_valid;
+    logic                  point_preload;
+    logic [POINT_BITS-1:0] point_lane [2];
+
+    always_ff @(posedge clk_line or negedge rst_n) begin
+        if (!rst_n) begin
+            point_valid   <= 1'b0;
+            point_preload <= 1'b0;
+            point_lane[0] <= '0;
+            point_lane[1] <= '0;
+        end else begin
+            point_valid <= look0_valid & ~tap_flush;
+            if (look0_valid) begin
+                point_preload <= look0_preload;
+                point_lane[0] <= {look0_yb[0], look0_ya[0], look0_xb[2:0], look0_xa[2:0], look0_wy, look0_wx, look0_border};
+                point_lane[1] <= {look1_yb[0], look1_ya[0], look1_xb[2:0], look1_xa[2:0], look1_wy, look1_wx, look1_border};
+            end
+        end
+    end
+
+    // STAGES 6 TO 10
+    // Per lane: fails, odd slots a/b, even slots a/b, then the stage 5 lane bits.
+    localparam int LANE_BITS = 4 + 4 * SLOT_BITS + POINT_BITS;
 
     logic [LANE_BITS-1:0] look_lane [2];
     logic [LANE_BITS-1:0] stage_lane [5][2];
@@ -312,9 +336,9 @@ module rect_tap_fetch #(
     logic [4:0]           stage_preload;
 
     assign look_lane[0] = {odd_fail[1:0], even_fail[1:0], odd_slot[1], odd_slot[0], even_slot[1], even_slot[0],
-                           look0_yb[0], look0_ya[0], look0_xb[2:0], look0_xa[2:0], look0_wy, look0_wx, look0_border};
+                           point_lane[0]};
     assign look_lane[1] = {odd_fail[3:2], even_fail[3:2], odd_slot[3], odd_slot[2], even_slot[3], even_slot[2],
-                           look1_yb[0], look1_ya[0], look1_xb[2:0], look1_xa[2:0], look1_wy, look1_wx, look1_border};
+                           point_lane[1]};
 
     always_ff @(posedge clk_line or negedge rst_n) begin
         if (!rst_n) begin
@@ -325,9 +349,9 @@ module rect_tap_fetch #(
                 stage_lane[s][1] <= '0;
             end
         end else begin
-            stage_valid <= tap_flush ? 5'd0 : {stage_valid[3:0], look0_valid};
-            if (look0_valid & ~tap_flush) begin
-                stage_preload[0] <= look0_preload;
+            stage_valid <= tap_flush ? 5'd0 : {stage_valid[3:0], point_valid};
+            if (point_valid & ~tap_flush) begin
+                stage_preload[0] <= point_preload;
                 stage_lane[0][0] <= look_lane[0];
                 stage_lane[0][1] <= look_lane[1];
             end
@@ -341,8 +365,8 @@ module rect_tap_fetch #(
         end
     end
 
-    // STAGE 10 TAP SELECT
-    // A word that reaches the pin-edge register in the cycle before stage 10 is taken from there,
+    // STAGE 11 TAP SELECT
+    // A word that reaches the pin-edge register in the cycle before stage 11 is taken from there,
     // in parallel with its load into the slot.
     logic [7:0] pick [2][2][2];   // lane, macro, word
     logic       pick_ok [2][2][2];
@@ -389,7 +413,7 @@ module rect_tap_fetch #(
         end
     end
 
-    // STAGE 10 REGISTERS
+    // STAGE 11 REGISTERS
     logic [LANE_BITS-1:0] last_lane [2];
 
     assign last_lane[0] = stage_lane[4][0];

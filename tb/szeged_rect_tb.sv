@@ -3,7 +3,7 @@
 module szeged_rect_tb;
 
   // CONSTANTS
-  localparam int LATENCY = 13;
+  localparam int LATENCY = 14;
   localparam int ROW_BEATS = 1280;
   localparam int LAST_ROW = 799;
   localparam int MESH_WORDS = 1176;
