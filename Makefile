@@ -94,3 +94,34 @@ check-fourstate-bad:
 	iverilog -g2012 -DFUNCTIONAL -o build/fourstate/bad/sim -s szeged_rect_reset_tb $(addprefix build/fourstate/bad/,$(RTL_FILES)) $(FOURSTATE_BENCH) $(SRAM_MODELS) 2> build/fourstate/bad/compile.log
 	vvp -n build/fourstate/bad/sim | tee build/fourstate/bad/run.log
 	grep -q "^FOURSTATE FAIL" build/fourstate/bad/run.log
+
+.PHONY: clone check-fanout check-fanout-bad check-chains check-chains-bad
+
+# CLONING
+clone: $(RESULTS)/3_4_clone.odb
+
+$(RESULTS)/3_4_clone.odb: $(RESULTS)/3_3_place_detail.odb flow/clone.tcl $(SETTINGS)
+	mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/3_4_clone.log flow/clone.tcl
+
+# FANOUT CHECK
+check-fanout: $(RESULTS)/3_4_clone.odb scripts/check_fanout.tcl
+	$(OPENROAD) scripts/check_fanout.tcl
+
+# The placed database has no cloning stage, so the check must reject it.
+check-fanout-bad: $(RESULTS)/3_3_place_detail.odb scripts/check_fanout.tcl
+	mkdir -p $(LOGS)
+	! FANOUT_DB=$(RESULTS)/3_3_place_detail.odb $(OPENROAD) scripts/check_fanout.tcl > $(LOGS)/check_fanout_place_detail.log
+	grep -q "^FANOUT CHECK FAIL" $(LOGS)/check_fanout_place_detail.log
+	@echo "check-fanout-bad: the database without clones was rejected"
+
+# CHAIN CHECK
+check-chains: $(RESULTS)/3_4_clone.odb scripts/check_chains.tcl
+	$(OPENROAD) scripts/check_chains.tcl
+
+check-chains-bad: $(RESULTS)/3_4_clone.odb scripts/check_chains.tcl tests/cases/unstitched_clone.tcl
+	mkdir -p $(LOGS)
+	$(OPENROAD) tests/cases/unstitched_clone.tcl
+	! CHAIN_DB=$(RESULTS)/unstitched_clone.odb $(OPENROAD) scripts/check_chains.tcl > $(LOGS)/check_chains_unstitched.log
+	grep -q "^outside every chain: .*_clone" $(LOGS)/check_chains_unstitched.log
+	@echo "check-chains-bad: the unstitched clone was found"

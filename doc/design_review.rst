@@ -22,9 +22,10 @@ the specification, and the fix of 13 is a change to the flow that is not built y
        even macro needs three new words in one cycle. With D = 4 and three cycles from request to
        crossing register the third word is a cycle late, and the row is flagged inside the envelope.
      - high
-     - D = 6, so L = 13. A three-entry miss queue per macro counts a word in flight as a hit. The
-       envelope is proved by a cycle-model sweep, and the cache is enlarged if the sweep needs it.
-     - ``+test=lane_split`` (no flag, bit-exact), ``+test=envelope``, ``model/envelope_sweep.py``
+     - D = 6 as planned, then D = 7 and L = 14 once each cache got a local copy of the lookahead for
+       timing. A three-entry miss queue per macro counts a word in flight as a hit. The envelope is
+       proved by a cycle-model sweep, which needed no larger cache.
+     - ``+test=lanes`` (no flag, bit-exact), ``+test=envelope``, ``model/envelope_sweep.py``
        over rotation, zoom and distortion
    * - 2
      - Write-buffer overflow flags the wrong row. At B = 5 an overflow during output row 100 drops a
@@ -41,7 +42,7 @@ the specification, and the fix of 13 is a change to the flow that is not built y
      - medium
      - No read targets a word of the row being written at or beyond its write pointer, buffered words
        included. The preload waits for the word.
-     - ``+test=preload_b0``
+     - ``+test=bands`` (far_right frames at B = 0)
    * - 4
      - Border rule contradicts clamping. A source x of -0.5 gives x0 = -1. The requirements clamp the
        column to 0 but the plan gave the border value, while the right edge clamped.
@@ -95,7 +96,7 @@ the specification, and the fix of 13 is a change to the flow that is not built y
        800 to 810 never come, so beat 1024 of row n+B never happens.
      - medium
      - For n+B > 799 the preload starts at S(n) - P + 1024 and the mesh fetch at S(n) - P + 768.
-     - ``+test=workload`` and ``+test=offsets`` over full frames at B = 11 and B = 23, checking the
+     - ``+test=workload`` and ``+test=bands`` and ``+test=band23`` over full frames at B = 11 and B = 23, checking the
        timing and data of the last B rows
    * - 11
      - One lane breaks the line timing. With one lane a row lasts 1291 cycles, so the ring overwrite

@@ -233,7 +233,7 @@ Output stream
 -------------
 
 Output row n (0 <= n < H) is W/2 beats on consecutive edges. Beat k of row n is seen at edge
-S(n) + 13 + k and carries pixels 2k and 2k+1:
+S(n) + 14 + k and carries pixels 2k and 2k+1:
 
 .. list-table::
    :header-rows: 1

@@ -68,7 +68,7 @@ rising edges of ``clk``. Output row n starts at
 - S(n) = T(n+B) while n+B <= 799,
 - S(n) = T(799) + (n+B-799) P for the rows after input row 799, with P = T(799) - T(798).
 
-The first beat of output row n is sampled by the receiver at edge S(n) + L, with the latency L = 13 for
+The first beat of output row n is sampled by the receiver at edge S(n) + L, with the latency L = 14 for
 every row, lane and camera. The row's W/2 beats follow on consecutive edges. A full-width row therefore
 takes 640 cycles, and at 60 frames per second (1,416,667 cycles per frame) the output is busy 36% of the
 time.
@@ -83,14 +83,17 @@ stage  register                                   unit
 2      V(j) and V(j+1) - V(j) by grid column      rect_mesh_fetch
 3      source point in carry-save form            rect_coord
 4      source point, clamps, border (lookahead)   rect_coord
-5-9    tap requests, SRAM read, crossing          rect_tap_fetch
-10     selected taps                              rect_tap_fetch
-11     filtered pixel                             rect_bilinear
-12     output register                            rect_output
+5      local copy of the lookahead in each cache  rect_tap_fetch
+6-10   tap requests, SRAM read, crossing          rect_tap_fetch
+11     selected taps                              rect_tap_fetch
+12     filtered pixel                             rect_bilinear
+13     output register                            rect_output
 =====  =========================================  ================
 
-The receiver samples the output register one edge after it is loaded, so L = 12 + 1 = 13. The
-lookahead D from stage 4 to stage 10 is 6 cycles (see Tap fetch).
+The receiver samples the output register one edge after it is loaded, so L = 13 + 1 = 14. The
+lookahead D from stage 4 to stage 11 is 7 cycles (see Tap fetch). The stage-5 copy was added after the
+first placements, because the lookahead bits crossed the die through about 5 ns of buffers inside the
+decision cycle.
 
 Frames
 ~~~~~~
@@ -115,7 +118,7 @@ The next frame start must come after the end of the frame. When H-1+B >= 799 the
 
     E = max(0, H-1+B-799) P + L + W/2 - 1 cycles
 
-which for H = 800, B = 23, W = 1280 and P = 1280 is 30,092 cycles, 23.5 line periods. A shorter frame
+which for H = 800, B = 23, W = 1280 and P = 1280 is 30,093 cycles, 23.5 line periods. A shorter frame
 ends L + W/2 - 1 cycles after T(H-1+B), before input row 799. A new configuration
 packet needs 1180 more beats after the end. The sustained 60 frames-per-second workload uses 1,416,667 cycles
 a frame, of which 1,024,000 carry pixels.
@@ -221,15 +224,15 @@ Preload and tap fetch
 At beat 1024 of input row n+B (for the rows after input row 799, at S(n) - P + 1024) the first four beats
 of output row n are sent through the coordinate pipeline as preload beats. The tap fetch enters their words
 into its caches and fetches them, so that row n starts with a warm cache. The first preload beat of a row
-clears every tag. The coordinate pipeline then runs D = 6 cycles ahead of the filters.
+clears every tag. The coordinate pipeline then runs D = 7 cycles ahead of the filters.
 
-Each macro has a cache of 8 word slots, tagged with (row >> 1, word). In the cycle after stage 4 the
-request logic compares the words that the two lanes need in that macro, at most four, with the tags, picks
+Each macro has a cache of 8 word slots, tagged with (row >> 1, word). Each cache registers the lookahead point
+of both lanes at stage 5. In the next cycle the request logic compares the words that the two lanes need in that macro, at most four, with the tags, picks
 victims and decides the issue.
 
 - A miss takes the lowest free slot at once, so a later beat that needs the same word sees a hit.
 - A slot is free when no read is pending for it and no beat has used it for 4 cycles, so every beat in
-  flight keeps its word until its stage-10 select.
+  flight keeps its word until its stage-11 select.
 - With the queue empty the first miss goes straight to the macro port register. Further misses join a
   3-entry queue for the macro.
 - A request for the row being written waits while its word is at or beyond the last word written to the
@@ -237,13 +240,13 @@ victims and decides the issue.
 - The write buffer holds 2 words. It writes in cycles without a read, and when it is full an arriving word
   forces a write.
 - A read loaded into the port register at edge e reaches the pin-edge register at e+1 and its slot at
-  e+2. Stage 10 takes a word that reaches the pin-edge register in the cycle before stage 10 directly from
+  e+2. Stage 11 takes a word that reaches the pin-edge register in the cycle before stage 11 directly from
   that register. This bypass is needed because the third new word of one beat at a lane row change
   would otherwise arrive one cycle late.
-- ``tap_miss`` is asserted for a line beat whose word could not be queued or had not arrived at stage 10,
+- ``tap_miss`` is asserted for a line beat whose word could not be queued or had not arrived at stage 11,
   and the row is then flagged.
 
-The line clock stays enabled until edge S(n) + W/2 + 11, one edge past stage 11 of the last beat, so that
+The line clock stays enabled until edge S(n) + W/2 + 16, four edges past stage 12 of the last beat, so that
 a full queue and a forced write settle before the gate closes.
 
 Envelope sweep
@@ -305,15 +308,15 @@ the core is (2.117 + 0.983) / 0.54 = 5.74 mm2, which is 3031.68 x 1893.78 um aft
 rows. The plan had estimated 0.65 mm2 of cells and a 2860 x 1790 um core, and the tap fetch and the
 coordinate units are the main part of the difference.
 
-============================  ===========  ===========  =============================
-instance                      corner       orientation  pin edge faces
-============================  ===========  ===========  =============================
-u_band_left_even              north-west   R0           south, into the west channel
-u_band_left_odd               north-east   R0           south, into the east channel
-u_band_right_even             south-west   MX           north, into the west channel
-u_band_right_odd              south-east   MX           north, into the east channel
-u_mesh                        north centre R0           south, into the centre
-============================  ===========  ===========  =============================
+====================  ===============  =============  ==============================
+instance              corner           orientation    pin edge faces
+====================  ===============  =============  ==============================
+u_band_left_even      north-west       R0             south, into the west channel
+u_band_left_odd       north-east       R0             south, into the east channel
+u_band_right_even     south-west       MX             north, into the west channel
+u_band_right_odd      south-east       MX             north, into the east channel
+u_mesh                north, centre    R0             south, into the centre
+====================  ===============  =============  ==============================
 
 - The band macros sit flush with the core edges in the four corners, so the logic gets an H-shaped
   region. The centre is 3031.68 - 2 x 784.48 = 1462.7 um wide over the full height, and the west and
@@ -323,8 +326,10 @@ u_mesh                        north centre R0           south, into the centre
   within the channels' height on Metal3. No pin is on the north or south edge.
 - Signals are routed on Metal2 to Metal5. Metal1 carries the rails and the cell pins. TopMetal2 is left
   to the SoC.
-- Local density is held to 0.60 in 100 um tiles. About 70% of a tile routes on Metal2 to Metal5, and the
-  clock tree and timing repair add about 15% of cell area, so a placed tile may hold 0.70 / 1.15 = 0.60.
+- Local density is held to 0.65 in 100 um tiles after detailed placement. About 70% of a tile routes on
+  Metal2 to Metal5. Setup repair runs in the placement stage, and the clock tree and hold repair add about
+  7% of cell area after it, so a placed tile may hold 0.70 / 1.07 = 0.65. The 7% is an estimate until the
+  first clock tree run measures it.
 
 Power grid
 ----------

@@ -39,7 +39,7 @@ only ``s_axis_tvalid`` qualifies a beat. The scan inputs are held at zero.
 
 The bench prints ``FIGURE line_cycles`` and ``FIGURE line_latency`` in the workload run. Both are measured
 on the block's own outputs: the edges from the first beat of output row 0 to its tlast, and from S(0) to
-that first beat. The expected values are 640 and 13. A watchdog ends a run that passes its cycle limit
+that first beat. The expected values are 640 and 14. A watchdog ends a run that passes its cycle limit
 with BENCH FAIL.
 
 Test inputs

@@ -30,10 +30,11 @@ set supply_layer TopMetal1
 
 # PLACEMENT
 set place_density 0.50
-# About 70% of a tile is the most that routes on Metal2 to Metal5, and the clock tree and timing
-# repair add about 15% of cell area, so a placed tile is held to 0.70 / 1.15 = 0.60.
+# About 70% of a tile is the most that routes on Metal2 to Metal5. Setup repair already runs in the
+# placement stage, and the clock tree and hold repair add about 7% of cell area after it, so a placed
+# tile is held to 0.70 / 1.07 = 0.65.
 set density_tile 100.0
-set density_limit 0.60
+set density_limit 0.65
 set scan_chain_count 8
 
 # DATABASE LOADING

@@ -18,7 +18,7 @@ clock tree, routing and the full sign-off run are still open (see Status).
 |---|---|---|---|
 | clock | 11.76 ns at slow, 1.08 V, 125 C | placed WNS -0.189 ns, TNS -1.0 ns (ideal clocks) | placement run 2, commit 3a223b0 |
 | line cycles, full-width row | 640 | 640 | bench `+test=workload` |
-| line latency L | at most 15, constant | 13 | bench `+test=workload` |
+| line latency L | at most 15, constant | 14 | bench `+test=workload` |
 | bit-exact output | every beat and cycle | 12 of 12 runs pass | `make test` |
 | coverage | 90% lines and branches | passed | `make test` |
 | mutants | 26 of 30 and 14 of 20 | 23 of 30 and 14 of 20 | `make test` (listed in signoff/pending) |
