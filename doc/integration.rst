@@ -30,15 +30,15 @@ Clock, reset and modes
 Timing budgets
 --------------
 
-=====================  ==================================================
-interface              budget
-=====================  ==================================================
-s_axis_* inputs        4.7 ns input delay (the ISP abuts)
-m_axis_*, status_error 5.9 ns output delay (across a channel)
-drivers and loads      sg13g2_buf_2 on every input, 50 fF on every output
-uncertainty            350 ps setup, 50 ps hold
-derate                 5% early and late on cells and nets
-=====================  ==================================================
+========================  ==================================================
+interface                 budget
+========================  ==================================================
+s_axis_* inputs           4.7 ns input delay (the ISP abuts)
+m_axis_*, status_error    5.9 ns output delay (across a channel)
+drivers and loads         sg13g2_buf_2 on every input, 50 fF on every output
+uncertainty               350 ps setup, 50 ps hold
+derate                    5% early and late on cells and nets
+========================  ==================================================
 
 Fixed latencies
 ---------------

@@ -168,7 +168,7 @@ Operating envelope
 ------------------
 
 Between horizontally adjacent output pixels of one row the source point of each camera moves by
-0 <= sx(x+1) - sx(x) <= 48 and |sy(x+1) - sy(x)| <= 4 (in 1/32 pixel), that is 0 to 1.5 pixels in x and at
+``0 <= sx(x+1) - sx(x) <= 48`` and ``|sy(x+1) - sy(x)| <= 4`` (in 1/32 pixel), that is 0 to 1.5 pixels in x and at
 most 1/8 pixel in y. Within the envelope the output never stalls and no row is flagged by a missed read.
 A row that leaves the envelope may be flagged, and a row that is not flagged is always exact. Border pixels
 do not fetch from the band and are free of the envelope.

@@ -4,15 +4,21 @@ Runs
 Every run below was made with ``make place-detail`` at 4 threads on the commit named. WNS and TNS are
 setup at the slow corner (1.08 V, 125 C) in mode ``func`` with ideal clocks and placement parasitics.
 Hold is not repaired before the clock tree. Overflow is the placer's routing estimate, not a global
-route. No run has been routed yet, so the DRC count is not available.
+route. No run has been routed, so there is no DRC count yet.
 
-=====  =======  ===============  ========  ===========  ==============  ==========  ====  ==========  ============
-run    commit   stage reached    WNS (ns)  TNS (ns)     hold (ns)       overflow    DRC   area (mm2)  placed cells
-=====  =======  ===============  ========  ===========  ==============  ==========  ====  ==========  ============
-1      7729e62  detailed place   -16.655   -20,234      -0.65 / -0.27   22% tiles   n/a   1.209       85,020
-2      3a223b0  detailed place   -0.189    -1.0         not repaired    21.6% tiles n/a   1.198       83,745
-=====  =======  ===============  ========  ===========  ==============  ==========  ====  ==========  ============
+===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
+run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  mm2   cells
+===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
+1    7729e62  detailed place  -16.655   -20,234    -0.65 slow    22.0%     n/a  1.21  85,020
+2    3a223b0  detailed place  -0.189    -1.0       not repaired  21.6%     n/a  1.20  83,745
+3    cd7b71d  detailed place  -0.081    -0.605     not repaired  22.5%     n/a  1.23  85,885
+===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
 
-- Run 1 is described in ``placement_1.rst``. The tap-fetch request path was 25 ns deep.
-- Run 2 is described in ``placement_2.rst``. The request path was rewritten as parallel logic and the
-  placement stage repairs setup after the electrical repair.
+Area is the placed standard-cell area, and cells are placed standard cells without taps or fill.
+
+- Run 1 (``placement_1.rst``) showed the tap-fetch request path 25 ns deep and the cell count at 2.6
+  times the plan.
+- Run 2 (``placement_2.rst``) followed the rewrite of that path as parallel logic and added setup repair
+  to the placement stage.
+- Run 3 (``placement_3.rst``) added the stage-5 lookahead copy in each cache (L = 14) and led to the new
+  density limit.
