@@ -125,3 +125,34 @@ check-chains-bad: $(RESULTS)/3_4_clone.odb scripts/check_chains.tcl tests/cases/
 	! CHAIN_DB=$(RESULTS)/unstitched_clone.odb $(OPENROAD) scripts/check_chains.tcl > $(LOGS)/check_chains_unstitched.log
 	grep -q "^outside every chain: .*_clone" $(LOGS)/check_chains_unstitched.log
 	@echo "check-chains-bad: the unstitched clone was found"
+
+.PHONY: cts route-global route final
+
+# CLOCK TREE
+cts: $(RESULTS)/4_2_cts_repair.odb
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_place_detail.odb flow/cts.tcl flow/reports.tcl
+	$(OPENROAD) -log $(LOGS)/4_1_cts.log flow/cts.tcl
+
+$(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl $(CONSTRAINTS)
+	$(OPENROAD) -log $(LOGS)/4_2_cts_repair.log flow/cts_repair.tcl
+
+# ROUTING
+route-global: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_cts_repair.odb flow/route_global.tcl flow/reports.tcl
+	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/route_global.tcl
+
+route: $(RESULTS)/5_3_fill.odb
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/route_detail.tcl
+	$(OPENROAD) -log $(LOGS)/5_2_route.log flow/route_detail.tcl
+
+$(RESULTS)/5_3_fill.odb: $(RESULTS)/5_2_route.odb flow/fill.tcl
+	$(OPENROAD) -log $(LOGS)/5_3_fill.log flow/fill.tcl
+
+# FINAL VIEWS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_3_fill.odb flow/final.tcl flow/reports.tcl
+	$(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
