@@ -27,7 +27,9 @@ clock tree, routing and the full sign-off run are still open (see Status).
 | outline | about 1.6:1 | 3040.80 x 1897.56 um core (1.602:1) | placement run 3 |
 | local density | at most 0.65 in 100 um tiles (derived) | 0.631 worst tile | placement run 3 |
 | pipeline fanout | at most 24 through buffers | 287 flops over before cloning, 0 after | cloning stage on run 2 |
-| 90% stage rule, IR drop 3%, hold | as specified | not measured yet | |
+| hold, slow and fast | no violation | -0.112 ns slow, -0.051 ns fast at global route | run 4 on the run-2 database |
+| global route overflow | none | 0 | run 4 |
+| 90% stage rule, IR drop 3% | as specified | not measured yet | |
 
 ## Status
 
@@ -35,8 +37,11 @@ clock tree, routing and the full sign-off run are still open (see Status).
   twelve runs, envelope sweep, constraints for both modes, flow through detailed placement with scan
   replacement, power grid and scan stitching, floorplan check and early sign-off in CI.
 - Open: the tap fetch and the coordinate units are two to three times their planned size, so the block
-  has 85,885 placed cells against about 32,000. Mutants over all modules are below the bar. Clock tree,
-  register cloning, routing, GDS and the full sign-off run have not been run.
+  has 85,885 placed cells against about 32,000. Mutants over all modules are below the bar (23 of 30).
+  The clock tree and global route were run on an earlier placement (run 4) and detailed routing did not
+  finish. The cloning stage runs on the placed database but is not yet placed after the clock tree, and
+  its result exceeds the local density limit. Fill, GDS, the per-stage table, the scan shift simulation
+  and the full sign-off run have not been run.
 
 ## Use
 
@@ -47,9 +52,13 @@ clock tree, routing and the full sign-off run are still open (see Status).
 | `make place-detail` | floorplan, scan replacement, grid, placement, scan stitching, detailed placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | utilization, density, keep-outs, pin sides, macros, chains, layers |
+| `make check-fourstate` | four-state Icarus run: no control output unknown after reset |
+| `make clone check-fanout check-chains` | register cloning, fanout through buffers, chain integrity |
+| `make cts route-global route final` | clock tree, repair, routing, fill, final views and GDS |
 
 The tests are run by `make test`. CI (`.ci/run`) runs it, the flow through detailed placement, the early
-sign-off and the floorplan check with its two bad inputs.
+sign-off, the floorplan check with its two bad inputs and the four-state check with its bad input. A CI
+run from a clean clone took 14 minutes.
 
 ## Required tools
 
