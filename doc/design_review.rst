@@ -5,7 +5,7 @@ The plan of SZEGED-RECT was reviewed before any design work by reviewers who had
 given only the requirements and the plan. They worked concrete cases through it and reported only
 faults they could show. Findings 1 to 11 come from that review, and the plan and the specification were
 changed as listed. Findings 12 and 13 come from a second review of later changes. The fix of 12 is in
-the specification, and the fix of 13 is a change to the flow that is not built yet.
+the specification, and the fix of 13 is in the cloning stage of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,9 @@ the specification, and the fix of 13 is a change to the flow that is not built y
      - medium
      - A cloning stage after placement splits the sinks by location from placed timing. Synthesis
        keeps the clones, and loads are counted through buffers and inverters.
-     - Fanout check on the routed netlist, which must be seen to fail once on a netlist built without
-       the cloning stage. Open, the check is not written yet.
+     - ``make check-fanout`` after the cloning stage and ``make check-fanout-bad``, which rejects the
+       placed database without clones (287 flops over 24 loads). On the routed netlist it is still
+       open, because the cloning stage is not yet part of the routed flow.
    * - 9
      - Placed-cell allowance already used. The caches, tags, pin-edge, crossing and write-buffer flops
        alone are 3,232 cells. Clock, reset and scan-enable trees at fanout 8, hold buffers on the SRAM
@@ -120,10 +121,12 @@ the specification, and the fix of 13 is a change to the flow that is not built y
        after the chains are stitched by placement, so the copies of the fx weight flop can be neither
        loaded nor observed through the chains.
      - medium
-     - Planned. The chains are stitched again after the cloning stage and hold is repaired in both
-       modes. The cloning stage is not built yet.
-     - Chain check that every flop of the final netlist is in exactly one of the 8 chains, followed by
-       the scan shift simulation through all 8 chains. Open, the check is not written yet.
+     - The cloning stage takes every flop out of the chains and stitches the 8 chains again by
+       location, clones included. It runs on the placed database for now. Placing it after the clock
+       tree, with hold repaired in both modes after it, is still open.
+     - ``make check-chains`` (every flop on exactly one chain, lengths within 5%, no chain ending on
+       the synchronizer's first stage) and ``make check-chains-bad`` on a database with one clone left
+       out. The scan shift simulation through all 8 chains is not written yet.
 
 The table records faults and their fixes, not results. The status of each covering test or run is kept
-in the results table of the README and in ``tb/pending`` and ``signoff/pending``.
+in the results table of the README and in ``signoff/pending``.
