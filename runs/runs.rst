@@ -4,7 +4,7 @@ Runs
 Every run below was made with ``make place-detail`` at 4 threads on the commit named. WNS and TNS are
 setup at the slow corner (1.08 V, 125 C) in mode ``func`` with ideal clocks and placement parasitics.
 Hold is not repaired before the clock tree. Overflow is the placer's routing estimate, not a global
-route. Run 4 is timed with propagated clocks and global-route parasitics, and its overflow is the global
+route. Runs 4 and 5 are timed with propagated clocks and global-route parasitics, and its overflow is the global
 router's. No run has finished detailed routing, so there is no DRC count yet.
 
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
@@ -14,6 +14,7 @@ run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  
 2    3a223b0  detailed place  -0.189    -1.0       not repaired  21.6%     n/a  1.20  83,745
 3    cd7b71d  detailed place  -0.081    -0.605     not repaired  22.5%     n/a  1.23  85,885
 4    3a223b0  global route    -0.390    -2.07      -0.112        0         n/a  n/a   n/a
+5    cd7b71d  global route    -0.091    -0.45      -0.018 fast   0         n/a  n/a   n/a
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
 
 Area is the placed standard-cell area, and cells are placed standard cells without taps or fill.
@@ -26,3 +27,4 @@ Area is the placed standard-cell area, and cells are placed standard cells witho
   density limit.
 - Run 4 (``cts_route_4.rst``) took the run-2 database through the clock tree and global route, with no
   overflow.
+- Run 5 (``cts_route_5.rst``) took the run-3 database, the current RTL, through the same stages.

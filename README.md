@@ -16,7 +16,7 @@ clock tree, routing and the full sign-off run are still open (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 11.76 ns at slow, 1.08 V, 125 C | placed WNS -0.081 ns, TNS -0.605 ns (ideal clocks) | placement run 3, commit cd7b71d |
+| clock | 11.76 ns at slow, 1.08 V, 125 C | WNS -0.091 ns, TNS -0.45 ns at global route (placed: -0.081 ns) | runs 5 and 3, commit cd7b71d |
 | line cycles, full-width row | 640 | 640 | bench `+test=workload` |
 | line latency L | at most 15, constant | 14 | bench `+test=workload`, commit cd7b71d |
 | bit-exact output | every beat and cycle | 12 of 12 runs pass | `make test` |
@@ -27,8 +27,9 @@ clock tree, routing and the full sign-off run are still open (see Status).
 | outline | about 1.6:1 | 3040.80 x 1897.56 um core (1.602:1) | placement run 3 |
 | local density | at most 0.65 in 100 um tiles (derived) | 0.631 worst tile | placement run 3 |
 | pipeline fanout | at most 24 through buffers | 287 flops over before cloning, 0 after | cloning stage on run 2 |
-| hold, slow and fast | no violation | -0.112 ns slow, -0.051 ns fast at global route | run 4 on the run-2 database |
-| global route overflow | none | 0 | run 4 |
+| hold, slow and fast | no violation | +0.027 ns slow, -0.018 ns fast at global route | run 5 |
+| global route overflow | none | 0 | run 5 |
+| register arrival spread | (own check, not written) | 0.435 ns slow, 0.216 ns fast | run 5 |
 | 90% stage rule, IR drop 3% | as specified | not measured yet | |
 
 ## Status
@@ -38,8 +39,8 @@ clock tree, routing and the full sign-off run are still open (see Status).
   replacement, power grid and scan stitching, floorplan check and early sign-off in CI.
 - Open: the tap fetch and the coordinate units are two to three times their planned size, so the block
   has 85,885 placed cells against about 32,000. Mutants over all modules are below the bar (23 of 30).
-  The clock tree and global route were run on an earlier placement (run 4) and detailed routing did not
-  finish. The cloning stage runs on the placed database but is not yet placed after the clock tree, and
+  The clock tree and global route ran on the current RTL (run 5). Detailed routing ran only on an
+  earlier placement and did not finish. The cloning stage runs on the placed database but is not yet placed after the clock tree, and
   its result exceeds the local density limit. Fill, GDS, the per-stage table, the scan shift simulation
   and the full sign-off run have not been run.
 
