@@ -9,8 +9,8 @@ SG13G2 at 85 MHz (11.76 ns) at the slow corner.
 
 ![Placed layout, run 3](runs/placement_3.png)
 
-The block is **not signed off**. The function checks pass and the design is placed at full size, but the
-clock tree, routing and the full sign-off run are still open (see Status).
+The block is **not signed off**. The function checks pass and the design is placed at full size, but detailed
+routing, the GDS and the full sign-off run are still open (see Status).
 
 ## Targets and results
 
@@ -29,14 +29,15 @@ clock tree, routing and the full sign-off run are still open (see Status).
 | pipeline fanout | at most 24 through buffers | 287 flops over before cloning, 0 after | cloning stage on run 2 |
 | hold, slow and fast | no violation | +0.027 ns slow, -0.018 ns fast at global route | run 5 |
 | global route overflow | none | 0 | run 5 |
-| register arrival spread | (own check, not written) | 0.435 ns slow, 0.216 ns fast | run 5 |
+| clock insertion and skew | reported (own script not written yet) | 3.58 to 4.01 ns slow (spread 0.435 ns), spread 0.216 ns fast | run 5 |
 | 90% stage rule, IR drop 3% | as specified | not measured yet | |
 
 ## Status
 
 - Closed: specification, interface, reference model, RTL of every unit, self-checking testbench with
   twelve runs, envelope sweep, constraints for both modes, flow through detailed placement with scan
-  replacement, power grid and scan stitching, floorplan check and early sign-off in CI.
+  replacement, power grid and scan stitching, floorplan check and early sign-off in CI, clock tree and
+  global route on the current RTL.
 - Open: the tap fetch and the coordinate units are two to three times their planned size, so the block
   has 85,885 placed cells against about 32,000. Mutants over all modules are below the bar (23 of 30).
   The clock tree and global route ran on the current RTL (run 5). Detailed routing ran only on an
