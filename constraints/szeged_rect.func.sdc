@@ -20,7 +20,11 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT LOADING
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# Timing views for integration leave the driver out, because the parent times its own cells and a
+# driver here would be counted into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.05 [all_outputs]
 
 # PORT BUDGETS

@@ -80,9 +80,9 @@ the specification, and the fix of 13 is in the cloning stage of the flow.
      - medium
      - A cloning stage after placement splits the sinks by location from placed timing. Synthesis
        keeps the clones, and loads are counted through buffers and inverters.
-     - ``make check-fanout`` after the cloning stage and ``make check-fanout-bad``, which rejects the
-       placed database without clones (287 flops over 24 loads). On the routed netlist it is still
-       open, because the cloning stage is not yet part of the routed flow.
+     - ``make check-fanout`` after the cloning stage and on the final database in ``make signoff``, and
+       ``make check-fanout-bad``, which rejects the placed database without clones (283 flops over 24
+       loads).
    * - 9
      - Placed-cell allowance already used. The caches, tags, pin-edge, crossing and write-buffer flops
        alone are 3,232 cells. Clock, reset and scan-enable trees at fanout 8, hold buffers on the SRAM
@@ -122,8 +122,9 @@ the specification, and the fix of 13 is in the cloning stage of the flow.
        loaded nor observed through the chains.
      - medium
      - The cloning stage takes every flop out of the chains and stitches the 8 chains again by
-       location, clones included. It runs on the placed database for now. Placing it after the clock
-       tree, with hold repaired in both modes after it, is still open.
+       location, clones included. The stage runs on the placed database ahead of the clock tree, so
+       the tree clocks the clones, and the hold repair after the tree runs with the scan controls free,
+       which covers the shift paths of the new chains in both modes.
      - ``make check-chains`` (every flop on exactly one chain, lengths within 5%, no chain ending on
        the synchronizer's first stage) and ``make check-chains-bad`` on a database with one clone left
        out. The scan shift simulation through all 8 chains is not written yet.

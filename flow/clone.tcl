@@ -254,8 +254,29 @@ foreach inst [pipeline_flops] {
     dict lappend bins [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]] $inst
 }
 
+# A leaf already at the fanout limit of the kit's Liberty is passed over, because one more load there
+# makes the electrical repair split the net with two buffers.
+set leaf_fanout 8
+
+set leaf_loads {}
+
+proc net_loads {net} {
+    global leaf_loads
+    set name [$net getName]
+    if {![dict exists $leaf_loads $name]} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                incr loads
+            }
+        }
+        dict set leaf_loads $name $loads
+    }
+    return [dict get $leaf_loads $name]
+}
+
 proc nearby_leaf {x y pin source} {
-    global bins bin_size source_of
+    global bins bin_size source_of leaf_fanout
     set column [expr {$x / $bin_size}]
     set row [expr {$y / $bin_size}]
     for {set ring 0} {$ring < 40} {incr ring} {
@@ -275,7 +296,7 @@ proc nearby_leaf {x y pin source} {
                     if {![dict exists $source_of $name]} {
                         dict set source_of $name [source_net $net]
                     }
-                    if {[dict get $source_of $name] ne $source} {
+                    if {[dict get $source_of $name] ne $source || [net_loads $net] >= $leaf_fanout} {
                         continue
                     }
                     lassign [centre $inst] flop_x flop_y
@@ -412,6 +433,9 @@ for {set pass 1} {$pass <= 5} {incr pass} {
             foreach pin {CLK RESET_B SCE} {
                 set net [[$inst findITerm $pin] getNet]
                 set leaf [nearby_leaf $centroid_x $centroid_y $pin [source_net $net]]
+                if {$leaf ne ""} {
+                    dict incr leaf_loads [$leaf getName]
+                }
                 [$clone findITerm $pin] connect [expr {$leaf eq "" ? $net : $leaf}]
             }
             set clone_net [odb::dbNet_create $block "${root_net}_clone$number"]

@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/reports.tcl
-load_stage 3_3_place_detail
+load_stage 3_4_clone
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # CLOCK TREE

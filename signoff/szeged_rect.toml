@@ -2,9 +2,13 @@ include = "signoff/szeged_rect.limits.toml"
 design = "design.json"
 patience = 4
 
+# A run on an earlier stage (-D stage=5_1_grt) serves the netlist checks while routing is open.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/szeged_rect/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/szeged_rect/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/szeged_rect/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/szeged_rect/base/6_final.gds"
 
 [[macro]]
