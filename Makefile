@@ -3,7 +3,10 @@ export FLOW_VARIANT ?= base
 RESULTS := build/flow/results/ihp-sg13g2/szeged_rect/$(FLOW_VARIANT)
 LOGS := build/flow/logs/ihp-sg13g2/szeged_rect/$(FLOW_VARIANT)
 ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow
-OPENROAD := openroad -exit -no_init -threads 4
+THREADS ?= 4
+ROUTE_THREADS ?= 8
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+OPENROAD_ROUTE := openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 RTL := $(wildcard rtl/*.sv)
 CONSTRAINTS := constraints/szeged_rect.func.sdc constraints/szeged_rect.shift.sdc
@@ -126,12 +129,12 @@ check-chains-bad: $(RESULTS)/3_4_clone.odb scripts/check_chains.tcl tests/cases/
 	grep -q "^outside every chain: .*_clone" $(LOGS)/check_chains_unstitched.log
 	@echo "check-chains-bad: the unstitched clone was found"
 
-.PHONY: cts route-global route final
+.PHONY: cts route-global route final views signoff
 
 # CLOCK TREE
 cts: $(RESULTS)/4_2_cts_repair.odb
 
-$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_3_place_detail.odb flow/cts.tcl flow/reports.tcl
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_clone.odb flow/cts.tcl flow/reports.tcl
 	$(OPENROAD) -log $(LOGS)/4_1_cts.log flow/cts.tcl
 
 $(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl $(CONSTRAINTS)
@@ -146,7 +149,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_cts_repair.odb flow/route_global.tcl flow
 route: $(RESULTS)/5_3_fill.odb
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/route_detail.tcl
-	$(OPENROAD) -log $(LOGS)/5_2_route.log flow/route_detail.tcl
+	$(OPENROAD_ROUTE) -log $(LOGS)/5_2_route.log flow/route_detail.tcl
 
 $(RESULTS)/5_3_fill.odb: $(RESULTS)/5_2_route.odb flow/fill.tcl
 	$(OPENROAD) -log $(LOGS)/5_3_fill.log flow/fill.tcl
@@ -156,3 +159,90 @@ final: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_3_fill.odb flow/final.tcl flow/reports.tcl
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
+
+# HAND-OFF VIEWS
+# One session a corner, so that each timing view and SPEF carries its own corner's delays.
+views: $(RESULTS)/szeged_rect_slow.lib $(RESULTS)/szeged_rect_typ.lib $(RESULTS)/szeged_rect_fast.lib
+
+$(RESULTS)/szeged_rect_%.lib: $(RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS)
+	VIEW_CORNER=$* $(OPENROAD) -log $(LOGS)/6_views_$*.log flow/views.tcl
+
+# SIGN-OFF
+# Every own check runs even when an earlier one fails, and the target fails if any did.
+FINAL_DB := $(RESULTS)/6_final.odb
+OWN_CHECKS := check-fourstate check-floorplan check-scan stage-table clock-report
+
+signoff: views
+	status=0; \
+	signoff run signoff/szeged_rect.toml -j $(SIGNOFF_JOBS) --out build/signoff/szeged_rect || status=1; \
+	FANOUT_DB=$(FINAL_DB) $(OPENROAD) scripts/check_fanout.tcl || status=1; \
+	CHAIN_DB=$(FINAL_DB) $(OPENROAD) scripts/check_chains.tcl || status=1; \
+	STAGE_SPEF=$(RESULTS)/szeged_rect_slow.spef $(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: stage-table stage-table-bad clock-report clock-report-bad
+
+# STAGE TABLE
+# The databases are not prerequisites, so that a check never starts a flow stage.
+STAGE_DB ?= $(RESULTS)/6_final.odb
+
+stage-table: scripts/stage_table.tcl
+	STAGE_DB=$(STAGE_DB) $(OPENROAD) scripts/stage_table.tcl
+
+# The cut clock must push stages past 90% of its period, and the two unmatched stages must be found.
+stage-table-bad: scripts/stage_table.tcl tests/cases/stage_table_fast.sdc tests/cases/stage_table_unmatched.tcl
+	mkdir -p build/stage_table
+	! STAGE_DB=$(STAGE_DB) STAGE_SDC=tests/cases/stage_table_fast.sdc STAGE_REPORT=build/stage_table/fast.rpt \
+		$(OPENROAD) scripts/stage_table.tcl > build/stage_table/fast.log
+	grep -q "^period 9.000 ns" build/stage_table/fast.rpt
+	grep -q " over  " build/stage_table/fast.rpt
+	grep -q "^STAGE TABLE FAIL" build/stage_table/fast.rpt
+	! STAGE_DB=$(STAGE_DB) STAGE_EXTRA=tests/cases/stage_table_unmatched.tcl STAGE_REPORT=build/stage_table/unmatched.rpt \
+		$(OPENROAD) scripts/stage_table.tcl > build/stage_table/unmatched.log
+	grep -q "^3-4 hier .* no registers" build/stage_table/unmatched.rpt
+	grep -q "^4-3 .* no path" build/stage_table/unmatched.rpt
+	grep -q "^STAGE TABLE FAIL" build/stage_table/unmatched.rpt
+	@echo "stage-table-bad: the cut clock and both unmatched stages were rejected"
+
+# CLOCK REPORT
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+
+clock-report: scripts/clock_report.tcl
+	status=0; \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	exit $$status
+
+# The placed database has no tree, so its registers hang straight on the port and gate nets.
+clock-report-bad: scripts/clock_report.tcl
+	mkdir -p build/clock_report
+	! CLOCK_DB=$(RESULTS)/3_3_place_detail.odb CLOCK_CORNER=slow CLOCK_REPORT_DIR=build/clock_report/no_tree \
+		$(OPENROAD) scripts/clock_report.tcl > build/clock_report/no_tree.log
+	grep -q "^on the port net: *[1-9]" build/clock_report/no_tree/clock_slow.rpt
+	grep -q "^no tree buffer: *[1-9]" build/clock_report/no_tree/clock_slow.rpt
+	grep -q "^CLOCK REPORT FAIL" build/clock_report/no_tree/clock_slow.rpt
+	@echo "clock-report-bad: the database without a tree was rejected"
+
+.PHONY: check-scan check-scan-bad
+
+# SCAN SHIFT SIMULATION
+SCAN_DB ?= $(RESULTS)/6_final.odb
+SCAN_DIR := build/scan_shift
+STDCELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+SCAN_SIM = iverilog -g2012 -o $(1)/sim -s scan_shift_tb -I $(1) scripts/scan_shift_tb.sv $(1)/szeged_rect_sim.v $(STDCELL_MODELS) $(SRAM_MODELS) 2> $(1)/compile.log
+
+check-scan: scripts/scan_shift.tcl scripts/scan_shift_tb.sv
+	SCAN_DB=$(SCAN_DB) SCAN_DIR=$(SCAN_DIR) $(OPENROAD) scripts/scan_shift.tcl
+	$(call SCAN_SIM,$(SCAN_DIR))
+	vvp -n $(SCAN_DIR)/sim | tee $(SCAN_DIR)/run.log
+	grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/run.log
+
+# Chain 5 skips one flop, so the run must fail and name that chain.
+check-scan-bad: scripts/scan_shift.tcl scripts/scan_shift_tb.sv tests/cases/broken_chain.tcl
+	SCAN_DB=$(SCAN_DB) SCAN_DIR=$(SCAN_DIR)/broken $(OPENROAD) tests/cases/broken_chain.tcl
+	SCAN_DB=$(SCAN_DIR)/broken/broken_chain.odb SCAN_DIR=$(SCAN_DIR)/broken $(OPENROAD) scripts/scan_shift.tcl
+	$(call SCAN_SIM,$(SCAN_DIR)/broken)
+	vvp -n $(SCAN_DIR)/broken/sim | tee $(SCAN_DIR)/broken/run.log
+	grep -q "^fail: chain 5 " $(SCAN_DIR)/broken/run.log
+	grep -q "^SCAN SHIFT FAIL" $(SCAN_DIR)/broken/run.log
+	@echo "check-scan-bad: the skipped flop of chain 5 was found"

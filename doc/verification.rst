@@ -82,28 +82,28 @@ Short frames send only the H + B input rows that their output rows need and star
 the end of the frame, so most runs cost a few tens of thousands of cycles. Only the timed rows after
 input row 799 need a full frame.
 
-==============================  ==============================================================  ==========
-run                             content                                                         cycles
-==============================  ==============================================================  ==========
-``+test=workload``              1280 x 800, B = 11, rows of 1728 cycles (60 frames per second),  1,402,832
+==============================  ==================================================================  ==========
+run                             content                                                             cycles
+==============================  ==================================================================  ==========
+``+test=workload``              1280 x 800, B = 11, rows of 1728 cycles (60 frames per second),     1,402,832
                                 11 timed rows, clock gating through frame end, figures
-``+test=band23``                W = 320, B = 23, 800 rows with no horizontal blanking, 23 timed   1,058,659
+``+test=band23``                W = 320, B = 23, 800 rows with no horizontal blanking, 23 timed     1,058,659
                                 rows, bottom edge clamp and border, pixel beats after row 799,
                                 a packet during the timed rows, next frame at minimum blanking
-``+test=bands``                 B = 11, 0 and 5 with the rot5, zoom067 and zoom150 meshes, B = 0     46,037
+``+test=bands``                 B = 11, 0 and 5 with the rot5, zoom067 and zoom150 meshes, B = 0    46,037
                                 with dx near +1023.5 at grid column 0, random input gaps, then
                                 far_right again with a 60-cycle input pause before beat 1029
-``+test=envelope``              the three corner meshes                                              42,986
-``+test=lanes``                 1 degree rotation with 5% zoom, W = 1280, B = 23                     36,428
-``+test=outside``               outside mesh, W = 256, H = 60, rows 0-53 outside the envelope        78,156
+``+test=envelope``              the three corner meshes                                             42,986
+``+test=lanes``                 1 degree rotation with 5% zoom, W = 1280, B = 23                    36,428
+``+test=outside``               outside mesh, W = 256, H = 60, rows 0-53 outside the envelope       78,156
 ``+test=stress``                corner mesh (H = 32), then ramp and ramp_zigzag (H = 64),           298,667
                                 W = 1280, B = 23, input rows back to back
-``+test=border``                both border meshes, random input gaps                                21,063
-``+test=sizes``                 W = 2, 6 and 1280, H = 1 and 3, next frame at minimum blanking       25,237
-``+test=errors``                every error event and collision of the interface                     80,811
-``+test=reset +seed=1``         resets in mid-traffic from random points                             45,286
-``+test=reset +seed=2``         the same with other reset points and phases                          39,782
-==============================  ==============================================================  ==========
+``+test=border``                both border meshes, random input gaps                               21,063
+``+test=sizes``                 W = 2, 6 and 1280, H = 1 and 3, next frame at minimum blanking      25,237
+``+test=errors``                every error event and collision of the interface                    80,811
+``+test=reset +seed=1``         resets in mid-traffic from random points                            45,286
+``+test=reset +seed=2``         the same with other reset points and phases                         39,782
+==============================  ==================================================================  ==========
 
 Errors
 ~~~~~~
@@ -217,3 +217,143 @@ We found no input that shows the other survivors at the outputs. The reasons are
 - The stale address of a lane 0 word queued at position 2 of the right odd queue, the ignored pending
   bit of the right even macro and the stuck bit 7 of a buffered word index need a late or early read
   in a row that is otherwise unflagged. The ramp meshes and a right-camera ramp did not give one.
+
+Layout timing
+-------------
+
+Two scripts read the layout databases in a session of their own and change nothing in them. Both
+take parasitics from a SPEF when one is given, from the global route estimate when the database has
+global routes, and from the placement estimate otherwise, and print which was used.
+
+Stage table
+~~~~~~~~~~~
+
+Every register-to-register stage of the coordinate and filter pipelines must arrive within 90% of the
+period at the slow corner, 10.584 ns of 11.76 ns, with the SRAM reads set aside. ``make stage-table``
+measures this on ``STAGE_DB`` (the final database unless given) in a session that holds the slow
+corner only. Clocks are ideal before the tree is built and propagated after it.
+
+The delay of a stage is the data path from the clock pin of the launching register to the D pin of the
+capturing register, plus the setup time of the capturing register, with the late derate of the
+functional constraints. Clock latency, skew and uncertainty are not part of it. We chose this
+definition because the 90% rule is a margin on the logic between two registers, which the RTL and the
+placement set, while skew and uncertainty are charged by the ordinary setup check against the full
+period. The figure also compares directly between the placed and the routed database, because the
+clock latency that the tree sets is not part of it.
+
+The script gives each stage a max-delay constraint of 90% of the period with
+``-ignore_clock_latency``, in its own session only. The slack to that constraint is the limit minus
+the delay, so the path with the least slack is exactly the longest path of the stage. A setup check
+would rank paths with their skew included and could hide the longest one. On the clock tree
+database we compared the worst path of stage 2-3 with the ordinary setup report of the same path,
+and the data path delays are equal.
+
+==========  ==================================================  ==========================================
+stage       launching registers                                 capturing registers
+==========  ==================================================  ==========================================
+2-3         V and V step of the camera (``u_mesh_fetch.v_*``),  source point in carry-save form
+            beat copy and weights of the unit (``beat2_*``,     (``source_*``), ``beat3_*``
+            ``weight_*``)
+3-4         ``source_*``, ``beat3_*``                           source point, clamps, border (``look_*``)
+row to 3-4  row index and band limits (``u_line``)              ``source_*`` and ``look_*``
+11-12       selected taps of the lane (``u_tap_*.tap0_*`` or    filtered pixel and border flag
+            ``tap1_*``)                                         (``u_bilinear_*``)
+12-13       filtered pixel and border flag                      output data (``u_output.m_axis_tdata``)
+==========  ==================================================  ==========================================
+
+Each stage must match at least one path in every coordinate unit and filter lane (left0, left1,
+right0, right1), or it fails like a stage over the limit. Synthesis merges the beat copies of the
+four coordinate units, so ``beat2_*`` and ``beat3_*`` are matched in any unit. Paths from a macro's
+``A_CLK`` through the read into its pin-edge registers are listed as ``sram read`` and not judged.
+
+The stages agree with the stage table of the specification (Line timing) with these notes:
+
+- Stage 2 is listed there under rect_mesh_fetch only. The RTL also loads a stage-2 copy of the beat
+  index and the interpolation weights in each rect_coord at the same edge, and it belongs to stage 2-3.
+- The border value is selected after the stage-12 register, so stage 12-13 holds that multiplexer.
+  The paths from ``cfg_border`` and from the output valid of rect_line_control into the output
+  register start at control registers and are not in the table.
+- Stages 5 to 10 belong to the tap fetch and are not checked here.
+
+``make stage-table-bad`` must see two failures: ``tests/cases/stage_table_fast.sdc`` cuts the clock to
+9 ns (limit 8.1 ns), which puts stages 3-4 and 11-12 over, and ``tests/cases/stage_table_unmatched.tcl``
+adds stage 3-4 once with the hierarchical separator, which matches no register, and once reversed,
+which has no path.
+
+Clock report
+~~~~~~~~~~~~
+
+``make clock-report`` reports the tree of ``CLOCK_DB`` (the final database unless given) at the slow
+and at the fast corner, each in a session of its own. An arrival is the mean of the early and the late
+arrival of the rising edge at a clock pin, which takes the OCV derate out. The report gives:
+
+- the insertion delay over all register clock pins (minimum, mean, maximum and spread), and the same
+  for the ungated branch and the branch of each clock gate
+- the input register (rect_input) and the output register (rect_output) against the register mean,
+  because the port budgets of the functional constraints refer to the register nearest the mean
+- the ``A_CLK`` of each macro against the mean of its own wrapper's registers
+- the clock pin of each clock gate against the mean of its branch, which the enable path of the gate
+  loses in the clock gating check
+
+The specification gives no limit for insertion delay, spread or offsets, so they are reported only.
+The report fails on structural faults:
+
+- a register or macro clock pin without a clock, or not reached from port ``clk``
+- a clock pin on the port net, or with no tree buffer between it and its port or clock gate
+- a clock net with more than 8 sinks, the fanout limit that the specification applies to the tree
+- a macro or one of its pin-edge registers on a gated branch
+
+``make clock-report-bad`` runs the report on the placed database, which has no tree, and must see
+registers on the port net and registers without a tree buffer.
+
+Scan shift
+----------
+
+``make check-scan`` shifts data through the 8 scan chains of a layout database in a gate-level Icarus
+run with the kit's cell and SRAM models. ``scripts/scan_shift.tcl`` writes the netlist of ``SCAN_DB``
+(the final database unless given) without fill, decap and antenna cells, counts its scan flops and
+walks each chain from ``scan_in`` to ``scan_out`` through buffers. The bench
+``scripts/scan_shift_tb.sv`` then runs the block in shift mode:
+
+- ``scan_mode`` and ``scan_en`` are high throughout, and ``rst_n`` is low across two rising edges and
+  then stays high.
+- The clock period is 40 ns. ``scan_in`` is driven and ``scan_out`` sampled at the falling edge.
+- Each chain gets its own pseudo-random stream for 2 x 1.1 M + 64 cycles, where M is the number of
+  scan flops divided by 8.
+
+The length of a chain is measured by the simulation. It is the delay, searched from 0 to 1.1 M, at
+which ``scan_out`` returns the whole stream of the chain's own ``scan_in``, so the compared stream is
+always longer than the chain. A chain passes when its stream returns exactly, every bit ahead of it is
+0 (the reset value through the scan-mode bypass), its length equals the flop count of the database
+walk and lies within 5% of M. The 8 lengths must also add up to the number of scan flops. A chain whose
+stream does not return is reported as unknown, stuck, inverted, carrying the stream of another chain,
+or longer than 1.1 M.
+
+The kit's models have zero delay, and Icarus does not annotate their edge-sensitive specify paths, so
+an SDF gives no clock-to-output delay either. Behind the clock tree a flop that is clocked a few events
+later then takes the new value of its neighbour. The simulation copy of the netlist therefore drives
+every flop output through a 100 ps assign. Without it the clock tree database lost 506 of 9,825 flops,
+1 to 107 in each chain.
+
+===========================  ==========  ==========================  ==========
+database                     scan flops  chain lengths               run time
+===========================  ==========  ==========================  ==========
+cloning stage                9,825       1228 (chains 0-6), 1229     4 min 31 s
+clock tree after repair      9,825       1228 (chains 0-6), 1229     5 min 3 s
+global route                 9,825       1228 (chains 0-6), 1229     5 min 4 s
+===========================  ==========  ==========================  ==========
+
+``make check-scan-bad`` runs ``tests/cases/broken_chain.tcl`` on ``SCAN_DB``. It gives flop 501 of
+chain 5 the scan input of flop 500, so flop 500 is skipped and hangs off the same net. The run must fail
+with a line on chain 5. On the clock tree database it shifts 1227 flops on chain 5, whose walk forks,
+and finds 9,824 flops on the chains.
+
+The run does not cover:
+
+- capture, because ``scan_en`` never falls, so the functional D paths and the clock gate enables are
+  not exercised
+- timing of any kind, because the run has zero delay. The 100 ps assign hides hold races between
+  branches of the tree. The flow inserts no lockup latches and stitches the chains by location, not by
+  clock branch, so shift hold rests on the STA with the shift constraints alone.
+- at-speed or transition patterns, ``scan_mode`` = 0 and the reset synchronizer
+- the SRAM macros and their BIST pins, which are outside the chains
