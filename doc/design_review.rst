@@ -23,7 +23,7 @@ the specification, and the fix of 13 is in the cloning stage of the flow.
        crossing register the third word is a cycle late, and the row is flagged inside the envelope.
      - high
      - D = 6 as planned, then D = 7 and L = 14 once each cache got a local copy of the lookahead for
-       timing. A three-entry miss queue per macro counts a word in flight as a hit. The envelope is
+       timing. A two-entry miss queue per macro counts a word in flight as a hit. The envelope is
        proved by a cycle-model sweep, which needed no larger cache.
      - ``+test=lanes`` (no flag, bit-exact), ``+test=envelope``, ``model/envelope_sweep.py``
        over rotation, zoom and distortion

@@ -213,10 +213,34 @@ beyond its write pointer, buffered words included, so such a read waits.
 Mesh fetch
 ~~~~~~~~~~
 
-At beat 768 of input row n+B (for the rows after input row 799, at S(n) - P + 768) the mesh fetch reads
-the 42 mesh words of grid rows gy and gy+1 and forms V(j) for j = 0 to 20, for the four components (left
-dx, left dy, right dx, right dy), with one shared multiplier. It has 256 cycles, and the previous output
-row stopped reading V at least 120 cycles earlier.
+The mesh fetch forms V one grid column ahead of its use, so it holds V for two columns only. A fetch of
+column k reads the top and the bottom mesh word of columns k and k+1 once for each of the four components
+(left dx, left dy, right dx, right dy), 16 reads in all, and leaves V(k) and V(k+1) - V(k) of every
+component in its V registers 22 cycles after it starts. One shared multiplier forms each V in two cycles,
+from the high and then the low three bits of fy. Reading the words again for each component means that
+only one 16-bit value is held between the top and the bottom read.
+
+- At beat 768 of input row n+B (for the rows after input row 799, at S(n) - P + 768) a fetch of column 0
+  starts for output row n.
+- The beat of a row with index 32 j enters grid column j. At the entry the port registers take V(j) and
+  V(j+1) - V(j) from the V registers, and for j < 19 a fetch of column j+1 starts. It ends 10 cycles
+  before the next entry.
+- The preload and the row start both enter column 0. Only the first entry after the fetch at beat 768
+  loads the port, which then holds the same values through the row start.
+
+================  ===================  =======================================
+register          bits per component   content
+================  ===================  =======================================
+``near``          22                   V(k) of the fetched column k
+``step_ahead``    23                   V(k+1) - V(k)
+``v_*0``          22                   V(j) of the grid column j in use
+``v_*_step``      23                   V(j+1) - V(j)
+================  ===================  =======================================
+
+The fetch of row n starts at least 768 cycles after S(n-1), and the last fetch of row n-1 ends about 600
+cycles after S(n-1), so the two never meet. The mesh SRAM is written only while no frame is active and is
+read only for rows of an active frame, apart from the short row given in the interface description
+(Collisions).
 
 Preload and tap fetch
 ~~~~~~~~~~~~~~~~~~~~~
@@ -226,7 +250,7 @@ of output row n are sent through the coordinate pipeline as preload beats. The t
 into its caches and fetches them, so that row n starts with a warm cache. The first preload beat of a row
 clears every tag. The coordinate pipeline then runs D = 7 cycles ahead of the filters.
 
-Each macro has a cache of 8 word slots, tagged with (row >> 1, word). Each cache registers the lookahead point
+Each macro has a cache of 5 word slots, tagged with (row >> 1, word). Each cache registers the lookahead point
 of both lanes at stage 5. In the next cycle the request logic compares the words that the two lanes need in that macro, at most four, with the tags, picks
 victims and decides the issue.
 
@@ -234,7 +258,7 @@ victims and decides the issue.
 - A slot is free when no read is pending for it and no beat has used it for 4 cycles, so every beat in
   flight keeps its word until its stage-11 select.
 - With the queue empty the first miss goes straight to the macro port register. Further misses join a
-  3-entry queue for the macro.
+  2-entry queue for the macro.
 - A request for the row being written waits while its word is at or beyond the last word written to the
   macro, buffered words included.
 - The write buffer holds 2 words. It writes in cycles without a read, and when it is full an arriving word
@@ -243,6 +267,9 @@ victims and decides the issue.
   e+2. Stage 11 takes a word that reaches the pin-edge register in the cycle before stage 11 directly from
   that register. This bypass is needed because the third new word of one beat at a lane row change
   would otherwise arrive one cycle late.
+- The coordinate unit gives xb = xa or xa + 1, so word b differs from word a only when xa is byte 7 of
+  its word, and then xb is byte 0 of word b. Stage 11 therefore selects, for each lane and macro, word a
+  in full and only byte 0 of word b, and takes p10 and p11 from these bytes.
 - ``tap_miss`` is asserted for a line beat whose word could not be queued or had not arrived at stage 11,
   and the row is then flagged.
 
@@ -256,26 +283,31 @@ We proved the envelope with a cycle model of the request logic that matches the 
 (``model/tap_fetch_cycle.py``, swept by ``model/envelope_sweep.py``). The sweep covers rotations of -5,
 -2.5, 0, 2.5 and 5 degrees, zooms of 0.67, 0.8, 1.0, 1.25 and 1.5, barrel, no and pincushion distortion
 (k1 = -0.06, 0, +0.06), band offsets 0, 11 and 23, a lane row change at row 390, B = 0 with dx = +1023.5 at
-grid column 0 (the preload waits for the write pointer), and nine meshes outside the envelope. Every 24th
-output row is simulated, plus rows 1, 390 and 799, with input rows back to back (P = 1280), so rows
-between the samples are not covered by the sweep. The run takes about 65 s on 4 cores.
+grid column 0 (the preload waits for the write pointer), and nine meshes outside the envelope, with input
+rows back to back (P = 1280). The regular run simulates every 24th output row, plus rows 1, 390 and 799,
+and takes about 65 s on 4 cores. The cache size was chosen with it, and the chosen setting was then run on
+every output row of every case (``--step 1``, about 47 minutes on 2 cores).
 
-==================================  ==============================
-item                                result
-==================================  ==============================
-cache slots per macro               8 (6 also gave no miss)
-miss queue per macro                3, plus the direct issue
-worst queue occupancy               2 inside, 3 outside
-mesh and band cases                 238, with 8,812 rows
-rows inside the envelope, flagged   7,544, none flagged
-rows outside the envelope, flagged  1,268, 61 flagged
-wrong taps in an unflagged row      0
-==================================  ==============================
+===============  ==============  ===============  ================  =========================
+slots, queue     rows simulated  inside, flagged  outside, flagged  worst queue, inside / all
+===============  ==============  ===============  ================  =========================
+8, 3             8,812           7,544, 0         1,268, 61         2 / 3
+6, 3             8,812           7,544, 0         1,268, 66         2 / 3
+5, 3             8,812           7,544, 0         1,268, 68         2 / 2
+4, 3             8,812           7,544, 20        1,268, 115        2 / 2
+6, 2             8,812           7,544, 0         1,268, 66         2 / 2
+5, 2             8,812           7,544, 0         1,268, 68         2 / 2
+4, 2             8,812           7,544, 20        1,268, 115        2 / 2
+5, 2, every row  190,400         161,277, 0       29,123, 1,570     2 / 2
+===============  ==============  ===============  ================  =========================
 
-Meshes slightly outside the envelope do not miss. Rotations of 8 to 20 degrees and zooms of 0.4 to 0.6
-give no flag. Misses, each of them flagged, start at a zoom of 0.25, at a rotation of 45 degrees with a zoom
-of 0.5, and at a barrel distortion of 0.6 with a zoom of 0.5. We kept 8 slots, as planned, because the
-sweep samples rows and the two spare slots are the margin for the rows it does not simulate.
+No setting gave a wrong tap in an unflagged row. We use 5 slots and a 2-entry queue, the smallest
+setting without a flagged row inside the envelope, and the run over every row leaves no unsampled row
+in these cases. With 5 slots, meshes slightly outside the envelope still do not miss. Rotations of 8 to
+20 degrees and zooms of 0.4 to 0.6 give no flag. Misses, each of them flagged, start at a zoom of 0.25,
+at a rotation of 45 degrees with a zoom of 0.5, and at a barrel distortion of 0.6 with a zoom of 0.5.
+Rows further outside the envelope are flagged earlier than with 8 slots. In the stress run of the
+testbench the ramp meshes flag 103 of their 126 rows outside the envelope, against 28 with 8 slots.
 
 Latency budget
 ~~~~~~~~~~~~~~

@@ -144,9 +144,10 @@ The stress run first sends the corner mesh, which keeps both cameras at the wors
 envelope. Every row has 80 lane row changes per camera, and the input rows come back to back so that
 the write buffer competes with the reads in every output row. No row may be flagged.
 
-The two ramp meshes then raise the load row by row. The RTL flags rows 43 to 63 of ramp and rows 53, 56
-to 58 and 60 to 62 of ramp_zigzag. Every other row of both frames is outside the envelope but
-unflagged, so it must be exact. Rows near the onset read band rows that were written while the write
+The two ramp meshes then raise the load row by row. With 5 slots and a 2-entry queue per macro the RTL
+flags rows 9 and 11 to 63 of ramp and 49 rows from row 14 of ramp_zigzag (103 in all). The rows before
+them are outside the envelope but unflagged, so they must be exact. With 8 slots only 28 rows were
+flagged, so this run now checks fewer unflagged rows outside the envelope than it did. Rows near the onset read band rows that were written while the write
 buffer of the camera was full, so a buffered word that lands at a wrong address is seen there. In
 ramp_zigzag three or more words of one macro often miss in one cycle while most slots are busy, so a
 slot given to two words is seen as well.
@@ -186,7 +187,7 @@ border frames (checksums of all 1610 rows equal). The bench was also seen to fai
 pixel bit, on a row one cycle late and on a missing error pulse.
 
 On the RTL all twelve runs pass and take about 8 s of Verilator together, 3.8 s of it in the workload
-run and 0.8 s in the stress run. In the outside run the RTL flags rows 3 to 15 and produces every other row exactly.
+run and 0.8 s in the stress run. In the outside run the RTL flags rows 1 to 30 and produces every other row exactly.
 
 Mutants
 -------

@@ -111,45 +111,62 @@ def tasks(step, slots, queue_depth, preload_beats):
     return jobs
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--step", type=int, default=24, help="simulate every step-th output row")
-    parser.add_argument("--slots", type=int, default=tf.SLOTS)
-    parser.add_argument("--queue", type=int, default=tf.QUEUE_DEPTH)
-    parser.add_argument("--preload", type=int, default=tf.PRELOAD_BEATS)
-    parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--verbose", action="store_true", help="print every mesh and band")
-    args = parser.parse_args()
-
-    began = time.time()
-    with multiprocessing.Pool(args.jobs) as pool:
-        results = pool.map(run_case, tasks(args.step, args.slots, args.queue, args.preload), chunksize=1)
-
+def summary(results, slots, queue_depth, preload_beats, step, verbose):
     inside_meshes = [r for r in results if r["outside"] == 0]
     mixed = [r for r in results if 0 < r["outside"]]
     total_rows = sum(r["rows"] for r in results)
-    print(f"slots {args.slots}, queue {args.queue}, preload beats {args.preload}, "
-          f"every {args.step}th row, {len(results)} mesh and band cases, {total_rows} rows")
-    if args.verbose:
+    outside_rows = sum(r["outside"] for r in results)
+    flagged_inside = sum(r["miss_inside"] for r in results)
+    flagged_outside = sum(r["miss_outside"] for r in results)
+    silent = sum(r["silent"] for r in results)
+    print(f"slots {slots}, queue {queue_depth}, preload beats {preload_beats}, "
+          f"row step {step}, {len(results)} mesh and band cases, {total_rows} rows")
+    if verbose:
         for r in results:
             print(f"  {r['name']:34s} B={r['band']:2d} rows {r['rows']:3d} outside {r['outside']:3d} "
                   f"missed rows in/out {r['miss_inside']}/{r['miss_outside']} beats {r['beats_missed']:5d} "
                   f"peak {r['peak']} silent {r['silent']}")
     print(f"cases wholly inside the envelope: {len(inside_meshes)}, with rows outside: {len(mixed)}")
-    print(f"rows inside the envelope: {total_rows - sum(r['outside'] for r in results)}, "
-          f"flagged: {sum(r['miss_inside'] for r in results)}")
-    print(f"rows outside the envelope: {sum(r['outside'] for r in results)}, "
-          f"flagged: {sum(r['miss_outside'] for r in results)}")
+    print(f"rows inside the envelope: {total_rows - outside_rows}, flagged: {flagged_inside}")
+    print(f"rows outside the envelope: {outside_rows}, flagged: {flagged_outside}")
     print(f"worst queue occupancy inside: {max(r['peak_inside'] for r in results)}, "
           f"anywhere: {max(r['peak'] for r in results)}")
-    print(f"wrong taps not flagged: {sum(r['silent'] for r in results)}")
+    print(f"wrong taps not flagged: {silent}")
     print("outside meshes (B = 11):")
     for r in results:
         if r["name"] in {o[0] for o in OUTSIDE}:
             print(f"  {r['name']:26s} rows outside {r['outside']:3d}/{r['rows']}, flagged {r['miss_outside']:3d}, "
                   f"missed beats {r['beats_missed']}")
-    print(f"runtime {time.time() - began:.0f} s")
-    failed = sum(r["miss_inside"] + r["silent"] for r in results)
+    return (slots, queue_depth, len(results), total_rows, total_rows - outside_rows, flagged_inside,
+            outside_rows, flagged_outside, silent)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--step", type=int, default=24, help="simulate every step-th output row")
+    parser.add_argument("--slots", type=str, default=str(tf.SLOTS), help="slots per macro, or a list such as 6,5,4")
+    parser.add_argument("--queue", type=str, default=str(tf.QUEUE_DEPTH), help="queue depth, or a list")
+    parser.add_argument("--preload", type=int, default=tf.PRELOAD_BEATS)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--verbose", action="store_true", help="print every mesh and band")
+    args = parser.parse_args()
+
+    settings = [(int(s), int(q)) for q in args.queue.split(",") for s in args.slots.split(",")]
+    lines = []
+    with multiprocessing.Pool(args.jobs) as pool:
+        for slots, queue_depth in settings:
+            began = time.time()
+            results = pool.map(run_case, tasks(args.step, slots, queue_depth, args.preload), chunksize=1)
+            lines.append(summary(results, slots, queue_depth, args.preload, args.step, args.verbose))
+            print(f"runtime {time.time() - began:.0f} s")
+
+    if len(settings) > 1:
+        print("slots queue  cases   rows  inside flagged  outside flagged  silent")
+        for line in lines:
+            print("{:5d} {:5d} {:6d} {:6d} {:7d} {:7d} {:8d} {:7d} {:7d}".format(*line))
+
+    # A setting fails on any flagged row inside the envelope or any wrong tap in an unflagged row.
+    failed = sum(line[5] + line[8] for line in lines)
     return 1 if failed else 0
 
 

@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rect_model as rm
 
 # SIZES
-SLOTS = 8
-QUEUE_DEPTH = 3
+SLOTS = 5
+QUEUE_DEPTH = 2
 BUSY_CYCLES = 4
 WRITE_BUFFER = 2
 PRELOAD_BEATS = 4

@@ -1,4 +1,4 @@
-// Reads the mesh for one output row and forms the vertical sums V per grid column.
+// Reads the mesh for one output row and forms the vertical sums V one grid column ahead of use.
 module rect_mesh_fetch (
     input  logic               clk_mesh,
     input  logic               clk_line,
@@ -23,46 +23,74 @@ module rect_mesh_fetch (
 );
 
     localparam int COLUMNS = 21;
+    localparam logic [4:0] READS = 5'd16;       // 4 components, 2 columns, 2 grid rows
+    localparam logic [4:0] READ_LATENCY = 5'd3;
+    localparam logic [4:0] RESULT_DELAY = 5'd7;  // issue of a top word to its V
+    localparam logic [4:0] LAST_PHASE = READS + RESULT_DELAY - 5'd2;
+
+    // COLUMN ENTRY
+    // Beats of a row come with consecutive indices from 0, so a new grid column
+    // starts every 32 beats. The preload and the row start both enter column 0.
+    // Only the first entry after a mesh start loads the port, and the second
+    // leaves it holding the same V(0) and V(1) - V(0).
+    logic [4:0] read_column;
+    logic       column_entry;
+    logic       fresh;  // no column entered since the mesh start
+    logic       advance;
+
+    assign read_column = beat_index[9:5];
+    assign column_entry = beat_valid && beat_index[4:0] == 5'd0;
+    assign advance = column_entry && (fresh || read_column != 5'd0);
+
+    always_ff @(posedge clk_mesh or negedge rst_n) begin
+        if (!rst_n)
+            fresh <= 1'b0;
+        else if (mesh_start)
+            fresh <= 1'b1;
+        else if (advance)
+            fresh <= 1'b0;
+    end
 
     // SEQUENCER
-    // Each grid column takes five cycles, two reads and then four products that
-    // overlap the next column's reads. The fifth cycle keeps the top word of a
-    // column in place until its last product.
+    // A fetch for column k forms V(k) and V(k+1) - V(k) of the four components.
+    // A mesh start fetches column 0 and the entry of column j fetches j + 1,
+    // which the entry of column j + 1 then sends.
     logic       busy;
-    logic [4:0] column;  // column being read, lags the products by one
-    logic [2:0] phase;   // 0..4
+    logic [4:0] column;
+    logic [4:0] phase;
+    logic       fetch_start;
+
+    assign fetch_start = advance && read_column < 5'(COLUMNS - 2);
 
     always_ff @(posedge clk_mesh or negedge rst_n) begin
         if (!rst_n) begin
             busy   <= 1'b0;
             column <= '0;
             phase  <= '0;
-        end else if (mesh_start) begin
+        end else if (mesh_start || fetch_start) begin
             busy   <= 1'b1;
-            column <= '0;
+            column <= mesh_start ? 5'd0 : read_column + 5'd1;
             phase  <= '0;
         end else if (busy) begin
-            if (phase == 3'd4) begin
-                phase  <= '0;
-                column <= column + 5'd1;
-            end else begin
-                phase <= phase + 3'd1;
-            end
-            if (column == 5'(COLUMNS) && phase == 3'd3)
+            if (phase == LAST_PHASE)
                 busy <= 1'b0;
+            phase <= phase + 5'd1;
         end
     end
 
     // MESH READ
-    // The row context can change in the mesh_start cycle itself, so row_gy is
-    // first used one cycle later.
+    // Read r of a fetch takes component r[3:2] of column k + r[1] in grid row
+    // gy + r[0]. Each component reads its words again, so only one 16-bit
+    // value is held between the top and the bottom word.
     logic       issue;
     logic [4:0] grid_row;
+    logic [4:0] grid_column;
     logic [8:0] read_address;
 
-    assign issue = busy && column < 5'(COLUMNS) && phase < 3'd2;
+    assign issue = busy && phase < READS;
     assign grid_row = {1'b0, row_gy} + {4'b0, phase[0]};
-    assign read_address = 9'(grid_row * 9'd21) + {4'b0, column};
+    assign grid_column = column + {4'b0, phase[1]};
+    assign read_address = 9'(grid_row * 9'd21) + {4'b0, grid_column};
 
     always_ff @(posedge clk_mesh or negedge rst_n) begin
         if (!rst_n) begin
@@ -75,149 +103,99 @@ module rect_mesh_fetch (
         end
     end
 
-    // WORD CAPTURE
-    // A word whose address is issued in phase p is on mesh_rd_data in phase p+3.
-    logic [63:0] word_top;
-    logic [63:0] word_bottom;
-
-    always_ff @(posedge clk_mesh or negedge rst_n) begin
-        if (!rst_n) begin
-            word_top    <= '0;
-            word_bottom <= '0;
-        end else if (busy) begin
-            if (phase == 3'd3)
-                word_top <= mesh_rd_data;
-            if (phase == 3'd4)
-                word_bottom <= mesh_rd_data;
-        end
-    end
-
     // COMPONENT SELECT
-    logic signed [15:0] top_value;
-    logic signed [15:0] bottom_value;
+    // Read r is on mesh_rd_data three phases after its issue.
+    logic [4:0]         word_index;
+    logic               word_valid;
+    logic signed [15:0] word_value;
+
+    assign word_index = phase - READ_LATENCY;
+    assign word_valid = busy && phase >= READ_LATENCY && phase < READS + READ_LATENCY;
 
     always_comb begin
-        case (phase[1:0])
-            2'd0:    top_value = word_top[15:0];
-            2'd1:    top_value = word_top[31:16];
-            2'd2:    top_value = word_top[47:32];
-            default: top_value = word_top[63:48];
-        endcase
-        case (phase[1:0])
-            2'd0:    bottom_value = word_bottom[15:0];
-            2'd1:    bottom_value = word_bottom[31:16];
-            2'd2:    bottom_value = word_bottom[47:32];
-            default: bottom_value = word_bottom[63:48];
+        case (word_index[3:2])
+            2'd0:    word_value = mesh_rd_data[15:0];
+            2'd1:    word_value = mesh_rd_data[31:16];
+            2'd2:    word_value = mesh_rd_data[47:32];
+            default: word_value = mesh_rd_data[63:48];
         endcase
     end
 
     // DIFFERENCE STAGE
-    logic               product_valid;
-    logic [1:0]         product_component;
-    logic signed [15:0] product_top;
-    logic signed [16:0] product_difference;
+    logic signed [15:0] top_value;
+    logic signed [16:0] difference;
 
     always_ff @(posedge clk_mesh or negedge rst_n) begin
         if (!rst_n) begin
-            product_valid      <= 1'b0;
-            product_component  <= '0;
-            product_top        <= '0;
-            product_difference <= '0;
-        end else begin
-            product_valid <= busy && column != 5'd0 && phase < 3'd4;
-            if (busy && column != 5'd0 && phase < 3'd4) begin
-                product_component  <= phase[1:0];
-                product_top        <= top_value;
-                product_difference <= 17'(bottom_value) - 17'(top_value);
-            end
+            top_value  <= '0;
+            difference <= '0;
+        end else if (word_valid) begin
+            if (!word_index[0])
+                top_value <= word_value;
+            else
+                difference <= 17'(word_value) - 17'(top_value);
         end
     end
 
     // SHARED MULTIPLIER
-    logic signed [23:0] top_scaled;
-    logic signed [23:0] weighted_difference;
-    logic signed [23:0] vertical_sum;
+    // V = 64 top + fy (bottom - top) is formed in two phases, with the high and
+    // then the low three bits of fy. The sum is kept to 22 bits, which is exact
+    // because V fits in 22 bits. The digit product is taken unsigned, which
+    // gives the same 22 bits, because Verilator 5.046 with line coverage
+    // extends $signed({1'b0, digit}) as a negative number when digit[2] is set.
+    logic               high_digit;
+    logic [2:0]         digit;
+    logic signed [21:0] partial;
+    logic signed [21:0] partial_sum;
 
-    assign top_scaled = {{2{product_top[15]}}, product_top, 6'b0};
-    assign weighted_difference = $signed({1'b0, row_fy}) * product_difference;
-    assign vertical_sum = top_scaled + weighted_difference;
-
-    // COLUMN ADVANCE
-    // Beats of a row come with consecutive indices from 0. The read port takes
-    // V(j) and V(j+1) from entries 1 and 2 when a beat enters column j > 0, and
-    // the chains move by one column on the next edge.
-    logic [4:0] read_column;
-    logic       column_entry;
-    logic       row_advance;
-
-    assign read_column = beat_index[9:5];
-    assign column_entry = beat_valid && beat_index[4:0] == 5'd0;
-    assign row_advance = column_entry && read_column != 5'd0;
-
-    // RESULT STAGE
-    logic signed [21:0] result_value;
-    logic [3:0]         shift;  // one chain enable per component
+    assign high_digit = !word_index[0];
+    assign digit = high_digit ? row_fy[5:3] : row_fy[2:0];
+    assign partial_sum = ((high_digit ? 22'(top_value) : partial) <<< 3)
+                       + 22'(difference) * 22'(digit);
 
     always_ff @(posedge clk_mesh or negedge rst_n) begin
         if (!rst_n)
-            result_value <= '0;
-        else if (product_valid)
-            result_value <= vertical_sum[21:0];
+            partial <= '0;
+        else
+            partial <= partial_sum;
     end
 
-    for (genvar c = 0; c < 4; c++) begin : g_shift
-        always_ff @(posedge clk_mesh or negedge rst_n) begin
-            if (!rst_n)
-                shift[c] <= 1'b0;
-            else
-                shift[c] <= (product_valid && product_component == 2'(c)) || row_advance;
-        end
-    end
+    // V REGISTERS
+    // near holds V(k) and step_ahead V(k+1) - V(k) of the fetched column. A
+    // result is in partial RESULT_DELAY phases after the issue of its top word.
+    logic [4:0]         result_index;
+    logic               result_valid;
+    logic [1:0]         result_component;
+    logic signed [21:0] near [4];
+    logic signed [22:0] step_ahead [4];
+    logic signed [22:0] result_step;
 
-    // V REGISTER FILE
-    // Results of one component enter at column 20 in column order, so after a
-    // fetch entry j of each chain holds V(j). Loading by shift keeps one
-    // enable mux per bit and no write decode.
-    logic signed [21:0] vertical [4][COLUMNS];
-    logic signed [21:0] next [4][COLUMNS];
-
-    for (genvar c = 0; c < 4; c++) begin : g_next
-        for (genvar j = 0; j < COLUMNS - 1; j++) begin : g_column
-            assign next[c][j] = vertical[c][j + 1];
-        end
-        assign next[c][COLUMNS - 1] = result_value;
-    end
+    assign result_index = phase - RESULT_DELAY;
+    assign result_valid = busy && phase >= RESULT_DELAY && !result_index[0];
+    assign result_component = result_index[3:2];
+    assign result_step = 23'(partial) - 23'(near[result_component]);
 
     for (genvar c = 0; c < 4; c++) begin : g_component
-        for (genvar j = 0; j < COLUMNS; j++) begin : g_column
-            always_ff @(posedge clk_mesh or negedge rst_n) begin
-                if (!rst_n)
-                    vertical[c][j] <= '0;
-                else if (shift[c])
-                    vertical[c][j] <= next[c][j];
-            end
+        always_ff @(posedge clk_mesh or negedge rst_n) begin
+            if (!rst_n)
+                near[c] <= '0;
+            else if (result_valid && result_component == 2'(c) && !result_index[1])
+                near[c] <= partial;
+        end
+
+        always_ff @(posedge clk_mesh or negedge rst_n) begin
+            if (!rst_n)
+                step_ahead[c] <= '0;
+            else if (result_valid && result_component == 2'(c) && result_index[1])
+                step_ahead[c] <= result_step;
         end
     end
 
-    assign clock_request = mesh_start | busy | product_valid | (|shift) | row_advance;
+    assign clock_request = mesh_start | busy | advance;
 
     // READ PORT
-    // Send V(j+1) - V(j) rather than V(j+1) to keep the subtract out of the
-    // stage-3 multiply of every lane. Both differences are formed from the
-    // chain registers and selected afterwards, because the column select
-    // drives every bit of the port and arrives late.
-    logic signed [21:0] near [4];
-    logic signed [22:0] first_step [4];
-    logic signed [22:0] next_step [4];
-    logic signed [22:0] step [4];
-
-    for (genvar c = 0; c < 4; c++) begin : g_read
-        assign first_step[c] = 23'(vertical[c][1]) - 23'(vertical[c][0]);
-        assign next_step[c] = 23'(vertical[c][2]) - 23'(vertical[c][1]);
-        assign near[c] = read_column == 5'd0 ? vertical[c][0] : vertical[c][1];
-        assign step[c] = read_column == 5'd0 ? first_step[c] : next_step[c];
-    end
-
+    // The step V(j+1) - V(j) is sent rather than V(j+1) to keep the subtract
+    // out of the stage-3 multiply of every lane.
     always_ff @(posedge clk_line or negedge rst_n) begin
         if (!rst_n) begin
             v_left_dx0      <= '0;
@@ -228,15 +206,15 @@ module rect_mesh_fetch (
             v_right_dx_step <= '0;
             v_right_dy0     <= '0;
             v_right_dy_step <= '0;
-        end else if (column_entry) begin
+        end else if (advance) begin
             v_left_dx0      <= near[0];
-            v_left_dx_step  <= step[0];
+            v_left_dx_step  <= step_ahead[0];
             v_left_dy0      <= near[1];
-            v_left_dy_step  <= step[1];
+            v_left_dy_step  <= step_ahead[1];
             v_right_dx0     <= near[2];
-            v_right_dx_step <= step[2];
+            v_right_dx_step <= step_ahead[2];
             v_right_dy0     <= near[3];
-            v_right_dy_step <= step[3];
+            v_right_dy_step <= step_ahead[3];
         end
     end
 

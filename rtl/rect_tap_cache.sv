@@ -1,8 +1,8 @@
 // Word cache, miss queue and macro port of one band macro.
 module rect_tap_cache #(
     parameter int MACRO = 0,
-    parameter int SLOTS = 8,
-    parameter int QUEUE_DEPTH = 3,
+    parameter int SLOTS = 5,
+    parameter int QUEUE_DEPTH = 2,
     parameter int SLOT_BITS = $clog2(SLOTS)
 ) (
     input  logic                    clk,
@@ -71,8 +71,7 @@ module rect_tap_cache #(
     logic [63:0]          data [SLOTS];
 
     logic [SLOT_BITS-1:0] queue_slot [QUEUE_DEPTH];
-    logic [10:0]          queue_addr [QUEUE_DEPTH];
-    logic [9:0]           queue_row [QUEUE_DEPTH];
+    logic [8:0]           queue_row [QUEUE_DEPTH];   // row >> 1
     logic [7:0]           queue_word [QUEUE_DEPTH];
     logic [COUNT_BITS-1:0] queue_count;
 
@@ -185,12 +184,17 @@ module rect_tap_cache #(
     end
 
     // RING ADDRESS AND WRITE-POINTER WAIT
+    // Both words of a lane share the row part of the address.
+    logic [10:0] row_base [2];
     logic [10:0] cand_addr [4];
     logic [3:0]  cand_wait;
 
+    assign row_base[0] = {half_row0[3:0], 7'b0} + {half_row0[5:0], 5'b0};
+    assign row_base[1] = {half_row1[3:0], 7'b0} + {half_row1[5:0], 5'b0};
+
     always_comb begin
         for (int c = 0; c < 4; c++) begin
-            cand_addr[c] = {cand_row[c][4:1], 7'b0} + {cand_row[c][6:1], 5'b0} + {3'b0, cand_word[c]};
+            cand_addr[c] = row_base[c / 2] + {3'b0, cand_word[c]};
             cand_wait[c] = cand_row[c] > commit_row | (cand_row[c] == commit_row & cand_word[c] >= commit_count);
         end
     end
@@ -202,7 +206,7 @@ module rect_tap_cache #(
     logic [3:0] miss_count;   // thermometer, bit q set for more than q misses
     logic [9:0] order_row [4];
     logic [7:0] order_word [4];
-    logic [10:0] order_addr [4];
+    logic [10:0] first_addr;
     logic       first_wait;
 
     always_comb begin
@@ -213,14 +217,16 @@ module rect_tap_cache #(
         for (int q = 0; q < 4; q++) begin
             order_row[q] = '0;
             order_word[q] = '0;
-            order_addr[q] = '0;
             for (int c = 0; c < 4; c++) begin
                 order[q][c] = miss[c] & miss_rank[c] == 2'(q);
                 order_row[q] = order_row[q] | (order[q][c] ? cand_row[c] : '0);
                 order_word[q] = order_word[q] | (order[q][c] ? cand_word[c] : '0);
-                order_addr[q] = order_addr[q] | (order[q][c] ? cand_addr[c] : '0);
             end
             miss_count[q] = |order[q];
+        end
+        first_addr = '0;
+        for (int c = 0; c < 4; c++) begin
+            first_addr = first_addr | (order[0][c] ? cand_addr[c] : '0);
         end
         first_wait = |(order[0] & cand_wait);
     end
@@ -296,6 +302,7 @@ module rect_tap_cache #(
     // ISSUE DECISION
     // Flush only acts at the register inputs, so that it stays out of the compare and allocation cone.
     logic       queue_empty;
+    logic [9:0] head_row;
     logic       head_wait;
     logic       pop;
     logic       direct;
@@ -303,7 +310,8 @@ module rect_tap_cache #(
     logic [3:0] allocated;   // per miss, in miss order
 
     assign queue_empty = queue_count == '0;
-    assign head_wait = queue_row[0] > commit_row | (queue_row[0] == commit_row & queue_word[0] >= commit_count);
+    assign head_row = {queue_row[0], PARITY};
+    assign head_wait = head_row > commit_row | (head_row == commit_row & queue_word[0] >= commit_count);
     assign pop = ~queue_empty & ~head_wait & ~write_force;
     assign direct = queue_empty & miss_count[0] & rank_found[0] & ~first_wait & ~write_force;
 
@@ -376,13 +384,17 @@ module rect_tap_cache #(
     // The direct path takes the first miss to the port in the cycle after stage 5, because a
     // third word of one beat only arrives in time for stage 11 when its request leaves then.
     // Address, data and slot load in every cycle, because the macro ignores them while men is low.
+    // The queue keeps no address, so the head address is formed from its row and word, in parallel
+    // with the write-pointer compare of the same entry.
     logic                 read_go;
     logic [SLOT_BITS-1:0] read_slot;
+    logic [10:0]          head_addr;
     logic [10:0]          read_addr;
 
     assign read_go = (pop | direct) & ~flush;
     assign read_slot = pop ? queue_slot[0] : rank_slot[0];
-    assign read_addr = pop ? queue_addr[0] : order_addr[0];
+    assign head_addr = {queue_row[0][3:0], 7'b0} + {queue_row[0][5:0], 5'b0} + {3'b0, queue_word[0]};
+    assign read_addr = pop ? head_addr : first_addr;
     assign write_taken = write_force | (~read_go & write_ready);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -404,6 +416,7 @@ module rect_tap_cache #(
     end
 
     // READ TRACKING
+    // ren is only set without wen and always with men, so it alone marks a read.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read1_valid <= 1'b0;
@@ -411,7 +424,7 @@ module rect_tap_cache #(
             read2_valid <= 1'b0;
             read2_slot  <= '0;
         end else begin
-            read1_valid <= men & ren & ~wen & ~flush;
+            read1_valid <= ren & ~flush;
             read1_slot  <= port_slot;
             read2_valid <= read1_valid & ~flush;
             read2_slot  <= read1_slot;
@@ -425,8 +438,7 @@ module rect_tap_cache #(
     // Entry p behind the kept ones takes the miss of order p - kept, or p + 1 after a direct issue,
     // whether or not that miss was allocated, because queue_count alone tells which entries are valid.
     logic [SLOT_BITS-1:0]  next_slot [QUEUE_DEPTH];
-    logic [10:0]           next_addr [QUEUE_DEPTH];
-    logic [9:0]            next_row [QUEUE_DEPTH];
+    logic [8:0]            next_row [QUEUE_DEPTH];
     logic [7:0]            next_word [QUEUE_DEPTH];
     logic [COUNT_BITS:0]   kept;
     logic [COUNT_BITS:0]   next_count;
@@ -444,19 +456,16 @@ module rect_tap_cache #(
             if (32'(kept) > p) begin
                 if (pop & p < QUEUE_DEPTH - 1) begin
                     next_slot[p] = queue_slot[p+1];
-                    next_addr[p] = queue_addr[p+1];
                     next_row[p]  = queue_row[p+1];
                     next_word[p] = queue_word[p+1];
                 end else begin
                     next_slot[p] = queue_slot[p];
-                    next_addr[p] = queue_addr[p];
                     next_row[p]  = queue_row[p];
                     next_word[p] = queue_word[p];
                 end
             end else begin
                 next_slot[p] = rank_slot[q];
-                next_addr[p] = order_addr[q];
-                next_row[p]  = order_row[q];
+                next_row[p]  = order_row[q][9:1];
                 next_word[p] = order_word[q];
             end
         end
@@ -467,7 +476,6 @@ module rect_tap_cache #(
             queue_count <= '0;
             for (int p = 0; p < QUEUE_DEPTH; p++) begin
                 queue_slot[p] <= '0;
-                queue_addr[p] <= '0;
                 queue_row[p]  <= '0;
                 queue_word[p] <= '0;
             end
@@ -477,7 +485,6 @@ module rect_tap_cache #(
             queue_count <= COUNT_BITS'(next_count);
             for (int p = 0; p < QUEUE_DEPTH; p++) begin
                 queue_slot[p] <= next_slot[p];
-                queue_addr[p] <= next_addr[p];
                 queue_row[p]  <= next_row[p];
                 queue_word[p] <= next_word[p];
             end

@@ -1,7 +1,7 @@
 // Band writes, word caches and tap selection of one camera.
 module rect_tap_fetch #(
-    parameter int SLOTS = 8,
-    parameter int QUEUE_DEPTH = 3
+    parameter int SLOTS = 5,
+    parameter int QUEUE_DEPTH = 2
 ) (
     input  logic        clk,
     input  logic        clk_line,
@@ -92,7 +92,6 @@ module rect_tap_fetch #(
     logic        buffer_head;   // entry written first
     logic        buffer_tail;   // entry for the next push
     logic        head_odd;      // macro of the head entry
-    logic        buffer_odd [2];
     logic [10:0] buffer_addr [2];
     logic [9:0]  buffer_row [2];
     logic [7:0]  buffer_word [2];
@@ -117,7 +116,7 @@ module rect_tap_fetch #(
     assign write_taken = even_taken | odd_taken;
 
     // Entries stay in place and two pointers move, so that the late write_taken only reaches
-    // the pointers and the count, not the 94 bits of every entry. The head macro has its own
+    // the pointers and the count, not the 93 bits of every entry. The head macro has its own
     // register because it steers both request decisions and the pointer drives the data select.
     logic [1:0] remaining;
 
@@ -136,7 +135,7 @@ module rect_tap_fetch #(
             if (remaining == 2'd0) begin
                 head_odd <= wr_row[0];
             end else if (write_taken) begin
-                head_odd <= buffer_odd[~buffer_head];
+                head_odd <= buffer_row[~buffer_head][0];
             end
         end
     end
@@ -144,14 +143,12 @@ module rect_tap_fetch #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int e = 0; e < 2; e++) begin
-                buffer_odd[e]  <= 1'b0;
                 buffer_addr[e] <= '0;
                 buffer_row[e]  <= '0;
                 buffer_word[e] <= '0;
                 buffer_data[e] <= '0;
             end
         end else if (push) begin
-            buffer_odd[buffer_tail]  <= wr_row[0];
             buffer_addr[buffer_tail] <= push_addr;
             buffer_row[buffer_tail]  <= wr_row;
             buffer_word[buffer_tail] <= push_word;
@@ -191,18 +188,19 @@ module rect_tap_fetch #(
     end
 
     // MACRO CACHES
+    // Index 0 is the even macro, 1 the odd macro.
     logic [SLOT_BITS-1:0] even_slot [4];
     logic [SLOT_BITS-1:0] odd_slot [4];
     logic [3:0]           even_fail;
     logic [3:0]           odd_fail;
-    logic [SLOTS*64-1:0]  even_data;
-    logic [SLOTS*64-1:0]  odd_data;
-    logic [SLOTS-1:0]     even_pending;
-    logic [SLOTS-1:0]     odd_pending;
-    logic                 even_arrive;
-    logic                 odd_arrive;
-    logic [SLOT_BITS-1:0] even_arrive_slot;
-    logic [SLOT_BITS-1:0] odd_arrive_slot;
+    logic [SLOTS*64-1:0]  slot_data [2];
+    logic [SLOTS-1:0]     slot_pending [2];
+    logic                 arrive [2];
+    logic [SLOT_BITS-1:0] arrive_slot [2];
+    logic [63:0]          pin_data [2];
+
+    assign pin_data[0] = even_dout;
+    assign pin_data[1] = odd_dout;
 
     rect_tap_cache #(
         .MACRO      (0),
@@ -247,10 +245,10 @@ module rect_tap_fetch #(
         .fail0_b      (even_fail[1]),
         .fail1_a      (even_fail[2]),
         .fail1_b      (even_fail[3]),
-        .slot_data    (even_data),
-        .slot_pending (even_pending),
-        .arrive_valid (even_arrive),
-        .arrive_slot  (even_arrive_slot)
+        .slot_data    (slot_data[0]),
+        .slot_pending (slot_pending[0]),
+        .arrive_valid (arrive[0]),
+        .arrive_slot  (arrive_slot[0])
     );
 
     rect_tap_cache #(
@@ -296,20 +294,26 @@ module rect_tap_fetch #(
         .fail0_b      (odd_fail[1]),
         .fail1_a      (odd_fail[2]),
         .fail1_b      (odd_fail[3]),
-        .slot_data    (odd_data),
-        .slot_pending (odd_pending),
-        .arrive_valid (odd_arrive),
-        .arrive_slot  (odd_arrive_slot)
+        .slot_data    (slot_data[1]),
+        .slot_pending (slot_pending[1]),
+        .arrive_valid (arrive[1]),
+        .arrive_slot  (arrive_slot[1])
     );
 
     // STAGE 5 LANE REGISTERS
-    // Per lane: yb[0], ya[0], xb[2:0], xa[2:0], wy, wx, border.
-    localparam int POINT_BITS = 2 + 6 + 10 + 1;
+    // Per lane: yb[0], ya[0], xb step, xa[2:0], wy, wx, border. The coordinate unit gives xb = xa or
+    // xa + 1, so bit 0 of the two tells the step and the byte of xb follows from it.
+    localparam int POINT_BITS = 3 + 3 + 10 + 1;
+    localparam int AT_BYTE = 11;
+    localparam int AT_STEP = 14;
+    localparam int AT_YA = 15;
+    localparam int AT_YB = 16;
 
     logic                  point_valid;
     logic                  point_preload;
     logic [POINT_BITS-1:0] point_lane [2];
 
+    // The lane bits load in every cycle, because only a valid beat ever carries them to stage 11.
     always_ff @(posedge clk_line or negedge rst_n) begin
         if (!rst_n) begin
             point_valid   <= 1'b0;
@@ -317,17 +321,19 @@ module rect_tap_fetch #(
             point_lane[0] <= '0;
             point_lane[1] <= '0;
         end else begin
-            point_valid <= look0_valid & ~tap_flush;
-            if (look0_valid) begin
-                point_preload <= look0_preload;
-                point_lane[0] <= {look0_yb[0], look0_ya[0], look0_xb[2:0], look0_xa[2:0], look0_wy, look0_wx, look0_border};
-                point_lane[1] <= {look1_yb[0], look1_ya[0], look1_xb[2:0], look1_xa[2:0], look1_wy, look1_wx, look1_border};
-            end
+            point_valid   <= look0_valid & ~tap_flush;
+            point_preload <= look0_preload;
+            point_lane[0] <= {look0_yb[0], look0_ya[0], look0_xb[0] ^ look0_xa[0], look0_xa[2:0], look0_wy,
+                              look0_wx, look0_border};
+            point_lane[1] <= {look1_yb[0], look1_ya[0], look1_xb[0] ^ look1_xa[0], look1_xa[2:0], look1_wy,
+                              look1_wx, look1_border};
         end
     end
 
     // STAGES 6 TO 10
-    // Per lane: fails, odd slots a/b, even slots a/b, then the stage 5 lane bits.
+    // Per lane: fails, odd slots b/a, even slots b/a, then the stage 5 lane bits.
+    localparam int AT_SLOT = POINT_BITS;
+    localparam int AT_FAIL = POINT_BITS + 4 * SLOT_BITS;
     localparam int LANE_BITS = 4 + 4 * SLOT_BITS + POINT_BITS;
 
     logic [LANE_BITS-1:0] look_lane [2];
@@ -349,67 +355,88 @@ module rect_tap_fetch #(
                 stage_lane[s][1] <= '0;
             end
         end else begin
-            stage_valid <= tap_flush ? 5'd0 : {stage_valid[3:0], point_valid};
-            if (point_valid & ~tap_flush) begin
-                stage_preload[0] <= point_preload;
-                stage_lane[0][0] <= look_lane[0];
-                stage_lane[0][1] <= look_lane[1];
-            end
+            stage_valid      <= tap_flush ? 5'd0 : {stage_valid[3:0], point_valid};
+            stage_preload    <= {stage_preload[3:0], point_preload};
+            stage_lane[0][0] <= look_lane[0];
+            stage_lane[0][1] <= look_lane[1];
             for (int s = 1; s < 5; s++) begin
-                if (stage_valid[s-1]) begin
-                    stage_preload[s] <= stage_preload[s-1];
-                    stage_lane[s][0] <= stage_lane[s-1][0];
-                    stage_lane[s][1] <= stage_lane[s-1][1];
-                end
+                stage_lane[s][0] <= stage_lane[s-1][0];
+                stage_lane[s][1] <= stage_lane[s-1][1];
             end
         end
     end
 
     // STAGE 11 TAP SELECT
+    // Word b differs from word a only when xa is byte 7 of its word, and then xb is byte 0 of word b.
+    // Each lane and macro therefore selects word a in full and byte 0 of word b, and both taps of a
+    // row come from these 72 bits. Equal words get the same slot from the cache, so selecting the
+    // byte 0 slot by split changes no tap. It stays because synthesis then merges byte 0 with word a
+    // and maps the select into far fewer cells.
     // A word that reaches the pin-edge register in the cycle before stage 11 is taken from there,
-    // in parallel with its load into the slot.
-    logic [7:0] pick [2][2][2];   // lane, macro, word
-    logic       pick_ok [2][2][2];
+    // in parallel with its load into the slot. The bypass comes right before the byte select, so that
+    // the path from the pin-edge register only adds one multiplexer to it.
+    logic [7:0] pick_a [2][2];   // lane, macro
+    logic [7:0] pick_b [2][2];
+    logic       ok_a [2][2];
+    logic       ok_b [2][2];
     logic [7:0] tap [2][4];
     logic [1:0] lane_ok;
 
     always_comb begin
         for (int l = 0; l < 2; l++) begin
-            for (int m = 0; m < 2; m++) begin
-                for (int w = 0; w < 2; w++) begin
-                    logic [SLOT_BITS-1:0] slot;
-                    logic [2:0]           byte_index;
-                    logic                 arriving;
-                    logic [63:0]          word;
+            logic [2:0] xa_byte;
+            logic [2:0] xb_byte;
+            logic       split;
 
-                    slot = stage_lane[4][l][19 + (2 * m + w) * SLOT_BITS +: SLOT_BITS];
-                    byte_index = w != 0 ? stage_lane[4][l][16:14] : stage_lane[4][l][13:11];
-                    if (m != 0) begin
-                        arriving = odd_arrive & odd_arrive_slot == slot;
-                        word = arriving ? odd_dout : odd_data[64 * slot +: 64];
-                        pick_ok[l][m][w] = ~odd_pending[slot] | arriving;
-                    end else begin
-                        arriving = even_arrive & even_arrive_slot == slot;
-                        word = arriving ? even_dout : even_data[64 * slot +: 64];
-                        pick_ok[l][m][w] = ~even_pending[slot] | arriving;
-                    end
-                    pick_ok[l][m][w] = pick_ok[l][m][w] & ~stage_lane[4][l][19 + 4 * SLOT_BITS + 2 * m + w];
-                    pick[l][m][w] = word[8 * byte_index +: 8];
+            xa_byte = stage_lane[4][l][AT_BYTE +: 3];
+            xb_byte = xa_byte + 3'(stage_lane[4][l][AT_STEP]);
+            split = stage_lane[4][l][AT_STEP] & xa_byte == 3'd7;
+            for (int m = 0; m < 2; m++) begin
+                logic [SLOT_BITS-1:0] slot_a;
+                logic [SLOT_BITS-1:0] slot_b;
+                logic [SLOT_BITS-1:0] slot_first;
+                logic                 arriving_a;
+                logic                 arriving_b;
+                logic                 arriving_first;
+                logic [63:0]          stored_a;
+                logic [7:0]           stored_b;
+                logic [63:0]          word_a;
+                logic [63:0]          bytes_b;   // byte 0 of word b, then bytes 1 to 7 of word a
+
+                slot_a = stage_lane[4][l][AT_SLOT + 2 * m * SLOT_BITS +: SLOT_BITS];
+                slot_b = stage_lane[4][l][AT_SLOT + (2 * m + 1) * SLOT_BITS +: SLOT_BITS];
+                slot_first = split ? slot_b : slot_a;
+                arriving_a = arrive[m] & arrive_slot[m] == slot_a;
+                arriving_b = arrive[m] & arrive_slot[m] == slot_b;
+                arriving_first = split ? arriving_b : arriving_a;
+
+                stored_a = '0;
+                stored_b = '0;
+                for (int s = 0; s < SLOTS; s++) begin
+                    stored_a = stored_a | (slot_a == SLOT_BITS'(s) ? slot_data[m][64 * s +: 64] : 64'd0);
+                    stored_b = stored_b | (slot_first == SLOT_BITS'(s) ? slot_data[m][64 * s +: 8] : 8'd0);
                 end
+                word_a = arriving_a ? pin_data[m] : stored_a;
+                bytes_b = {word_a[63:8], arriving_first ? pin_data[m][7:0] : stored_b};
+
+                pick_a[l][m] = word_a[8 * xa_byte +: 8];
+                pick_b[l][m] = bytes_b[8 * xb_byte +: 8];
+                ok_a[l][m] = (~slot_pending[m][slot_a] | arriving_a) & ~stage_lane[4][l][AT_FAIL + 2 * m];
+                ok_b[l][m] = (~slot_pending[m][slot_b] | arriving_b) & ~stage_lane[4][l][AT_FAIL + 2 * m + 1];
             end
         end
         for (int l = 0; l < 2; l++) begin
             logic ya_odd;
             logic yb_odd;
 
-            ya_odd = stage_lane[4][l][17];
-            yb_odd = stage_lane[4][l][18];
-            tap[l][0] = pick[l][ya_odd][0];
-            tap[l][1] = pick[l][ya_odd][1];
-            tap[l][2] = pick[l][yb_odd][0];
-            tap[l][3] = pick[l][yb_odd][1];
+            ya_odd = stage_lane[4][l][AT_YA];
+            yb_odd = stage_lane[4][l][AT_YB];
+            tap[l][0] = pick_a[l][ya_odd];
+            tap[l][1] = pick_b[l][ya_odd];
+            tap[l][2] = pick_a[l][yb_odd];
+            tap[l][3] = pick_b[l][yb_odd];
             lane_ok[l] = stage_lane[4][l][0]
-                       | (pick_ok[l][ya_odd][0] & pick_ok[l][ya_odd][1] & pick_ok[l][yb_odd][0] & pick_ok[l][yb_odd][1]);
+                       | (ok_a[l][ya_odd] & ok_b[l][ya_odd] & ok_a[l][yb_odd] & ok_b[l][yb_odd]);
         end
     end
 
