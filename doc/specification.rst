@@ -335,10 +335,11 @@ Floorplan
 
 The outline is a rectangle of 1.6:1, long axis west to east, at 54% utilization of cells and macros
 together. The macros take 2.117 mm2 (four 784.48 x 626.70 um band macros and one 784.48 x 191.34 um mesh
-macro). The first full synthesis gave 71,465 cells of 0.983 mm2 once the ABC buffers were removed, so
-the core is (2.117 + 0.983) / 0.54 = 5.74 mm2, which is 3031.68 x 1893.78 um after snapping to sites and
-rows. The plan had estimated 0.65 mm2 of cells and a 2860 x 1790 um core, and the tap fetch and the
-coordinate units are the main part of the difference.
+macro). The synthesis of the frozen RTL gives 45,835 cells of 0.640 mm2 once the ABC buffers are
+removed, so the core is (2.117 + 0.640) / 0.54 = 5.105 mm2, which is 2855.04 x 1787.94 um after snapping
+to sites and rows (1.597:1). With margins of 10.08 um (21 sites) east and west and 11.34 um (3 rows)
+north and south, the die is 2875.20 x 1810.62 um, 5,205,895 um2. The first full synthesis had given
+71,465 cells and a 3031.68 x 1893.78 um core, until the tap fetch and the mesh fetch were reduced.
 
 ====================  ===============  =============  ==============================
 instance              corner           orientation    pin edge faces
@@ -351,8 +352,8 @@ u_mesh                north, centre    R0             south, into the centre
 ====================  ===============  =============  ==============================
 
 - The band macros sit flush with the core edges in the four corners, so the logic gets an H-shaped
-  region. The centre is 3031.68 - 2 x 784.48 = 1462.7 um wide over the full height, and the west and
-  east channels are 1893.78 - 2 x 626.70 = 640.4 um high.
+  region. The centre is 2855.04 - 2 x 784.48 = 1286.1 um wide over the full height, and the west and
+  east channels are 1787.94 - 2 x 626.70 = 534.5 um high.
 - Each macro has a 20 um halo and a hard placement blockage of the same size.
 - Inputs, the clock, the reset and the scan pins are on the west edge, outputs on the east edge, both
   within the channels' height on Metal3. No pin is on the north or south edge.

@@ -192,32 +192,22 @@ run and 0.8 s in the stress run. In the outside run the RTL flags rows 1 to 30 a
 Mutants
 -------
 
-The last mutant check on these runs caught 23 of 30 mutants over all modules (one proved equivalent,
-one set aside) and 14 of 20 in control logic. The control bar is met and the bar over all modules is
-not. The errors run catches the lost tap flush after an abort, because the next frame then reads the
-words cached for the old one. The stress run catches the write buffer entry that keeps a stale
-address and the victim search that gives one slot to two words.
+The mutant check on the frozen RTL (commit f32a34d) caught 26 of 30 mutants over all modules and 17 of
+20 in control logic, so both bars are met. Thirteen mutants were set aside by the check's rule (idle
+RAM pins, unused reads, word order or scan mode) and redrawn. No run shows the survivors at the outputs.
+The reasons below come from reading the RTL and were not confirmed by a directed test:
 
-We found no input that shows the other survivors at the outputs. The reasons are these:
-
-- Taking the highest free slot instead of the lowest (left even and left odd victim search) only
-  renames the slots. Beats differ only in the data of a failed read, and such a row is flagged.
-- Bit 4 of byte 0 in the right write packer toggles on every write beat that holds it. Byte 0 is held
-  for exactly six write beats before its word is pushed, so the pushed word is unchanged.
-- Loading the mesh pin-edge register in every cycle takes the same value, because the macro output
-  changes only after a read.
-- A word entered twice into the right even cache (tag compare with row bit 5 lost, or the lane 1
-  duplicate test lost) costs a read but never gives a wrong tap. The second case needs a negative x
-  step, which is outside the envelope.
-- A slot that is never free, stays busy, or is free only every other cycle leaves 7 slots. In the
-  cycle model row 20 of the corner mesh has no miss even with 4 slots, so the loss shows only outside
-  the envelope, where every miss is flagged.
-- Without the armed state the line clock stops between the preload and the row start. A preload read
-  that waits on the write pointer is then repeated by the free-running port and reaches its slot at
-  the first line-clock edge of the row, before any beat uses it.
-- The stale address of a lane 0 word queued at position 2 of the right odd queue, the ignored pending
-  bit of the right even macro and the stuck bit 7 of a buffered word index need a late or early read
-  in a row that is otherwise unflagged. The ramp meshes and a right-camera ramp did not give one.
+- Bit 4 of a byte in the right write packer is inverted when it is loaded. The byte is loaded again on
+  every write beat that holds it, so the pushed word is unchanged.
+- The tag row bit 1 of the left odd cache stuck at 1 when a slot is taken, and the busy count of the
+  right odd cache stepping by 2 instead of 1, only rename or free slots a cycle early. Inside the
+  envelope the sweep leaves a spare slot in most cycles, and a row that then misses is flagged.
+- The lookahead copy ``xa_word1`` of the left odd cache that is never reset is loaded in every cycle
+  before any beat uses it.
+- Without the armed state the line clock stops between the preload and the row start, and the preload
+  read is repeated by the free-running port before any beat uses it.
+- A mesh read marked issued also during a write, and the mesh row of a band row that is taken as
+  counted, only repeat reads whose data nothing uses.
 
 Layout timing
 -------------
