@@ -157,7 +157,11 @@ $(RESULTS)/5_3_fill.odb: $(RESULTS)/5_2_route.odb flow/fill.tcl
 # FINAL VIEWS
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_3_fill.odb flow/final.tcl flow/reports.tcl
+# ECO
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fill.odb flow/eco.tcl flow/reports.tcl
+	$(OPENROAD_ROUTE) -log $(LOGS)/5_4_eco.log flow/eco.tcl
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb flow/final.tcl flow/reports.tcl
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
 
 # HAND-OFF VIEWS
@@ -246,3 +250,25 @@ check-scan-bad: scripts/scan_shift.tcl scripts/scan_shift_tb.sv tests/cases/brok
 	grep -q "^fail: chain 5 " $(SCAN_DIR)/broken/run.log
 	grep -q "^SCAN SHIFT FAIL" $(SCAN_DIR)/broken/run.log
 	@echo "check-scan-bad: the skipped flop of chain 5 was found"
+
+.PHONY: rc-correlation rc-correlation-bad
+
+# RC CORRELATION
+# flow/rc.tcl is rewritten only after the comparison on the global route has run.
+RC_ROUTED_DB ?= $(RESULTS)/5_3_fill.odb
+RC_GRT_DB ?= $(RESULTS)/5_1_grt.odb
+
+rc-correlation: scripts/rc_correlation.tcl
+	RC_STEP=extract RC_ROUTED_DB=$(RC_ROUTED_DB) $(OPENROAD) scripts/rc_correlation.tcl
+	RC_STEP=compare RC_GRT_DB=$(RC_GRT_DB) $(OPENROAD) scripts/rc_correlation.tcl
+	cp build/rc/rc.tcl flow/rc.tcl
+
+# Without the SPEF read back the timer holds no wire parasitics, so the run must stop on the annotation.
+rc-correlation-bad: scripts/rc_correlation.tcl
+	rm -rf build/rc/no_annotation
+	mkdir -p build/rc/no_annotation
+	! RC_STEP=extract RC_ROUTED_DB=$(RC_ROUTED_DB) RC_DIR=build/rc/no_annotation RC_SKIP_READ_SPEF=1 \
+		$(OPENROAD) scripts/rc_correlation.tcl > build/rc/no_annotation/extract.log
+	grep -q "^RC CORRELATION FAIL: [1-9][0-9]* drivers of routed nets unannotated" build/rc/no_annotation/extract.log
+	test ! -e build/rc/no_annotation/rc.tcl
+	@echo "rc-correlation-bad: the unannotated extraction was rejected"

@@ -83,6 +83,81 @@ proc save_stage {name} {
     write_db $results_dir/$name.odb
 }
 
+# EXTRACTION
+# OpenRCX needs a process corner defined first, and its result reaches the timer only through a SPEF
+# read back in. Timing otherwise runs silently on pin capacitance alone, so the count of unannotated
+# drivers is checked. The kit's rules are nominal, so each corner reads a copy whose capacitance unit
+# is scaled, by 1.12 for maximum RC at the slow corner and by 0.88 for minimum RC at the fast one.
+set rc_scale {slow 1.12 fast 0.88}
+
+proc extract_layout {spef {scales ""}} {
+    global platform_dir rc_scale
+    if {$scales eq ""} {
+        set scales $rc_scale
+    }
+    if {![info exists ::process_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::process_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    dict for {corner scale} $scales {
+        set scaled [file rootname $spef]_[expr {$corner eq "" ? "view" : $corner}].spef
+        exec sed -e "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $scaled
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF$" $scaled}]} {
+            utl::error FLW 34 "No capacitance unit line to scale in $spef"
+        }
+        if {$corner eq ""} {
+            read_spef $scaled
+        } else {
+            read_spef -corner $corner $scaled
+        }
+    }
+
+    utl::teeStringBegin
+    report_parasitic_annotation -report_unannotated
+    set annotation [utl::teeStringEnd]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+        utl::error FLW 30 "No parasitic annotation report"
+    }
+
+    # A driver whose net has no load, such as a spare output, has nothing to annotate.
+    set loaded 0
+    set listed 0
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found*" $name] || [string match "*unannotated*" $name]} {
+            continue
+        }
+        if {[llength [get_pins -quiet $name]] != 1} {
+            utl::error FLW 32 "Unparsed line in the annotation report: $line"
+        }
+        incr listed
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+            incr loaded
+        }
+    }
+    if {$listed != $missing} {
+        utl::error FLW 33 "The annotation report lists $listed of $missing unannotated drivers"
+    }
+    utl::report "Extraction: $missing drivers without parasitics, $loaded of them with loads"
+    if {$loaded > 0} {
+        utl::error FLW 31 "$loaded loaded drivers have no extracted parasitics"
+    }
+}
+
+# ROUTING RESOURCES
+# Metal2 holds back most of its tracks for pin access, which keeps detailed routing short on this kit.
+proc routing_resources {} {
+    global signal_layers
+    set_routing_layers -signal [join $signal_layers -]
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}
+
 proc require_clean_setup {} {
     utl::teeStringBegin
     check_setup -verbose

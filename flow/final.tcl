@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
-load_stage 5_3_fill
+load_stage 5_4_eco
 
 # FINAL VIEWS
 save_stage 6_final
@@ -42,7 +42,7 @@ exec klayout -zz \
 
 # EXTRACTED TIMING
 # Extraction drops the router's patches, so it comes after every view is written.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_layout $results_dir/6_final.spef
 report_corner_timing
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast

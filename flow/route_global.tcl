@@ -8,11 +8,7 @@ file mkdir $reports_dir
 
 # ROUTING RESOURCES
 # Metal2 holds back most of its tracks for pin access, which keeps detailed routing short on this kit.
-set_routing_layers -signal [join $signal_layers -]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+routing_resources
 
 # GLOBAL ROUTE
 # The router keeps going with congestion allowed, so the overflow is read from its own summary. A
@@ -34,12 +30,14 @@ global_route -allow_congestion -congestion_report_file $reports_dir/5_1_congesti
 check_overflow [utl::teeStringEnd]
 
 # TIMING REPAIR
-# Setup reads about 0.9 ns worse on global-route parasitics than on the placement estimate, mostly in
-# the long unshared branches of the tree, so setup and hold are repaired again here.
+# The platform's layer values give Metal5 half the capacitance that extraction finds on this design, so
+# the layer values fitted by make rc-correlation replace them here. Coupling still varies from net to
+# net, and the fitted estimate read 0.3 ns better than extraction on run 6, so setup keeps a margin.
+source flow/rc.tcl
 estimate_parasitics -global_routing
 report_corner_timing
 repair_design
-repair_timing -setup -setup_margin 0.0 -max_passes 10
+repair_timing -setup -setup_margin 0.2 -max_passes 10
 free_test_controls
 repair_timing -hold -hold_margin 0.03
 functional_mode

@@ -17,8 +17,8 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/szeged_rect_$corner.spef
+extract_layout $results_dir/szeged_rect_nominal.spef [list {} [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]]
+file rename -force $results_dir/szeged_rect_nominal_view.spef $results_dir/szeged_rect_$corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name szeged_rect_$corner $results_dir/szeged_rect_$corner.lib

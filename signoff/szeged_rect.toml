@@ -5,11 +5,12 @@ patience = 4
 # A run on an earlier stage (-D stage=5_1_grt) serves the netlist checks while routing is open.
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/szeged_rect/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/szeged_rect/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/szeged_rect/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/szeged_rect/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/szeged_rect/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/szeged_rect/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
