@@ -1,11 +1,11 @@
 Runs
 ====
 
-Every run below was made with ``make place-detail`` at 4 threads on the commit named. WNS and TNS are
-setup at the slow corner (1.08 V, 125 C) in mode ``func`` with ideal clocks and placement parasitics.
-Hold is not repaired before the clock tree. Overflow is the placer's routing estimate, not a global
-route. Runs 4 and 5 are timed with propagated clocks and global-route parasitics, and its overflow is the global
-router's. No run has finished detailed routing, so there is no DRC count yet.
+Runs 1 to 3 were made with ``make place-detail`` at 4 threads on the commit named. WNS and TNS are setup
+at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal clocks and placement parasitics in
+runs 1 to 3. Runs 4 and 5 are timed with propagated clocks and global-route parasitics, and their
+overflow is the global router's. Runs 6 and 7 went to GDS; their figures are those of ``signoff run``
+on the routed database after the ECO stage, and DRC is the router's own count after the last pass.
 
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
 run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  mm2   cells
@@ -15,6 +15,8 @@ run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  
 3    cd7b71d  detailed place  -0.081    -0.605     not repaired  22.5%     n/a  1.23  85,885
 4    3a223b0  global route    -0.390    -2.07      -0.112        0         n/a  n/a   n/a
 5    cd7b71d  global route    -0.091    -0.45      -0.018 fast   0         n/a  n/a   n/a
+6    cd7b71d  ECO, GDS        -0.605    -6.68      -0.033 fast   0         0    1.46  93,204
+7    f32a34d  ECO, GDS        -0.156    -1.18      -0.036 fast   0         0    0.90  57,696
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
 
 Area is the placed standard-cell area, and cells are placed standard cells without taps or fill.
@@ -28,3 +30,7 @@ Area is the placed standard-cell area, and cells are placed standard cells witho
 - Run 4 (``cts_route_4.rst``) took the run-2 database through the clock tree and global route, with no
   overflow.
 - Run 5 (``cts_route_5.rst``) took the run-3 database, the current RTL, through the same stages.
+- Run 6 (``route_6.rst``) was the first routed layout and the first full sign-off run. It found the
+  flow's extraction unannotated and the Metal5 estimate at half the extracted capacitance, which led
+  to the fitted wire values at global route and the ECO stage.
+- Run 7 (``route_7.rst``) is the frozen RTL with 5 slots, the smaller mesh fetch and the new stages.
