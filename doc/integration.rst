@@ -50,6 +50,14 @@ follows the output line start by the constant L. The final-netlist testbench mea
 Hand-off views
 --------------
 
-``make final`` writes the GDS, the abstract LEF, the netlist, the SDC of each mode, the SPEF of each
-corner and Liberty timing models, each corner written in an openroad session of its own so that the fast
-view keeps fast clock-to-output delays. None of these files is kept in the repository.
+``make final`` writes the GDS, the final netlist, the DEF and the functional SDC of the routed block.
+``make views`` then writes, in one openroad session a corner, the SPEF of the slow, typical and fast
+corners (capacitance scaled to maximum, nominal and minimum RC), a Liberty timing model of each and the
+abstract LEF. Each corner has a session of its own so that the fast view keeps fast clock-to-output
+delays, and the views are written without the port driver of the SDC, which the SoC's own cells
+replace. The per-stage table of the 90% rule comes from ``make stage-table``. None of these files is
+kept in the repository.
+
+Timing of the block is flat: the sign-off run and every figure in the README time the whole routed
+block, macros by their Liberty, with no abstraction inside it. The timing models are for the SoC's own
+paths to the block's ports.
