@@ -52,7 +52,10 @@ mutants, rtl and lvs. It failed these::
     FAIL  routing      rules/Min_Area/Metal2: 7653, Metal3: 1656, Metal4: 551; Metal_Spacing/Metal2: 8
 
 The routing markers come from the ECO stage, which wrote its database after its closing extraction and so
-lost the router's patches. The stage now writes the database first. The SRAM output pins drive their
+lost the router's patches. The stage now writes the database first. Rerun from the same filled
+database with that script, the ECO gave the same timing to the picosecond (setup -0.156 ns, hold
+-0.036 ns) and sign-off's routing check then passed with no marker, as did antenna, placement,
+parasitics, corners and clocks; electrical and slack failed as listed above. The SRAM output pins drive their
 pin-edge registers over more wire than the macros' 64 fF limit allows, and the 4 slew pins are long
 nets from the tap-fetch request logic. The DRC deck was still running when the session ended.
 

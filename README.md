@@ -9,9 +9,10 @@ SG13G2 at 85 MHz (11.76 ns) at the slow corner.
 
 ![Routed layout, run 7](runs/route_7.png)
 
-The block is **not signed off**. It is routed to GDS at full size and LVS, IR drop, equivalence and the
-gate-level benches pass, but setup misses by 0.156 ns on 13 endpoints, hold by 0.036 ns on 2, and slew,
-capacitance and routing rules have misses (see Status and `signoff/pending`).
+The block is **not signed off**. It is routed to GDS at full size and LVS, IR drop, antenna, router rules,
+equivalence and the gate-level benches pass, but setup misses by 0.156 ns on 13 endpoints, hold by
+0.036 ns on 2, slew and SRAM output capacitance have misses, and the DRC deck had not finished (see
+Status and `signoff/pending`).
 
 ## Targets and results
 
@@ -36,7 +37,7 @@ full `signoff run` of run 7 (RTL commit f32a34d, ECO stage of commit a7f3510 and
 | IR drop | 3% per rail | passed | run 7 |
 | DRC, LVS | kit deck, no waiver | LVS passed; DRC deck still running at the end of the session | run 7 |
 | antenna | no violation | passed | run 7 |
-| router rules | no marker | 7,653 minimum-area markers (database saved after extraction, fixed in the ECO stage since) | run 7 |
+| router rules | no marker | 0 markers on the rerun of run 7's ECO (7,653 minimum-area markers before, when the stage saved its database after extraction) | run 7 |
 | slew and capacitance | Liberty and SDC limits | 4 slew pins (worst 2.948 ns of 2.507), 23 SRAM A_DOUT pins over 64 fF | run 7 |
 | clock insertion and spread | reported | 2.938 to 3.414 ns slow (spread 0.476 ns), 1.330 to 1.595 ns fast | run 7, `make clock-report` |
 | scan | 8 chains through every flop | 727 or 728 flops a chain, shifted in simulation | run 7, `make check-scan` |
@@ -57,10 +58,9 @@ core of 2855.04 x 1787.94 um (5,104,640 um2, 1.597:1) and a die of 2875.20 x 181
   stage on extracted parasitics, fill, final views, per-corner timing views and the own checks of
   `make signoff`.
 - Open, each in `signoff/pending` with its figure: setup and hold misses after the ECO, 4 slew pins and
-  23 SRAM output pins over their capacitance limit, the router-rule markers of the saved database, the
-  two flops over 24 loads, and the cell count against the plan. The DRC deck takes more than two hours
-  on this die, and its run 7 result was not in at the end of the session (run 6: every finished
-  partition clean).
+  23 SRAM output pins over their capacitance limit, the two flops over 24 loads, and the cell count
+  against the plan. The DRC deck takes more than three hours on this die, and its run 7 result was not
+  in at the end of the session (run 6: every finished partition clean).
 
 ## Use
 
