@@ -1,5 +1,5 @@
 # Register clock arrivals at each corner, and each macro against the registers of its own wrapper.
-# The latencies come from the sign-off arrival helper, so they are the ones the port budgets use.
+# The latencies come from the sign-off arrival procedure, so they are the ones the port budgets use.
 proc report_register_arrivals {} {
     set latencies [::clock_arrival::latencies]
     dict for {clock pins} $latencies {
