@@ -62,15 +62,18 @@ early: $(RESULTS)/3_3_place_detail.odb
 check-floorplan: $(RESULTS)/3_3_place_detail.odb scripts/check_floorplan.tcl
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# Both cases must fail, each on the check that its fault belongs to.
+# Every case must fail, each on the check that its fault belongs to.
 check-floorplan-bad: $(RESULTS)/3_3_place_detail.odb scripts/check_floorplan.tcl
 	mkdir -p $(LOGS)
+	$(OPENROAD) tests/cases/die_resized.tcl
+	! CHECK_FLOORPLAN_DB=$(RESULTS)/die_resized.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_die_resized.log
+	grep -q "^die  *FAIL  die 2875.68 x 1810.62" $(LOGS)/check_die_resized.log
 	! CHECK_SETTINGS=tests/cases/wrong_orientation.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_wrong_orientation.log
 	grep -q "^macro  *FAIL  u_band_right_even" $(LOGS)/check_wrong_orientation.log
 	$(OPENROAD) tests/cases/pin_north.tcl
 	! CHECK_PLACED_DB=$(RESULTS)/pin_north.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_pin_north.log
 	grep -q "^pins  *FAIL" $(LOGS)/check_pin_north.log
-	@echo "check-floorplan-bad: both bad inputs were rejected"
+	@echo "check-floorplan-bad: every bad input was rejected"
 
 clean:
 	rm -rf build/flow

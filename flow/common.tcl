@@ -8,10 +8,12 @@ set sdc_file constraints/szeged_rect.func.sdc
 file mkdir $results_dir
 
 # FLOORPLAN
-set core_utilization 0.54
+# The outline is fixed at RTL freeze. The core is 5948 sites by 473 rows, with 21 sites and 3 rows of
+# margin to the die on each side.
+set die_area {0 0 2875.20 1810.62}
+set core_area {10.08 11.34 2865.12 1799.28}
+set core_utilization 0.54                ;# target of the floorplan check
 set core_aspect 1.6
-set core_margin_x 10.08                  ;# 21 sites
-set core_margin_y 11.34                  ;# 3 rows
 set macro_halo 20.0
 set band_macros {
     u_band_left_even  north-west R0

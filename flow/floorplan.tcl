@@ -20,7 +20,7 @@ eliminate_dead_logic
 remove_buffers
 require_clean_setup
 
-# CORE SIZE
+# OUTLINE
 set cell_count 0
 set cell_area 0.0
 set macro_area 0.0
@@ -34,25 +34,19 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set row_height 3.78
+
+initialize_floorplan -site CoreSite -die_area $die_area -core_area $core_area
+
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_ux - $core_lx}]
 set site_width 0.48
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set core_lx $core_margin_x
-set core_ly $core_margin_y
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux [expr {$core_ux + $core_margin_x}]
-set die_uy [expr {$core_uy + $core_margin_y}]
-
 utl::report [format "Synthesized cells %d, cell area %.0f um2, macro area %.0f um2" $cell_count $cell_area $macro_area]
-utl::report [format "Core %.2f x %.2f um, utilization %.3f" $core_width $core_height \
-    [expr {($cell_area + $macro_area) / $core_width / $core_height}]]
-
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 $die_ux $die_uy] \
-    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+utl::report [format "Core %.2f x %.2f um, utilization %.3f" $core_width [expr {$core_uy - $core_ly}] \
+    [expr {($cell_area + $macro_area) / $core_width / ($core_uy - $core_ly)}]]
 
 # TRACKS
 # The platform's tracks miss the cell pin grid, so Metal1 to Metal5 use the site width and the row pitch divisor.

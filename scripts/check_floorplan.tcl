@@ -59,7 +59,19 @@ proc driving_port {net} {
     return ""
 }
 
-# UTILIZATION AT FLOORPLAN
+proc same_box {box wanted} {
+    foreach actual $box figure $wanted {
+        if {abs($actual - $figure) >= 0.005} {
+            return 0
+        }
+    }
+    return 1
+}
+proc box_figures {box dbu} {
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+
+# FLOORPLAN DATABASE
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $floorplan_db
 set block [[$floorplan getChip] getBlock]
@@ -69,6 +81,16 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+
+# OUTLINE
+set die [box_figures [$block getDieArea] $dbu]
+set core_box [box_figures [$block getCoreArea] $dbu]
+verdict die [expr {[same_box $die $die_area] && [same_box $core_box $core_area]}] \
+    [format "die %.2f x %.2f um, core (%.2f %.2f) (%.2f %.2f), fixed die %.2f x %.2f um" \
+        [expr {[lindex $die 2] - [lindex $die 0]}] [expr {[lindex $die 3] - [lindex $die 1]}] {*}$core_box \
+        [expr {[lindex $die_area 2] - [lindex $die_area 0]}] [expr {[lindex $die_area 3] - [lindex $die_area 1]}]]
+
+# UTILIZATION
 set core [$block getCoreArea]
 set width [expr {double([$core dx]) / $dbu}]
 set height [expr {double([$core dy]) / $dbu}]
@@ -85,6 +107,9 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 lassign [box_microns [$block getCoreArea]] core_lx core_ly core_ux core_uy
 lassign [box_microns [$block getDieArea]] die_lx die_ly die_ux die_uy
+verdict placed-die [expr {[same_box [list $die_lx $die_ly $die_ux $die_uy] $die_area]
+    && [same_box [list $core_lx $core_ly $core_ux $core_uy] $core_area]}] \
+    [format "die %.2f x %.2f um in the placed database" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]]
 
 # MACROS
 set macro_boxes {}

@@ -44,3 +44,7 @@ max = 640
 [[goal]]
 figure = "bench_line_latency"      # output line start to first output beat
 max = 15
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: die 2875.20 x 1810.62 um
+max = 5205900
