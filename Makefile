@@ -315,3 +315,36 @@ extraction-bad: flow/common.tcl tests/cases/name_clash.tcl
 		> build/rc/name_clash/extract.log
 	grep -q "FLW-0036.*partially annotated" build/rc/name_clash/extract.log
 	@echo "extraction-bad: the partially annotated extraction was rejected"
+
+.PHONY: unit-cells unit-cells-bad cell-growth cell-growth-bad
+
+# CELLS BY UNIT
+# A synthesis that keeps every module, in a variant of its own, counted without buffers.
+UNITS_NETLIST := build/flow/results/ihp-sg13g2/szeged_rect/units/1_2_yosys.v
+
+unit-cells: scripts/unit_cells.py
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
+	python3 scripts/unit_cells.py $(UNITS_NETLIST) > build/unit_cells.rpt
+	cat build/unit_cells.rpt
+
+# A module outside every unit must stop the count.
+unit-cells-bad: scripts/unit_cells.py tests/cases/unit_cells_unknown.v
+	mkdir -p build
+	! python3 scripts/unit_cells.py tests/cases/unit_cells_unknown.v 2> build/unit_cells_bad.log
+	grep -q "^UNIT CELLS FAIL: module rect_spare belongs to no unit" build/unit_cells_bad.log
+	@echo "unit-cells-bad: the unknown module was rejected"
+
+# CELL GROWTH
+# Each cell that a stage adds or removes is given a cause, from the synthesized netlist to the final database.
+cell-growth: scripts/cell_growth.tcl
+	$(OPENROAD) scripts/cell_growth.tcl
+
+# A cell that no stage adds must be left without a cause.
+cell-growth-bad: scripts/cell_growth.tcl tests/cases/spare_cell.tcl
+	mkdir -p $(LOGS)
+	$(OPENROAD) tests/cases/spare_cell.tcl
+	! GROWTH_FINAL_DB=$(RESULTS)/spare_cell.odb GROWTH_REPORT=build/cell_growth_bad.rpt \
+		$(OPENROAD) scripts/cell_growth.tcl > $(LOGS)/cell_growth_bad.log
+	grep -q "^unclassified: 6_final added spare_nand (sg13g2_nand2_1)" $(LOGS)/cell_growth_bad.log
+	grep -q "^CELL GROWTH FAIL" $(LOGS)/cell_growth_bad.log
+	@echo "cell-growth-bad: the spare cell was found"

@@ -90,8 +90,12 @@ the specification, and the fix of 13 is in the cloning stage of the flow.
        3,650.
      - medium
      - We expect 32,000 to 35,000 placed cells. Every flop uses its reset pin, and tied SRAM pins share
-       tie cells. The first synthesis replaces the estimates.
-     - Cell counts at first synthesis and after placement, in the run records under ``runs/``
+       tie cells. The first synthesis replaces the estimates. The frozen RTL gives 45,835 synthesized
+       and 59,809 placed cells, and the specification now gives these figures. Tied pins do not share
+       tie cells in the flow (1,044, one a pin).
+     - Cell counts at first synthesis and after placement, in the run records under ``runs/``. Size by
+       unit and growth by cause in the specification (Micro-architecture, Size), from ``make
+       unit-cells`` and ``make cell-growth``
    * - 10
      - No preload for the timed rows. At B = 11 output rows 789 to 799 start at T(799) + kP. Input rows
        800 to 810 never come, so beat 1024 of row n+B never happens.

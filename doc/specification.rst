@@ -199,6 +199,80 @@ rect_output          assembles the 32-bit beat, tlast, tuser and status_error at
 Wrappers hold the SRAMs with their pin-edge registers (rect_band_ram, rect_mesh_ram), the clock gates
 (rect_clock_gate, on ``sg13g2_slgcp_1``) and the reset synchronizer (rect_reset_sync).
 
+Size
+~~~~
+
+The plan estimated 28,700 synthesized cells and 32,000 to 35,000 placed cells. The frozen RTL gives
+45,835 synthesized cells without the ABC buffers and 59,809 placed cells, so the planned size is
+corrected to these figures. The lane count is the only sizing parameter, and LANES = 2 is the only
+setting that the line timing allows (design review, finding 11), so neither figure is a target that
+the design was padded or cut to.
+
+Flat synthesis leaves no unit boundaries, so the count by unit comes from a second synthesis of the
+same RTL with every module kept (``make unit-cells``, ORFS with ``SYNTH_HIERARCHICAL`` = 1), counted
+without buffers. Its total of 51,064 is 5,229 above the flat figure, because the flat netlist merges
+equal registers across units (5,563 flops against 5,747) and propagates constants and unused outputs
+across module boundaries.
+
+=====================  ========  =============  =======  =========================================
+unit                   estimate  kept modules   flops    main cause of the difference
+=====================  ========  =============  =======  =========================================
+rect_input                  400             78       20
+rect_config               1,000            646      206
+rect_line_control           800          1,137      196  line period, timed rows, preload starts
+rect_mesh_fetch           2,500          2,225      437
+rect_coord (x4)           6,500         11,330      592  two 6 x 23 bit multiply-adds a lane
+rect_tap_fetch (x2)      13,000         26,033    3,894  tag compare, allocation, tap select
+rect_bilinear (x4)        3,000          8,144       36  one-cycle filter in carry-save form
+rect_output                 300            120       39
+wrappers                  1,200          1,350      327
+top level                     0              1        0
+total                    28,700         51,064    5,747
+=====================  ========  =============  =======  =========================================
+
+- The tap fetch holds four word caches of 3,756 to 4,042 cells each and two select and write parts of
+  about 4,900 each. A cache compares four candidate words (two per lane) against five tags and two
+  queue entries, orders the misses, ranks the free slots and allocates them in the one cycle after
+  the stage 5 copy, and all of it is parallel logic. Its 614 flops are mostly the five 64-bit slots
+  and their crossing copies. The select part carries slot numbers and lane bits through stages 6 to 10
+  and at stage 11 picks, per lane and macro, one 64-bit word out of five slots and the pin-edge
+  bypass, then the tap bytes. The estimate counted the caches at about their flops and a small select.
+- Each coordinate lane forms dx and dy as 64 V + fx (V(j+1) - V(j)) + 32 x, with six partial products
+  of 23 bits and two more terms in a compressor tree, then the source point, the four clamps and the
+  border test. That is 2,738 to 2,907 cells a lane against the 1,625 estimated.
+- The filter is one register stage (stage 12), so both passes run in one cycle. The vertical
+  pass takes the horizontal sums in carry-save form, which gives it 13 rows of 18 bits instead of 7,
+  and the total ends in an 18-bit carry chain. That is 2,036 cells a lane against 750.
+
+From the synthesized netlist to the routed one, ``make cell-growth`` gives every cell that a stage of
+the flow adds or removes a cause, read from the stage databases. On run 10:
+
+=============================================  ========  ==========================================
+cause                                          cells     stages
+=============================================  ========  ==========================================
+synthesized, with ABC buffers                    91,562  synthesis
+ABC buffers removed                             -45,683  floorplan
+unloaded logic removed                              -44  floorplan
+synthesized, without ABC buffers                 45,835
+tie cells                                        +1,042  floorplan 1,050, scan stitching -8
+port buffers                                        +76  global placement 60, scan stitching 16
+timing repair                                    +6,935  placement 6,929, post-tree -2, global route 8
+register clones and their fanout buffers           +553  cloning
+clock tree                                       +1,754  clock tree
+hold buffers                                     +1,478  post-tree 832, global route 179, ECO 467
+antenna diodes                                     +111  global and detailed route 70, ECO 41
+ECO buffers (SRAM outputs, long wires)           +2,025  first ECO round
+placed                                           59,809
+=============================================  ========  ==========================================
+
+- Most of the timing repair is 6,214 fanout buffers. The library's fanout limit of 8 makes every wider
+  net a buffer tree, and the select and weight nets of the caches and filters reach tens of loads.
+- Each tied macro pin has a tie cell of its own (1,044 of them), although the floorplan stage asks
+  ``repair_tie_fanout`` for a fanout of 8. Sharing them would save about 900 cells. It is left open,
+  because it changes the placement of the frozen outline's signed-off layout.
+- The plan's growth of 12 to 20% is 30% here. The repair, hold and ECO buffers follow from the cell
+  count and the long macro-to-filter wires, and none of them is a fixed overhead.
+
 Band caches
 ~~~~~~~~~~~
 

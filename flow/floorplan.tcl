@@ -100,8 +100,8 @@ foreach {name corner orientation} [concat $band_macros $mesh_macro] {
 }
 
 # TIE CELLS
-# Synthesis leaves one tie cell of each kind for the whole block, mostly on SRAM pins. Every eight pins
-# along a macro edge share one, which keeps the fanout within the library limit.
+# Synthesis leaves one tie cell of each kind for the whole block, mostly on SRAM pins. The resizer puts
+# a tie cell beside each tied pin (1,050 here), and its -max_fanout does not make them share one.
 foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation 2 -max_fanout 8 $library/$cell/$pin

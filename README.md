@@ -85,7 +85,7 @@ core of 2855.04 x 1787.94 um (5,104,640 um2, 1.597:1) and a die of 2875.20 x 181
 | `make synth` | ORFS synthesis with slow, typical and fast Liberty |
 | `make place-detail` | floorplan, scan replacement, grid, placement, scan stitching, detailed placement |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | utilization, density, keep-outs, pin sides, macros, chains, layers |
+| `make check-floorplan` | die and core against the fixed outline, utilization, density, keep-outs, pin sides, macros, chains, layers |
 | `make check-fourstate` | four-state Icarus run: no control output unknown after reset |
 | `make clone check-fanout check-chains` | register cloning, fanout through buffers, chain integrity |
 | `make cts route-global route final` | clock tree, repair, routing, fill, the two ECO rounds, the facing-cut reroute, final views and GDS |
@@ -94,12 +94,15 @@ core of 2855.04 x 1787.94 um (5,104,640 um2, 1.597:1) and a die of 2875.20 x 181
 | `make rc-correlation` | fits the wire values of global route to extraction (writes `flow/rc.tcl`) |
 | `make extraction-bad` | the flow's extraction check must stop on a partially annotated driver |
 | `make check-facing-cuts` | no Via1 to Via4 cuts of different nets face each other at the minimum spacing |
+| `make unit-cells` | a synthesis that keeps every module, counted by unit without buffers |
+| `make cell-growth` | every cell that a flow stage adds or removes, by cause, from the stage databases |
 | `make drc-extra` | the kit's extra DRC rules alone (`signoff run --only drc`), which the full run leaves out |
 | `make signoff` | rebuilds to GDS, runs `signoff run` and every own check |
 
 Each own check has a target ending in `-bad` that must see its check fail on a bad input. The tests are
 run by `make test`. CI (`.ci/run`) runs it, the flow through detailed placement, the early sign-off, the
-floorplan check with its two bad inputs and the four-state check with its bad input. `make signoff`
+floorplan check with its three bad inputs, the four-state check with its bad input and the unit count's
+bad input. `make signoff`
 runs outside CI. On run 9 the flow took 68 minutes from synthesis to the timing views and the reroute
 stage another 12; the full sign-off run took 25 minutes.
 
@@ -119,7 +122,7 @@ and the IHP SG13G2 PDK with its SRAM macros in `$PDK_ROOT/ihp-sg13g2`.
 | `tests/cases/` | meshes and bad inputs written by the project, each naming its generator |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `scripts/` | own checks (floorplan, fanout, chains, stage table, clock report, scan shift, facing cuts, wire RC fit) and layout picture |
+| `scripts/` | own checks (floorplan, fanout, chains, stage table, clock report, scan shift, facing cuts, wire RC fit), cell counts by unit and by cause, and layout pictures |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | run table and records |
