@@ -412,7 +412,9 @@ together. The macros take 2.117 mm2 (four 784.48 x 626.70 um band macros and one
 macro). The synthesis of the frozen RTL gives 45,835 cells of 0.640 mm2 once the ABC buffers are
 removed, so the core is (2.117 + 0.640) / 0.54 = 5.105 mm2, which is 2855.04 x 1787.94 um after snapping
 to sites and rows (1.597:1). With margins of 10.08 um (21 sites) east and west and 11.34 um (3 rows)
-north and south, the die is 2875.20 x 1810.62 um, 5,205,895 um2. The first full synthesis had given
+north and south, the die is 2875.20 x 1810.62 um, 5,205,895 um2. The outline is fixed at RTL freeze,
+so the flow takes the die and the core as figures from its settings and no longer derives them from the
+synthesized area. The first full synthesis had given
 71,465 cells and a 3031.68 x 1893.78 um core, until the tap fetch and the mesh fetch were reduced.
 
 ====================  ===============  =============  ==============================

@@ -245,6 +245,19 @@ pairs of the final database and fails on any. ``make check-facing-cuts-bad`` run
 ``tests/cases/facing_cut.tcl``, which adds a net whose Via1 stands 0.22 um east of a signal Via1, and
 must find that pair.
 
+Outline and cell counts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed in ``flow/common.tcl``. ``make check-floorplan`` holds the die and core of the
+floorplan and placed databases to those figures within 5 nm, and ``make check-floorplan-bad`` runs
+``tests/cases/die_resized.tcl``, which widens the die by one site, and must see the ``die`` line fail.
+
+``make unit-cells`` counts a synthesis that keeps every module by unit, and ``make cell-growth`` gives
+each cell that a flow stage adds or removes a cause, from the synthesized netlist to the final
+database. Both stop on what they cannot place: ``make unit-cells-bad`` feeds a netlist with a module of
+no unit, and ``make cell-growth-bad`` a final database with one added NAND gate
+(``tests/cases/spare_cell.tcl``). Both must fail.
+
 Stage table
 ~~~~~~~~~~~
 
