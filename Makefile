@@ -182,12 +182,77 @@ views: $(RESULTS)/szeged_rect_slow.lib $(RESULTS)/szeged_rect_typ.lib $(RESULTS)
 $(RESULTS)/szeged_rect_%.lib: $(RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINTS)
 	VIEW_CORNER=$* $(OPENROAD) -log $(LOGS)/6_views_$*.log flow/views.tcl
 
+# HAND-OFF SET
+# The set for integration, from the final database: GDS, abstract with antenna areas, netlists, timing
+# models, SPEF and a stand-alone SDC for each mode and corner, listed with their sha256 in MANIFEST.
+HANDOFF := build/handoff
+VIEW_LIBS := $(RESULTS)/szeged_rect_slow.lib $(RESULTS)/szeged_rect_typ.lib $(RESULTS)/szeged_rect_fast.lib
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(HANDOFF)/szeged_rect.$(mode).$(corner).sdc))
+HANDOFF_COPIES := $(HANDOFF)/szeged_rect.gds $(foreach corner,slow typ fast,$(HANDOFF)/szeged_rect_$(corner).lib $(HANDOFF)/szeged_rect_$(corner).spef)
+
+.PHONY: handoff handoff-sdc-bad
+handoff: $(HANDOFF)/MANIFEST
+
+$(HANDOFF)/szeged_rect.lef: $(VIEW_LIBS) flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -log $(LOGS)/7_handoff.log flow/handoff.tcl
+
+# Each SDC is written in a session of one corner and then read alone in a new one, which must give every
+# port the slack of the mode SDC.
+$(HANDOFF)/szeged_rect.%.sdc: $(VIEW_LIBS) flow/handoff_sdc.tcl $(CONSTRAINTS)
+	mkdir -p $(HANDOFF)
+	HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_STEP=write \
+		$(OPENROAD) -log $(LOGS)/7_handoff_sdc_$*.log flow/handoff_sdc.tcl
+	HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_STEP=compare \
+		$(OPENROAD) -log $(LOGS)/7_handoff_sdc_$*_compare.log flow/handoff_sdc.tcl
+
+$(HANDOFF)/szeged_rect.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/szeged_rect_%.lib: $(RESULTS)/szeged_rect_%.lib
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/szeged_rect_%.spef: $(RESULTS)/szeged_rect_%.lib
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/szeged_rect_$*.spef $@
+
+$(HANDOFF)/MANIFEST: $(HANDOFF)/szeged_rect.lef $(HANDOFF_SDCS) $(HANDOFF_COPIES)
+	mkdir -p build/handoff_work
+	commit=$$(git rev-parse HEAD); \
+	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit=$$commit-modified; fi; \
+	{ echo "commit $$commit"; cd $(HANDOFF) && ls | grep -v '^MANIFEST$$' | xargs sha256sum; } > build/handoff_work/MANIFEST
+	test $$(grep -c '  szeged_rect' build/handoff_work/MANIFEST) -eq 16
+	test $$(wc -l < build/handoff_work/MANIFEST) -eq 17
+	mv build/handoff_work/MANIFEST $@
+	cat $@
+
+# Pin table of the integration notes, generated from the hand-off abstract of the named run.
+.PHONY: pin-table
+pin-table: scripts/pin_table.tcl
+	test -n "$(RUN_NAME)"
+	mkdir -p build/handoff_work
+	tclsh scripts/pin_table.tcl $(HANDOFF)/szeged_rect.lef "$(RUN_NAME)" > build/handoff_work/pins.rst
+	mv build/handoff_work/pins.rst doc/integration_pins.rst
+
+# A budget copied without the clock arrival must differ from the mode SDC at the stream inputs.
+handoff-sdc-bad: $(HANDOFF)/szeged_rect.func.slow.sdc
+	mkdir -p build/handoff_work
+	sed '0,/^set_input_delay -clock clk -max [0-9.]* \$$stream_inputs$$/s//set_input_delay -clock clk -max 4.7 $$stream_inputs/' \
+		$< > build/handoff_work/no_arrival.sdc
+	! cmp -s $< build/handoff_work/no_arrival.sdc
+	! HANDOFF_SDC=build/handoff_work/no_arrival.sdc HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_STEP=compare \
+		$(OPENROAD) flow/handoff_sdc.tcl > build/handoff_work/no_arrival.log
+	grep -q "FLW-0067.*differs from constraints/szeged_rect.func.sdc" build/handoff_work/no_arrival.log
+	@echo "handoff-sdc-bad: the budget without the clock arrival was rejected"
+
 # SIGN-OFF
 # Every own check runs even when an earlier one fails, and the target fails if any did.
 FINAL_DB := $(RESULTS)/6_final.odb
 OWN_CHECKS := check-fourstate check-floorplan check-scan stage-table clock-report check-facing-cuts
 
-signoff: views
+signoff: handoff
 	status=0; \
 	signoff run signoff/szeged_rect.toml -j $(SIGNOFF_JOBS) --out build/signoff/szeged_rect || status=1; \
 	FANOUT_DB=$(FINAL_DB) $(OPENROAD) scripts/check_fanout.tcl || status=1; \
@@ -244,10 +309,13 @@ stage-table-bad: scripts/stage_table.tcl tests/cases/stage_table_fast.sdc tests/
 # CLOCK REPORT
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 
+# Each corner reads its own extracted view, which is also the one handed off.
 clock-report: scripts/clock_report.tcl
 	status=0; \
-	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl || status=1; \
-	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	for corner in slow typ fast; do \
+		CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(RESULTS)/szeged_rect_$$corner.spef \
+			$(OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; \
 	exit $$status
 
 # The placed database has no tree, so its registers hang straight on the port and gate nets.

@@ -15,12 +15,16 @@ switch $corner {
         set cell_suffix slow_1p08V_125C
         set sram_suffix slow_1p08V_125C
     }
+    typ {
+        set cell_suffix typ_1p20V_25C
+        set sram_suffix typ_1p20V_25C
+    }
     fast {
         set cell_suffix fast_1p32V_m40C
         set sram_suffix fast_1p32V_m55C
     }
     default {
-        error "CLOCK_CORNER must be slow or fast, not $corner"
+        error "CLOCK_CORNER must be slow, typ or fast, not $corner"
     }
 }
 define_corners $corner

@@ -66,6 +66,9 @@ module szeged_rect_tb;
   longint first_row_start = -1;
   longint first_row_last_edge = -1;
   string flagged_list = "";
+  int rows_by_band [int];
+  int first_beats [4];
+  bit [3:0] first_beat_match;
 
   // TEST IMAGE
   function automatic logic [7:0] pixel_value(int unsigned frame, int unsigned row, int unsigned column,
@@ -119,6 +122,7 @@ module szeged_rect_tb;
     longint first;
     longint last;
     int unsigned frame;
+    int band;
     bit must_flag;
   } row_t;
   row_t rows [$];
@@ -153,6 +157,7 @@ module szeged_rect_tb;
     row.first = start + LATENCY;
     row.last = start + LATENCY + cfg_width / 2 - 1;
     row.frame = model_frame;
+    row.band = cfg_band;
     row.must_flag = 1'b0;
     rows.push_back(row);
     if (n == 0 && first_row_start < 0)
@@ -385,6 +390,9 @@ module szeged_rect_tb;
     if (m_axis_tvalid !== 1'b1) begin
       fail($sformatf("row %0d beat %0d: expected tvalid, got %b", row.n, beat, m_axis_tvalid));
     end else begin
+      if (beat == 0)
+        for (int lane = 0; lane < 4; lane++)
+          first_beat_match[lane] = m_axis_tdata[8 * lane +: 8] === expected[8 * lane +: 8];
       if (m_axis_tdata !== expected) begin
         row_mismatches++;
         if (row_mismatches == 1)
@@ -412,6 +420,9 @@ module szeged_rect_tb;
         if (!row.must_flag && !row_outside)
           fail($sformatf("row %0d is inside the envelope but flagged", row.n));
       end else begin
+        rows_by_band[row.band]++;
+        for (int lane = 0; lane < 4; lane++)
+          first_beats[lane] += first_beat_match[lane];
         if (row.must_flag)
           fail($sformatf("row %0d was in progress at an abort but is not flagged", row.n));
         if (row_mismatches > 0)
@@ -928,6 +939,11 @@ module szeged_rect_tb;
 
     $display("test=%s seed=%0d: %0d cycles, %0d rows checked, %0d flagged, %0d error pulses", test_name, seed,
              cycle, rows_checked, rows_flagged, pulses_seen);
+    foreach (rows_by_band[band])
+      $display("unflagged rows checked against a start at T(n+B) and a first beat %0d cycles later: B=%0d %0d rows",
+               LATENCY, band, rows_by_band[band]);
+    $display("matching first beats: left lane 0 %0d, right lane 0 %0d, left lane 1 %0d, right lane 1 %0d",
+             first_beats[0], first_beats[1], first_beats[2], first_beats[3]);
     if (failures == 0)
       $display("BENCH PASS");
     else
