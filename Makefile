@@ -250,7 +250,7 @@ handoff-sdc-bad: $(HANDOFF)/szeged_rect.func.slow.sdc
 # SIGN-OFF
 # Every own check runs even when an earlier one fails, and the target fails if any did.
 FINAL_DB := $(RESULTS)/6_final.odb
-OWN_CHECKS := check-fourstate check-floorplan check-scan stage-table clock-report check-facing-cuts
+OWN_CHECKS := check-fourstate check-floorplan check-scan stage-table clock-report check-facing-cuts check-handoff
 
 signoff: handoff
 	status=0; \
@@ -416,3 +416,54 @@ cell-growth-bad: scripts/cell_growth.tcl tests/cases/spare_cell.tcl
 	grep -q "^unclassified: 6_final added spare_nand (sg13g2_nand2_1)" $(LOGS)/cell_growth_bad.log
 	grep -q "^CELL GROWTH FAIL" $(LOGS)/cell_growth_bad.log
 	@echo "cell-growth-bad: the spare cell was found"
+
+# HAND-OFF CHECK
+# The set is read as the integration will read it: the abstract, the netlists against the signed-off
+# database, MANIFEST, and each corner's timing model against the flat block in a session of its own.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CHECK_DIR ?= build/handoff_check
+HANDOFF_DB ?= $(RESULTS)/6_final.odb
+HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_DB=$(HANDOFF_DB) \
+	$(OPENROAD) scripts/check_handoff.tcl
+
+.PHONY: check-handoff check-handoff-bad
+
+# The set is not a prerequisite, so that the check never builds it.
+check-handoff: scripts/check_handoff.tcl
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; \
+	HANDOFF_STEP=lef $(HANDOFF_CHECK) > $(HANDOFF_CHECK_DIR)/lef.log || status=1; \
+	HANDOFF_STEP=netlist $(HANDOFF_CHECK) > $(HANDOFF_CHECK_DIR)/netlist.log || status=1; \
+	pids=""; \
+	for corner in slow typ fast; do \
+		HANDOFF_STEP=timing HANDOFF_CORNER=$$corner $(HANDOFF_CHECK) > $(HANDOFF_CHECK_DIR)/timing_$$corner.log & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	HANDOFF_STEP=summary $(HANDOFF_CHECK) || status=1; \
+	exit $$status
+
+# Each case is a copy of the set with one fault, which must fail on the check that the fault belongs to.
+HANDOFF_BAD := $(HANDOFF_CHECK_DIR)/bad
+HANDOFF_CASES := $(addprefix tests/cases/handoff_,copy.tcl pin_north.tcl lef_property.tcl setup_shift.tcl \
+	renamed_instance.tcl stale_manifest.tcl)
+HANDOFF_BAD_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CASE_DIR=$(HANDOFF_BAD)/$(1) $(OPENROAD) tests/cases/handoff_$(1).tcl \
+	> $(HANDOFF_BAD)/$(1)_copy.log && \
+	! HANDOFF_STEP=$(2) HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_BAD)/$(1) HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/$(1)_check \
+	HANDOFF_DB=$(HANDOFF_DB) $(OPENROAD) scripts/check_handoff.tcl > $(HANDOFF_BAD)/$(1).log
+
+check-handoff-bad: scripts/check_handoff.tcl $(HANDOFF_CASES)
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	$(call HANDOFF_BAD_RUN,pin_north,lef)
+	grep -q "^pins  *FAIL .*s_axis_tvalid off the west edge" $(HANDOFF_BAD)/pin_north.log
+	$(call HANDOFF_BAD_RUN,lef_property,lef)
+	grep -q "^lef  *FAIL .*unparsed: line 11 (macro): PROPERTY heightInRows 473 ;" $(HANDOFF_BAD)/lef_property.log
+	$(call HANDOFF_BAD_RUN,setup_shift,timing)
+	grep -q "^setup  *FAIL .*s_axis_tdata\[0\] flat -0.8968 model -0.6968 diff +0.2000" $(HANDOFF_BAD)/setup_shift.log
+	$(call HANDOFF_BAD_RUN,renamed_instance,netlist)
+	grep -q "^netlist  *FAIL  szeged_rect.v differs from 6_final.odb at line [0-9]*: hand-off \".*_renamed" \
+		$(HANDOFF_BAD)/renamed_instance.log
+	$(call HANDOFF_BAD_RUN,stale_manifest,netlist)
+	grep -q "^sha256  *FAIL .*differing from MANIFEST: szeged_rect.func.typ.sdc$$" $(HANDOFF_BAD)/stale_manifest.log
+	@echo "check-handoff-bad: every faulty copy of the set was rejected"
