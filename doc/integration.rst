@@ -3,61 +3,242 @@ SZEGED-RECT integration notes
 
 SZEGED-RECT is delivered as one flat hard block, ``szeged_rect``, for the stereo camera SoC. It sits
 between the ISP, which abuts its west edge, and the disparity engine across a channel on its east side.
-These notes cover what the SoC needs to place, connect, time and verify the block.
+It runs on one clock, ``clk``, at 85 MHz and holds five SRAM macros. These notes cover what the SoC
+needs to place, connect, time and verify the block. Figures are from run 11, the release run, unless
+another run is named.
 
-Placement and pins
-------------------
+Hand-off set
+------------
 
-- The outline is a rectangle of about 1.6:1 with its long axis west to east. The core figures of the
-  latest run are in the README. The outline is fixed at RTL freeze.
-- Input stream, clock, reset and scan pins are on the west edge, the output stream and ``status_error``
-  on the east edge, all on Metal3 within the height of the channels between the band macros. The north
-  and south edges have no pins.
-- The block's signals use Metal1 to Metal5. TopMetal1 carries the supply stripes, which are the block's
-  VDD and VSS pins. TopMetal2 is free for the SoC, which joins the block's stripes from above.
+``make handoff`` builds ``build/handoff`` from the final database, and ``make signoff`` builds it too.
+``MANIFEST`` lists the commit and the sha256 of every file. None of the files is kept in the
+repository.
 
-Clock, reset and modes
-----------------------
+===============================  ==============================================================
+file                             content
+===============================  ==============================================================
+``szeged_rect.gds``              layout with the kit's cell and SRAM layouts merged, no metal fill
+``szeged_rect.lef``              abstract: size, pins, antenna areas, obstructions
+``szeged_rect.v``                final netlist without fill cells
+``szeged_rect.pg.v``             the same with ``VDD`` and ``VSS`` connections, for LVS
+``szeged_rect_CORNER.lib``       timing model at the slow, typical and fast corner
+``szeged_rect_CORNER.spef``      extracted parasitics of each corner
+``szeged_rect.MODE.CORNER.sdc``  stand-alone constraints of mode ``func`` or ``shift`` at each corner
+===============================  ==============================================================
 
-- ``clk`` is the only clock, 11.76 ns in mode ``func`` and 40 ns in mode ``shift``. The block's tree
-  starts at the clk pin. Port budgets count from the mean clock arrival at the block's registers, so the
-  SoC sees the block's insertion delay as a constant offset in the timing views.
-- ``rst_n`` is asynchronous and released inside the block through a two-stage synchronizer. It must be
-  low across at least two rising edges of ``clk``. ``scan_mode`` bypasses the synchronizer.
-- In mode ``func``, ``scan_mode`` and ``scan_en`` are held low. In mode ``shift`` both are high, and the 8
-  chains run from ``scan_in[i]`` to ``scan_out[i]``.
+The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal RC) and fast
+(1.32 V, -40 C, minimum RC). The SRAM models of the fast corner are characterized at -55 C, the
+coldest that the kit gives for them.
 
-Timing budgets
---------------
+``make check-handoff`` reads the set in a fresh session and checks the abstract against the die and
+the pin plan, each timing model against the flat block's own timing of the same ports, and the
+netlist against the signed-off database (see Timing models).
+
+Outline and pins
+----------------
+
+The die is 2875.20 x 1810.62 um (5,205,895 um2) with its long axis west to east, and the core is
+inset by 10.08 um east and west and 11.34 um north and south. The outline was fixed at RTL freeze.
+
+Input stream, clock, reset and scan pins are on the west edge, and the output stream and
+``status_error`` are on the east edge. The north and south edges have no pins. Every signal pin is a
+0.72 x 0.20 um Metal3 rectangle at the die edge, and all of them lie within the height of the channels
+between the band macros. The table below gives each pin's centre.
+
+The abstract's obstructions cover Metal1 to TopMetal1 over the full width of the die and from
+10.71 um to 1799.91 um in y, which is the core with its bloat. The SoC must route over the block in
+TopMetal2 only.
+
+Antenna areas
+~~~~~~~~~~~~~
+
+OpenROAD writes the abstract without antenna figures, so ``flow/handoff.tcl`` adds them to every
+signal pin. ``ANTENNAGATEAREA`` is the sum of the gate areas of the cell inputs on the pin's net inside
+the block, and ``ANTENNADIFFAREA`` the sum of the diffusion areas of its drivers and antenna diodes, both
+taken from the kit's LEF of those cells. Outputs carry the diffusion area of their buffer, and the inputs
+that the block's own antenna repair gave a diode (``scan_en`` and four scan inputs) carry its diffusion
+area too. The SoC's router can then check the kit's antenna rule on nets into the block.
+
+The abstract gives no ``ANTENNAPARTIALMETALAREA``. The wire from each pin to its cells inside the block
+passed the block's own antenna check, but a check at the SoC level adds only the SoC's own metal to the
+gate area.
+
+Pin table
+~~~~~~~~~
+
+.. include:: integration_pins.rst
+
+Supply
+------
+
+The block has two supplies, ``VDD`` (1.2 V) and ``VSS``. Its supply pins are the TopMetal1 stripes of
+its grid, 39 for each net, 2.2 um wide and upright, from y = 11.12 um to 1799.50 um:
+
+=====  ==============================  ========  =================
+net    first stripe (x, um)            pitch     last stripe (x)
+=====  ==============================  ========  =================
+VSS    22.58 to 24.78                  75.6 um   2819.78 to 2821.98
+VDD    60.38 to 62.58                  75.6 um   2857.58 to 2859.78
+=====  ==============================  ========  =================
+
+TopMetal2 belongs to the SoC. Its straps should cross the block west to east and land on every stripe
+of their net with TopVia2, spread over the full height, because the block's IR-drop figure assumes
+every stripe held at the supply along its length.
+
+IR drop
+~~~~~~~
+
+The specification allows 3% static drop on each rail, and the drops of the block's grid and of the
+SoC's grid add. The block's own grid, from ideal supplies on its TopMetal1 stripes, drops 0.71 mV
+(0.059%) on each rail with the activity of the workload run. We give the block a share of 0.5% and
+leave 2.5% (30 mV at 1.2 V) to the SoC's grid up to the TopMetal1 stripes. The block's figure is static,
+at the typical corner, and leaves dynamic drop out.
+
+Clock
+-----
+
+The tree starts at the ``clk`` pin on the west edge. Four clock gates drive the line datapath, the write
+packing, the configuration parser and the mesh vertical interpolation. The macros and their pin-edge
+registers stay on the ungated branch. The model's ``clk`` pin capacitance is 0.153 pF at the slow corner,
+most of it the wire from the pin to the root of the tree.
+
+Insertion delay from the ``clk`` pin to the 5,818 register clock pins, each arrival the mean of its
+early and late arrival (``make clock-report``, on the SPEF of each corner):
+
+=======  ========  ========  ========  ========  ===================================
+corner   minimum   mean      maximum   spread    register nearest the mean, early / late
+=======  ========  ========  ========  ========  ===================================
+slow     3.147 ns  3.367 ns  3.568 ns  0.422 ns  3.199 / 3.535 ns
+typical  1.999 ns  2.138 ns  2.260 ns  0.261 ns  2.031 / 2.245 ns
+fast     1.361 ns  1.458 ns  1.544 ns  0.183 ns  1.385 / 1.531 ns
+=======  ========  ========  ========  ========  ===================================
+
+The SoC's tree should deliver the clock to the block's pin early by the mean insertion delay, so that the
+block's registers are clocked with the SoC's sinks. The timing models carry the insertion delay in their
+arcs, so the SoC's own timing sees it wherever it times a path to or from the block.
+
+Port budgets
+------------
+
+The port budgets count from the mean arrival of ``clk`` at the block's registers, not from the clock
+edge at the ``clk`` pin. The signed-off mode constraints take this arrival from a helper of the sign-off
+tool, which the SoC does not have. The hand-off SDC of each mode and corner gives it as numbers instead:
+every budget is added to the arrival at the register nearest the mean (its late arrival for ``-max``,
+its early arrival for ``-min``, as the table above gives), and the file reads nothing outside itself.
+Read alone in a new session, each gives every port the slack of the mode constraints to within 0.1 ps.
 
 ========================  ==================================================
-interface                 budget
+interface                 budget, from the mean clock arrival
 ========================  ==================================================
 s_axis_* inputs           4.7 ns input delay (the ISP abuts)
 m_axis_*, status_error    5.9 ns output delay (across a channel)
+scan_in, scan_mode        4.7 ns input delay, 16.0 ns in mode ``shift``
+scan_out                  5.9 ns output delay, 16.0 ns in mode ``shift``
+rst_n                     4.7 ns, and at most one period to the synchronizer
 drivers and loads         sg13g2_buf_2 on every input, 50 fF on every output
 uncertainty               350 ps setup, 50 ps hold
 derate                    5% early and late on cells and nets
 ========================  ==================================================
 
+In mode ``func`` the worst port slack of the release run is 3.084 ns for setup (``s_axis_tvalid``, slow)
+and 0.176 ns for hold (``scan_in[3]``, fast) over the stream and scan ports. ``rst_n`` has a hold false
+path, because its release is resampled by the synchronizer.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in a session of its own corner, from the mode ``func``
+constraints without the input driving cell, because the SoC's own driver takes its place. Inputs have
+setup and hold constraints against the rising edge of ``clk``, and outputs have clock-to-output delays
+over their load.
+
+The models leave out what the SoC applies itself. ``write_timing_model`` sets the port delays, the
+output loads, the derates and the clock uncertainty aside while it times the block, so the arcs hold the
+block's propagated clock latency, its cells' check times and its extracted wires, without OCV. The SoC's
+own derate and uncertainty then apply to the model's arcs as to its other cells.
+
+- Each output has one clock-to-output table, built from its latest arrival, and serves for the minimum
+  too. Every output here has a single register path, so the two agree.
+- The functional bound on ``rst_n`` (at most one period to the synchronizer, counted without clock
+  latency) becomes a recovery constraint that keeps the clock latency, so in a parent the model allows
+  about 2.5 ns more than the block's own constraint. ``rst_n`` is asynchronous and resynchronized inside
+  the block, so the SoC should time it against its own reset budget.
+- ``scan_mode`` and ``scan_en`` are held constant in mode ``func`` and have no arcs. Mode ``shift`` has
+  no model and is timed on the netlist with its hand-off SDC.
+
+``make check-handoff`` compares each model with the flat block in OpenSTA. One side is the hand-off
+netlist with the corner's kit Liberty, its SPEF and the functional SDC, and the other a wrapper around
+the model. Both run with zero port delays, no driving cell and no derates. The model's setup and hold
+values come from the same path ends as the flat figures, so only their rounding to five decimals
+(0.000005 ns) separates them, and the check holds them to 0.0001 ns. The clock-to-output table places the
+parent's load at the output driver, without the resistance of the wire to the pin, so the model reads
+low. We timed the flat block also at the two index loads of the table that bracket the SDC load of
+0.05 pF, where the table needs no interpolation. The difference there grows with the load, up to
+0.0098 ns near 0.16 pF at the fast corner, and at 0.05 pF it lies within 0.0001 ns of the straight line
+between them, so interpolation adds nothing measurable. The output pin capacitance is printed to 0.1 fF,
+which is 0.0003 ns at the steepest slope of a table. The clock-to-output tolerance is the sum of these,
+0.0102 ns, with half again as margin, that is 0.015 ns.
+
+
+Reset, modes and scan
+---------------------
+
+- ``rst_n`` is asynchronous, active low, and released inside the block through a two-stage synchronizer.
+  Its minimum length is 2 cycles of ``clk``, that is low across two rising edges. With E0 the first
+  rising edge at which ``rst_n`` is high, the first beat accepted is the one sampled at E0+2.
+- A reset leaves the engine unconfigured and every output low. The SRAM contents are kept.
+- In mode ``func``, ``scan_mode`` and ``scan_en`` are held low.
+- In mode ``shift`` both are high, ``clk`` runs at 25 MHz (40 ns), ``scan_mode`` bypasses the reset
+  synchronizer and opens the clock gates, and the 8 chains run from ``scan_in[i]`` to ``scan_out[i]``.
+  The chains hold 727 flops each, chains 3 and 7 hold 728, which is 5,818 in all.
+- Capture with ``scan_mode`` high and ``scan_en`` low is not a signed-off mode. Its functional paths are
+  the mode ``func`` paths, but the capture cycle has not been timed on its own, and no ATPG run exists.
+- The SRAM macros and their BIST pins are outside the chains, and the BIST pins are tied off.
+
+Metal fill and density
+----------------------
+
+The GDS holds no metal fill, and the kit's density rules were not run on it. Every other rule of the kit's
+DRC deck passed without a waiver. The SoC must fill the block's area with the rest of the chip and check
+density at the chip level. The SPEF and the timing models have no fill capacitance. The worst setup slack
+is 0.147 ns at the slow corner and the worst hold slack 0.049 ns at the fast corner, so fill that adds
+capacitance near the block's critical nets must be extracted and the block timed again.
+
+Pipeline stages
+---------------
+
+Every register-to-register stage of the coordinate and filter pipelines arrives within 90% of the period
+(10.584 ns) at the slow corner, on the SPEF of the final database (``make stage-table``). The table gives
+the worst lane of each stage, and the SRAM reads, which the rule leaves aside, below it.
+
+===========  ============  =========  ==========  ========  ===================================================
+stage        worst lane    delay      of limit    slack     content
+===========  ============  =========  ==========  ========  ===================================================
+2-3          left1         5.668 ns   10.584 ns   4.916 ns  mesh weights to the rounded source point
+3-4          right1        9.363 ns   10.584 ns   1.221 ns  source point to the tap lookahead
+row to 3-4   left0         5.611 ns   10.584 ns   4.973 ns  band limits to the tap lookahead
+11-12        right0        8.880 ns   10.584 ns   1.704 ns  taps and weights to the filtered pixel
+12-13        right1        2.846 ns   10.584 ns   7.738 ns  filtered pixel to the output register
+sram read    right_odd     11.065 ns  10.584 ns   -0.481    band macro to its pin-edge register, left aside
+===========  ============  =========  ==========  ========  ===================================================
+
+The rule leaves the SRAM reads aside, because the 2048-word macros alone take 9.05 ns from clock to data
+at this corner. They meet the full period in the sign-off timing.
+
 Fixed latencies
 ---------------
 
-The disparity engine depends on two fixed latencies, both given in the SZEGED-RECT specification,
-section Line timing. Output row n starts exactly B input lines after input row n, and its first beat
-follows the output line start by the constant L. The final-netlist testbench measures both.
+The disparity engine depends on two fixed latencies. Output row n starts exactly B input lines after
+input row n, where B is the band offset of the configuration (0 to 23), and its first beat leaves
+exactly L = 14 cycles after that line start, the same for both cameras and both lanes. The
+testbench checks both on the RTL and on the final netlist for B = 0, 11 and 23 (see the verification
+plan, Final netlist).
 
-Hand-off views
---------------
+Power
+-----
 
-``make final`` writes the GDS, the final netlist, the DEF and the functional SDC of the routed block.
-``make views`` then writes, in one openroad session a corner, the SPEF of the slow, typical and fast
-corners (capacitance scaled to maximum, nominal and minimum RC), a Liberty timing model of each and the
-abstract LEF. Each corner has a session of its own so that the fast view keeps fast clock-to-output
-delays, and the views are written without the port driver of the SDC, which the SoC's own cells
-replace. The per-stage table of the 90% rule comes from ``make stage-table``. None of these files is
-kept in the repository.
-
-Timing of the block is flat: the sign-off run and every figure in the README time the whole routed
-block, macros by their Liberty, with no abstraction inside it. The timing models are for the SoC's own
-paths to the block's ports.
+The estimate of the release run's sign-off power check is 36.1 mW at the typical corner with the
+activity of the workload run, a sustained 60 fps frame: 17.6 mW in the clock network, 12.0 mW in the
+registers, 5.0 mW in combinational logic, 1.4 mW in the macros and 0.02 mW leakage. The figure rests on
+the kit's Liberty power tables and on the simulated activity, with the macros at their typical
+Liberty power, so it is an estimate.

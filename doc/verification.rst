@@ -209,6 +209,24 @@ The reasons below come from reading the RTL and were not confirmed by a directed
 - A mesh read marked issued also during a write, and the mesh row of a band row that is taken as
   counted, only repeat reads whose data nothing uses.
 
+Final netlist
+-------------
+
+The sign-off command's gate-level check runs all twelve bench runs on the synthesized netlist and on
+the final netlist, with the kit's cells from their Liberty and no delays. Each run starts four times:
+from three random states and from all ones. A random start is Verilator's ``+verilator+rand+reset+2``
+with ``+verilator+seed+1``, ``+2`` and ``+3``, which fills every register, every SRAM word and the
+bench's own uninitialized variables before the first reset, so the first reset of every run starts from
+a randomized register state. The bench's own stimulus seed is 1 unless a run names another.
+
+Both fixed latencies are checked in every cycle. The bench schedules output row n at S(n) = T(n+B),
+the edge of the tlast beat of input row n+B, and its first beat at S(n) + 14. A beat early or late fails
+the run at that edge through ``m_axis_tvalid`` and its data. Each beat carries both cameras at both
+lanes (left and right pixel of columns 2k and 2k+1), and the hashed test image gives neighbouring beats
+different pixels, so one camera or lane off by a cycle would miss its first beat. At its end each run
+prints the unflagged rows by band offset and the first beats that matched in each camera and lane.
+
+
 Layout timing
 -------------
 
@@ -316,8 +334,8 @@ which has no path.
 Clock report
 ~~~~~~~~~~~~
 
-``make clock-report`` reports the tree of ``CLOCK_DB`` (the final database unless given) at the slow
-and at the fast corner, each in a session of its own. An arrival is the mean of the early and the late
+``make clock-report`` reports the tree of ``CLOCK_DB`` (the final database unless given) at the slow,
+typical and fast corner, each in a session of its own on the SPEF of that corner from the hand-off views. An arrival is the mean of the early and the late
 arrival of the rising edge at a clock pin, which takes the OCV derate out. The report gives:
 
 - the insertion delay over all register clock pins (minimum, mean, maximum and spread), and the same

@@ -61,7 +61,7 @@ figure (``signoff run``)                    run 9               run 10
 setup, slow, func                           +0.147 ns           +0.147 ns
 hold, fast / typical / slow, func           +0.049 / +0.143 /   +0.049 / +0.143 /
                                             +0.257 ns           +0.257 ns
-setup, slow, shift                          +17.79 ns           +17.79 ns
+setup, slow, shift                          +14.60 ns           +14.60 ns
 placed cells                                59,809              59,809
 cell area                                   0.931 mm2           0.931 mm2
 wire length, vias                           3.486 m, 433,852    3.486 m, 433,852
@@ -71,6 +71,9 @@ IR drop, VDD and VSS                        0.059%              0.059%
 power (workload, typical)                   36.1 mW             36.1 mW
 RTL simulation                              13.4 s              13.7 s
 ==========================================  ==================  ==================
+
+The shift setup row first read +17.79 ns, a figure that is in neither report. Run 10's report gives
+``setup_slack_shift_slow_1p08V_125C_ns`` = 14.596, and the row now shows it.
 
 The ``record`` check compared 17 figures with ``runs/signoff.csv`` and passed. The own checks give run
 9's figures: worst fanout 24, chains of 727 and 728 flops, worst stage 3-4 right1 at 9.363 ns of
