@@ -27,8 +27,8 @@ file                             content
 ===============================  ==============================================================
 
 The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal RC) and fast
-(1.32 V, -40 C, minimum RC). The SRAM models of the fast corner are characterized at -55 C, the
-coldest that the kit gives for them.
+(1.32 V, -40 C, minimum RC). The SRAM models of the fast corner are characterized at -55 C, the only
+fast corner that the kit gives for them.
 
 ``make check-handoff`` reads the set in a fresh session and checks the abstract against the die and
 the pin plan, each timing model against the flat block's own timing of the same ports, and the
@@ -56,7 +56,7 @@ OpenROAD writes the abstract without antenna figures, so ``flow/handoff.tcl`` ad
 signal pin. ``ANTENNAGATEAREA`` is the sum of the gate areas of the cell inputs on the pin's net inside
 the block, and ``ANTENNADIFFAREA`` the sum of the diffusion areas of its drivers and antenna diodes, both
 taken from the kit's LEF of those cells. Outputs carry the diffusion area of their buffer, and the inputs
-that the block's own antenna repair gave a diode (``scan_en`` and four scan inputs) carry its diffusion
+that the block's own antenna repair gave a diode (``scan_en`` and three scan inputs) carry its diffusion
 area too. The SoC's router can then check the kit's antenna rule on nets into the block.
 
 The abstract gives no ``ANTENNAPARTIALMETALAREA``. The wire from each pin to its cells inside the block
