@@ -127,18 +127,18 @@ every budget is added to the arrival at the register nearest the mean (its late 
 its early arrival for ``-min``, as the table above gives), and the file reads nothing outside itself.
 Read alone in a new session, each gives every port the slack of the mode constraints to within 0.1 ps.
 
-========================  ==================================================
-interface                 budget, from the mean clock arrival
-========================  ==================================================
-s_axis_* inputs           4.7 ns input delay (the ISP abuts)
-m_axis_*, status_error    5.9 ns output delay (across a channel)
-scan_in, scan_mode        4.7 ns input delay, 16.0 ns in mode ``shift``
-scan_out                  5.9 ns output delay, 16.0 ns in mode ``shift``
-rst_n                     4.7 ns, and at most one period to the synchronizer
-drivers and loads         sg13g2_buf_2 on every input, 50 fF on every output
-uncertainty               350 ps setup, 50 ps hold
-derate                    5% early and late on cells and nets
-========================  ==================================================
+==============================  ====================================================
+interface                       budget, from the mean clock arrival
+==============================  ====================================================
+s_axis_* inputs                 4.7 ns input delay (the ISP abuts)
+m_axis_*, status_error          5.9 ns output delay (across a channel)
+scan_in, scan_en, scan_mode     4.7 ns input delay, 16.0 ns in mode ``shift``
+scan_out                        5.9 ns output delay, 16.0 ns in mode ``shift``
+rst_n                           4.7 ns, and at most one period to the synchronizer
+drivers and loads               sg13g2_buf_2 on every input, 50 fF on every output
+uncertainty                     350 ps setup, 50 ps hold
+derate                          5% early and late on cells and nets
+==============================  ====================================================
 
 In mode ``func`` the worst port slack of the release run is 3.084 ns for setup (``s_axis_tvalid``, slow)
 and 0.176 ns for hold (``scan_in[3]``, fast) over the stream and scan ports. ``rst_n`` has a hold false
