@@ -72,7 +72,7 @@ Supply
 ------
 
 The block has two supplies, ``VDD`` (1.2 V) and ``VSS``. Its supply pins are the TopMetal1 stripes of
-its grid, 39 for each net, 2.2 um wide and upright, from y = 11.12 um to 1799.50 um:
+its grid, 38 for each net, 2.2 um wide and upright, from y = 11.12 um to 1799.50 um:
 
 =====  ==============================  ========  =================
 net    first stripe (x, um)            pitch     last stripe (x)
