@@ -226,6 +226,24 @@ lanes (left and right pixel of columns 2k and 2k+1), and the hashed test image g
 different pixels, so one camera or lane off by a cycle would miss its first beat. At its end each run
 prints the unflagged rows by band offset and the first beats that matched in each camera and lane.
 
+On the final netlist of run 11, in the release run (``signoff run --release`` at commit b027010), every
+run passed from all four starts, and each start gave the same counts. Rows by band offset, summed over
+the twelve runs of one start:
+
+==========  ====================================  ==============  ====================================
+band B      runs                                  unflagged rows  first beats matched, each of the 4
+==========  ====================================  ==============  ====================================
+0           band23, bands, errors, outside,       95              95
+            reset (both), sizes
+11          workload, bands                       802             802
+23          band23, lanes, stress                 861             861
+1, 2, 3,    errors, reset (both), sizes, border,  36              36
+5, 8        bands, envelope
+==========  ====================================  ==============  ====================================
+
+The four first-beat counts (left and right camera, lanes 0 and 1) are equal in every run. The workload
+run prints ``FIGURE line_latency 14`` and ``FIGURE line_cycles 640`` on the final netlist as on the RTL.
+
 
 Layout timing
 -------------

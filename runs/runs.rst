@@ -4,7 +4,7 @@ Runs
 Runs 1 to 3 were made with ``make place-detail`` at 4 threads on the commit named. WNS and TNS are setup
 at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal clocks and placement parasitics in
 runs 1 to 3. Runs 4 and 5 are timed with propagated clocks and global-route parasitics, and their
-overflow is the global router's. Runs 6 to 10 went to GDS; their figures are those of ``signoff run``
+overflow is the global router's. Runs 6 to 11 went to GDS; their figures are those of ``signoff run``
 on the routed database after the ECO stage, and DRC is the router's own count after the last pass.
 
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
@@ -20,6 +20,7 @@ run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  
 8    56d9234  2 ECOs, GDS     +0.147    0          +0.049 fast   0         0    0.93  59,809
 9    a104e9f  reroute, GDS    +0.147    0          +0.049 fast   0         0    0.93  59,809
 10   fb719cd  make signoff    +0.147    0          +0.049 fast   0         0    0.93  59,809
+11   51f8178  make signoff    +0.147    0          +0.049 fast   0         0    0.93  59,809
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
 
 Area is the placed standard-cell area, and cells are placed standard cells without taps or fill.
@@ -45,3 +46,6 @@ Area is the placed standard-cell area, and cells are placed standard cells witho
   in the new stage ``5_6_reroute`` and gave SIGNOFF PASS.
 - Run 10 (``route_10.rst``) ran ``make signoff`` in one go from a clean clone with the outline fixed in
   the flow settings. Every stage equalled run 9, and it gave SIGNOFF PASS with every own check passing.
+- Run 11 (``route_11.rst``) is the release run. ``make signoff`` from a clean clone also built the
+  hand-off set, every stage equalled run 10, and it gave SIGNOFF PASS. The hand-off check and
+  ``signoff run --release`` passed on its database at commit b027010.

@@ -7,44 +7,66 @@ band of 25 input rows per camera in four 2048 x 64 SRAMs, looks up each output p
 per cycle on a 32-bit AXI4-Stream to the disparity engine. It is one flat block, `szeged_rect`, in IHP
 SG13G2 at 85 MHz (11.76 ns) at the slow corner.
 
-![Routed layout, run 10](runs/route_10.png)
+![Routed layout](runs/route_10.png)
 
-Run 10 is one `make signoff` from a clean checkout with an empty build folder: synthesis to GDS, the
-timing views, the full `signoff run` in both modes at every corner and every own check. It gives
-**SIGNOFF PASS**, every own check passes, and `signoff run --release` on the same database passes with
-nothing pending. The kit's extra DRC rules, which both runs leave out, passed alone on run 9's GDS,
-which differs from run 10's only in its write times; their run on run 10's GDS is in Status. The kit's density rules were not run (see Status).
+Release 1.0 is signed off by run 11, one `make signoff` from a clean checkout with an empty build
+folder: synthesis to GDS, the timing views, the hand-off set, the full `signoff run` in both modes at
+every corner and every own check. It gives **SIGNOFF PASS**, every own check passes, and
+`signoff run --release` on the same database passes with nothing pending. The layout is the one of runs 9
+and 10 (picture above).
 
 ## Targets and results
 
 The block is flat, so the sign-off command's timing is the block's flat timing. Figures are from the
-full `signoff run` of `make signoff` in run 10 (commit fb719cd, RTL frozen at f32a34d, the default
-variant) unless named. That run leaves out the kit's extra DRC rules (see Status).
+full `signoff run` of `make signoff` in run 11 (RTL frozen at f32a34d, the default variant) unless
+named. That run leaves out the kit's extra DRC rules, which ran on their own (see Release 1.0).
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| clock, setup | 11.76 ns at slow, 1.08 V, 125 C, 5% OCV | WNS +0.147 ns | run 10 |
-| hold, slow and fast | no violation | +0.257 ns slow, +0.143 ns typical, +0.049 ns fast | run 10 |
-| shift mode at 25 MHz | setup and hold | setup +17.79 ns, hold as in func (+0.049 ns fast) | run 10 |
-| line cycles, full-width row | 640 | 640 on RTL, synthesized and final netlists | run 10, bench and gatesim |
-| line latency L | at most 15, constant | 14 on RTL, synthesized and final netlists | run 10, bench and gatesim |
-| bit-exact output | every beat and cycle | 15 of 15 bench items (12 runs) on RTL, 24 of 24 gate-level items | run 10 |
-| coverage | 90% lines and branches | passed | run 10 |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | run 10 |
-| placed cells | about 32,000 (ceiling 64,000); the plan's estimate, corrected to the measured size in the specification (Micro-architecture, Size) | 59,809; synthesized 45,835 without the ABC buffers (sign-off figure synth_cells 91,562 counts them); by unit and by cause in that table | run 10 |
-| outline at RTL freeze | 1.6:1 at 54%; die at most 5,205,900 um2 | fixed in `flow/common.tcl`: core 2855.04 x 1787.94 um (1.597:1, 0.540), die 2875.20 x 1810.62 um, 5,205,895 um2 | run 10, `make check-floorplan` |
-| local density | at most 0.65 in 100 um tiles (derived) | 0.597 worst tile after detailed placement | run 10, `make check-floorplan` |
-| pipeline fanout | at most 24 through buffers | 24 at worst in the final netlist | run 10, `check_fanout.tcl` |
-| 90% stage rule | every coordinate and filter stage | passed, worst stage 3-4 right1 at 9.363 ns of 10.584 | run 10, `make stage-table` |
-| IR drop | 3% per rail | 0.059% VDD, 0.059% VSS (static, ideal supplies on the TopMetal1 pins) | run 10 |
-| DRC | kit deck, no waiver | main rules passed; extra rules passed alone on run 9's GDS (`make drc-extra`, 14,418 s), the same layout | run 10 |
-| LVS | no mismatch | passed, 0 shorts and 0 opens | run 10 |
-| antenna | no violation | passed | run 10 |
-| router rules | no marker | passed | run 10 |
-| slew and capacitance | Liberty and SDC limits | passed; worst slew `u_mesh` A_WEN 0.431 of 0.595 ns, worst SRAM output 24.8 fF of 64 | run 10 |
-| power | reported | 36.1 mW (the run's estimate, typical corner, workload run) | run 10 |
-| clock insertion and spread | reported | 2.908 to 3.392 ns slow (spread 0.483 ns), 1.320 to 1.588 ns fast | run 10, `make clock-report` |
-| scan | 8 chains through every flop | 727 or 728 flops a chain, shifted in simulation | run 10, `make check-scan` |
+| clock, setup | 11.76 ns at slow, 1.08 V, 125 C, 5% OCV | WNS +0.147 ns | run 11 |
+| hold, slow and fast | no violation | +0.257 ns slow, +0.143 ns typical, +0.049 ns fast | run 11 |
+| shift mode at 25 MHz | setup and hold | setup +14.60 ns slow, hold +0.049 ns fast | run 11 |
+| line cycles, full-width row | 640 | 640 on RTL, synthesized and final netlists | run 11, bench and gatesim |
+| line latency L | at most 15, constant | 14 on RTL, synthesized and final netlists, both cameras and lanes | run 11, bench and gatesim |
+| band offset | output row n starts B input lines after row n | exact for B = 0, 1, 2, 3, 5, 8, 11 and 23 on RTL and final netlist (1,794 rows from each start) | run 11, bench and gatesim |
+| bit-exact output | every beat and cycle | 15 of 15 bench items (12 runs) on RTL, 24 of 24 gate-level items | run 11 |
+| coverage | 90% lines and branches | passed | run 11 |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | run 11 |
+| placed cells | about 32,000 (ceiling 64,000); the plan's estimate, corrected to the measured size in the specification (Micro-architecture, Size) | 59,809; synthesized 45,835 without the ABC buffers (sign-off figure synth_cells 91,562 counts them); by unit and by cause in that table | run 11 |
+| outline at RTL freeze | 1.6:1 at 54%; die at most 5,205,900 um2 | fixed in `flow/common.tcl`: core 2855.04 x 1787.94 um (1.597:1, 0.540), die 2875.20 x 1810.62 um, 5,205,895 um2 | run 11, `make check-floorplan` |
+| local density | at most 0.65 in 100 um tiles (derived) | 0.597 worst tile after detailed placement | run 11, `make check-floorplan` |
+| pipeline fanout | at most 24 through buffers | 24 at worst in the final netlist | run 11, `check_fanout.tcl` |
+| 90% stage rule | every coordinate and filter stage | passed, worst stage 3-4 right1 at 9.363 ns of 10.584 | run 11, `make stage-table` |
+| IR drop | 3% per rail | 0.059% VDD, 0.059% VSS (static, ideal supplies on the TopMetal1 pins) | run 11 |
+| DRC | kit deck, no waiver | main rules passed in run 11; extra rules passed alone on run 9's GDS, the same layout (see Status) | run 11, `make drc-extra` |
+| LVS | no mismatch | passed, 0 shorts and 0 opens | run 11 |
+| antenna | no violation | passed | run 11 |
+| router rules | no marker | passed | run 11 |
+| slew and capacitance | Liberty and SDC limits | passed; worst slew `u_mesh` A_WEN 0.431 of 0.595 ns, worst SRAM output 24.8 fF of 64 | run 11 |
+| power | reported | 36.1 mW (the run's estimate, typical corner, workload run) | run 11 |
+| clock insertion and spread | reported | 3.147 to 3.568 ns slow (spread 0.422 ns), 1.999 to 2.260 ns typical, 1.361 to 1.544 ns fast | run 11, `make clock-report` on the hand-off SPEF |
+| scan | 8 chains through every flop | 727 or 728 flops a chain, shifted in simulation | run 11, `make check-scan` |
+| hand-off views | GDS, LEF, netlist, SDC, Liberty, SPEF | built and checked; models within 0.0044 ns of flat timing | run 11, `make handoff check-handoff` |
+
+## Release 1.0
+
+- Commit: b027010. The RTL is frozen at f32a34d, and the flow, constraints and hand-off scripts are
+  those of this commit.
+- Signed off by run 11 (`runs/route_11.rst`): `make signoff SIGNOFF_JOBS=10` from a clean clone of
+  51f8178 with an empty build folder gave SIGNOFF PASS and passed every own check. On its database at
+  commit b027010, which changes no input of a flow stage, `make handoff` and `make check-handoff`
+  passed, and `signoff run --release` gave SIGNOFF PASS with `signoff/pending` empty.
+- Hand-off set: `make handoff` writes `build/handoff` from that database, and its manifest is
+  `runs/release_1.0_manifest.txt`. The set itself is not kept in the repository. `doc/integration.rst`
+  tells the SoC team how to use it.
+- Not run, each with its reason:
+  - The kit's density rules, because the GDS holds no metal fill. The SoC fills the block's area and
+    checks density at the chip level (integration notes, Metal fill and density).
+  - The kit's extra DRC rules in the full run, because their latch-up partition runs single-threaded
+    for hours on this die. `make drc-extra` ran them alone (see Status).
+  - Capture mode (`scan_mode` high, `scan_en` low) as a timed mode of its own, and ATPG. The
+    specification names modes `func` and `shift` only.
+  - Dynamic IR drop. The sign-off check and the specification's limit are static.
 
 ## RTL freeze
 
@@ -62,29 +84,27 @@ to them. The derivation stays in the specification (Floorplan).
   clock tree, post-tree repair in both modes, global route on fitted wire values, detailed route, fill,
   an ECO in two rounds (SRAM output and long-wire buffers with repair on estimates, then resizing on
   extracted wires, each followed by a full reroute), a reroute of nets whose via cuts face another net's
-  at the minimum spacing, final views, per-corner timing views and the own checks of `make signoff`.
-- Run 10 ran `make signoff` in one go from a clean clone with an empty build folder (1 h 52 min,
-  exit status 0). Every stage database and view equals run 9's byte for byte, the GDS apart from its
-  write times (see `runs/route_10.rst`). The same database passed `signoff run --release` with `signoff/pending` empty, and a
-  `--record` run wrote `runs/signoff.csv` again with unchanged content.
+  at the minimum spacing, final views, per-corner timing views, the hand-off set with its check, the
+  integration notes and the own checks of `make signoff`.
+- Runs 9, 10 and 11 built the same layout from empty build folders. Every stage database and view is
+  byte-identical between them, and the GDS files differ only in their write times.
 - `signoff/pending` is empty. The placed cell count is within the specification's ceiling, and the
-  specification now gives the measured size by unit and by cause in place of the plan's estimate.
+  specification gives the measured size by unit and by cause in place of the plan's estimate.
 - The sign-off extraction for LVS (Magic) reads two Via1 to Via4 cuts of different nets at the
   minimum spacing of 0.22 um, face to face, as one contact. The stage `5_6_reroute` routes one net of
   each such pair again, and `make check-facing-cuts` holds the final database to it (see the
   verification plan, Facing via cuts).
 - The full run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`, as a release run
   of more than 10,000 cells does), since their latch-up partition runs single-threaded for hours on
-  this die. `make drc-extra` runs them alone. On run 9's GDS every partition was clean (14,418 s).
-  Run 10's GDS differs from it only in its write times, and `make drc-extra` on it was started with the
-  sign-off runs; it takes about 4 hours, most of it in the latch-up partition, and had not finished
-  when this was written. The kit's density rules are not run
+  this die. `make drc-extra` runs them alone. On run 9's GDS every partition was clean (14,418 s). On run 10's
+  GDS, the layout of run 11, seven of the eight partitions were clean and the latch-up partition was
+  still running when this was written. The kit's density rules are not run
   (`[decks] density` is off), and the GDS holds no metal fill.
 - Each tied macro pin has a tie cell of its own (1,044), although the floorplan stage asks for a
   fanout of 8. Sharing them would save about 900 cells and was not done, since it changes the
   signed-off layout.
 - `signoff run` checks `record` against `runs/signoff.csv`, written by a `--record` run on run 10's
-  database.
+  database, whose figures run 11 repeats.
 
 ## Use
 
@@ -106,14 +126,17 @@ to them. The derivation stays in the specification (Floorplan).
 | `make unit-cells` | a synthesis that keeps every module, counted by unit without buffers |
 | `make cell-growth` | every cell that a flow stage adds or removes, by cause, from the stage databases |
 | `make drc-extra` | the kit's extra DRC rules alone (`signoff run --only drc`), which the full run leaves out |
-| `make signoff` | rebuilds to GDS, runs `signoff run` and every own check |
+| `make handoff` | the hand-off set in `build/handoff`, with stand-alone SDC and a manifest |
+| `make check-handoff` | the hand-off set read alone: abstract, netlists, manifest, models against flat timing |
+| `make pin-table RUN_NAME=...` | writes the pin table of the integration notes from the hand-off abstract |
+| `make signoff` | rebuilds to GDS, builds the hand-off set, runs `signoff run` and every own check |
 
 Each own check has a target ending in `-bad` that must see its check fail on a bad input. The tests are
 run by `make test`. CI (`.ci/run`) runs it, the flow through detailed placement, the early sign-off, the
 floorplan check with its three bad inputs, the four-state check with its bad input and the unit count's
-bad input. `make signoff`
-runs outside CI. On run 10 it took 1 h 52 min: 85 minutes from synthesis to the timing views, 23 for the
-full sign-off run and 4 for the own checks.
+bad input. `make signoff` runs outside CI. On run 11 it took 1 h 59 min: 86 minutes from
+synthesis to the timing views, 5 for the hand-off set, 22 for the full sign-off run and 5 for the own
+checks.
 
 ## Required tools
 
