@@ -141,8 +141,9 @@ full run does:
    :literal:
 
 ``make drc-extra`` on run 10's GDS (``signoff run --only drc`` with the kit's extra rules, 4 jobs)
-started when the GDS was written, alongside the sign-off runs. It takes about 4 hours, most of it in the
-latch-up partition, and had not finished when this record was written.
+started when the GDS was written, alongside the sign-off runs, and ended with the session before its
+latch-up partition finished. It was started again on the same GDS with run 11 and passed with every
+partition clean in 14,515 s (see ``route_11.rst``).
 
 Pictures
 --------

@@ -83,9 +83,11 @@ What was not checked
 --------------------
 
 - The kit's density rules, as in every run, because the GDS holds no metal fill.
-- The kit's extra DRC rules were not run on run 11's GDS. ``make drc-extra`` on run 10's GDS, the same
-  layout, had seven of eight partitions clean and the latch-up partition still running when this record
-  was written.
+- The kit's extra DRC rules were not run on run 11's GDS itself. ``make drc-extra`` on run 10's GDS,
+  the same layout apart from its write times, passed with every partition clean in 14,515 s::
+
+      PASS  drc          3 of 3 items passed, 14515 s
+
 - Commit b027010 was not built from a clean checkout. Its changes to run 11's commit are scripts and
   documents that no flow stage reads, which make confirmed by rebuilding nothing.
 - A mistaken ``make -n signoff`` in the clone, whose recipe calls make and so runs even under ``-n``,

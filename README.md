@@ -38,7 +38,7 @@ named. That run leaves out the kit's extra DRC rules, which ran on their own (se
 | pipeline fanout | at most 24 through buffers | 24 at worst in the final netlist | run 11, `check_fanout.tcl` |
 | 90% stage rule | every coordinate and filter stage | passed, worst stage 3-4 right1 at 9.363 ns of 10.584 | run 11, `make stage-table` |
 | IR drop | 3% per rail | 0.059% VDD, 0.059% VSS (static, ideal supplies on the TopMetal1 pins) | run 11 |
-| DRC | kit deck, no waiver | main rules passed in run 11; extra rules passed alone on run 9's GDS, the same layout (see Status) | run 11, `make drc-extra` |
+| DRC | kit deck, no waiver | main rules passed in run 11; extra rules passed alone on run 10's GDS, the same layout (`make drc-extra`, 14,515 s) | run 11, `make drc-extra` |
 | LVS | no mismatch | passed, 0 shorts and 0 opens | run 11 |
 | antenna | no violation | passed | run 11 |
 | router rules | no marker | passed | run 11 |
@@ -96,9 +96,9 @@ to them. The derivation stays in the specification (Floorplan).
   verification plan, Facing via cuts).
 - The full run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`, as a release run
   of more than 10,000 cells does), since their latch-up partition runs single-threaded for hours on
-  this die. `make drc-extra` runs them alone. On run 9's GDS every partition was clean (14,418 s). On run 10's
-  GDS, the layout of run 11, seven of the eight partitions were clean and the latch-up partition was
-  still running when this was written. The kit's density rules are not run
+  this die. `make drc-extra` runs them alone. On run 9's GDS every partition was clean (14,418 s), and so
+  was every partition on run 10's GDS (14,515 s), which is run 11's layout apart from its write times.
+  The kit's density rules are not run
   (`[decks] density` is off), and the GDS holds no metal fill.
 - Each tied macro pin has a tie cell of its own (1,044), although the floorplan stage asks for a
   fanout of 8. Sharing them would save about 900 cells and was not done, since it changes the
