@@ -467,3 +467,58 @@ check-handoff-bad: scripts/check_handoff.tcl $(HANDOFF_CASES)
 	$(call HANDOFF_BAD_RUN,stale_manifest,netlist)
 	grep -q "^sha256  *FAIL .*differing from MANIFEST: szeged_rect.func.typ.sdc$$" $(HANDOFF_BAD)/stale_manifest.log
 	@echo "check-handoff-bad: every faulty copy of the set was rejected"
+
+# ECO 1 FUNCTION
+# Release 1.1 is the committed RTL, model, bench and cases with the ECO patch applied, in a copy of its own.
+# Its design.json names the copy's files, so that signoff/szeged_rect_eco1.toml judges the patched sources.
+ECO_SRC := build/eco1/src
+ECO_PATCH := eco/eco1.patch
+ECO_TESTS := start_rejected start_cut start_packet start_reset start_repeated start_abort start_early
+ECO_BAD := build/eco1/tests_bad
+ECO_FOURSTATE := build/eco1/fourstate
+
+.PHONY: eco-source eco-test eco-tests-bad eco-fourstate
+
+# The copy is taken from the last commit, not the work tree. A hunk that needs fuzz or is rejected stops
+# the target.
+eco-source: $(ECO_PATCH)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	git archive HEAD rtl model tb tests/cases design.json | tar -x -C $(ECO_SRC)
+	patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_PATCH)
+	python3 -c "import json; path = '$(ECO_SRC)/design.json'; design = json.load(open(path)); \
+		copy = lambda name: '$(ECO_SRC)/' + name; bench = design['bench']; \
+		design['files'] = [copy(name) for name in design['files']]; design['model'] = copy(design['model']); \
+		bench['files'] = [copy(name) for name in bench['files']]; bench['data'] = [copy(name) for name in bench['data']]; \
+		json.dump(design, open(path, 'w'), indent=2)"
+
+eco-test: eco-source
+	signoff run signoff/szeged_rect_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/eco1_function
+
+# The patched bench on the release 1.0 RTL, one run for each new test. Every run must fail on a
+# missing status_error pulse.
+eco-tests-bad: eco-source
+	rm -rf $(ECO_BAD)
+	mkdir -p $(ECO_BAD)
+	python3 -c "import json; design = json.load(open('$(ECO_SRC)/design.json')); \
+		design['files'] = json.load(open('design.json'))['files']; \
+		design['bench']['plusargs'] = ['+test=' + name for name in '$(ECO_TESTS)'.split()]; \
+		json.dump(design, open('$(ECO_BAD)/design.json', 'w'), indent=2)"
+	sed 's#^design = .*#design = "$(ECO_BAD)/design.json"#' signoff/szeged_rect_eco1.toml > $(ECO_BAD)/szeged_rect_eco1.toml
+	grep -q '^design = "$(ECO_BAD)/design.json"$$' $(ECO_BAD)/szeged_rect_eco1.toml
+	! signoff run $(ECO_BAD)/szeged_rect_eco1.toml --only bench -j $(SIGNOFF_JOBS) --out build/signoff/eco1_tests_bad \
+		> $(ECO_BAD)/signoff.log
+	for name in $(ECO_TESTS); do \
+		log=build/signoff/eco1_tests_bad/bench/run.test=$$name.log; \
+		grep -q "^BENCH FAIL" $$log && grep -m 1 "^MISMATCH test=$$name .*status_error expected 1, got 0" $$log \
+			|| { echo "eco-tests-bad: $$name did not fail on a missing pulse"; exit 1; }; \
+	done
+	@echo "eco-tests-bad: every new test failed on the release 1.0 RTL"
+
+eco-fourstate: eco-source
+	mkdir -p $(ECO_FOURSTATE)
+	iverilog -g2012 -DFUNCTIONAL -o $(ECO_FOURSTATE)/sim -s szeged_rect_reset_tb $(addprefix $(ECO_SRC)/,$(RTL_FILES)) \
+		$(FOURSTATE_BENCH) $(SRAM_MODELS) 2> $(ECO_FOURSTATE)/compile.log
+	vvp -n $(ECO_FOURSTATE)/sim | tee $(ECO_FOURSTATE)/run.log
+	grep -q "^FOURSTATE PASS" $(ECO_FOURSTATE)/run.log

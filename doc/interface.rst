@@ -128,8 +128,8 @@ A pixel beat carries pixel x of input row r of both cameras, left in [7:0] and r
 and pixels are counted from the frame start. Every row must be 1280 pixel beats, and ``s_axis_tlast`` is set
 on its last beat (x = 1279), whose edge is T(r). Configuration beats are not pixel beats. They do not
 count toward a row, and their tlast does not end one. Input rows after row 799 and pixel beats while no
-frame is active are ignored. A frame start while the engine is unconfigured is ignored as well, with no
-event.
+frame is active are ignored. A frame start while the engine is unconfigured is ignored as well, and it
+raises one error event (see Errors).
 
 The frame is active from its frame start until the edge that samples the last beat of output row H-1.
 The start of each output row, S(n), and the minimum blanking before the next frame start are given in
@@ -183,7 +183,8 @@ A packet whose first beat arrives while no frame is active is parsed:
   registers then take their new values together and the engine is configured.
 - A packet of another length, or with a field out of range, is rejected at its tlast with one event.
 - A beat with ``s_axis_tuser[1]`` clear inside the packet rejects it at that beat with one event. That
-  beat is then handled as a pixel beat or frame start of an unconfigured engine, so it is ignored.
+  beat is then handled as a pixel beat or frame start of an unconfigured engine, so it is ignored. A
+  frame start that cuts a packet raises its own event in the same cycle, which gives one pulse.
 
 A rejected packet leaves the engine unconfigured until a good packet is accepted. The mesh words it
 wrote are not used.
@@ -283,6 +284,8 @@ with ``m_axis_tlast`` and ``m_axis_tuser[1]``.
      - the first beat of that packet
    * - frame start while a frame is active
      - the frame-start beat
+   * - frame start while the engine is unconfigured
+     - the frame-start beat
    * - input row shorter than 1280 beats
      - its tlast beat
    * - input row longer than 1280 beats
@@ -294,6 +297,11 @@ A frame start while a frame is active and an input row of the wrong length also 
 with the outcome given under Collisions. Events that fall
 into one cycle give one pulse.
 
+The engine is unconfigured from reset, and from the first beat of a parsed packet until a good packet
+is accepted at its tlast. A frame start in that time raises its event and is otherwise ignored. It
+produces no output, and the engine stays unconfigured. The event is raised from release 1.1 on, and
+release 1.0 ignores such a frame start without an event.
+
 Reset
 -----
 
@@ -304,8 +312,8 @@ first that is accepted. A configuration packet can therefore start at E0+2.
 
 A reset clears:
 
-- the configuration, so the engine is unconfigured and frame starts are ignored until a packet is
-  accepted
+- the configuration, so the engine is unconfigured and frame starts are ignored, each with one event,
+  until a packet is accepted
 - the frame and row state, including the measured line period P
 - a packet being parsed, the tap caches, the write buffers and the mesh interpolation state
 - every output register, so every output is low from the assertion of ``rst_n``
@@ -400,4 +408,34 @@ edges and row ranges follow the SZEGED-RECT specification, section Errors and fr
      - The frame, the output row and any packet end at the assertion of ``rst_n`` with no event, and an
        output row cut this way has no tlast. Beats up to E0+1 are ignored. The remaining beats of a cut
        packet form a new packet of the wrong length, which is rejected at its tlast with one event.
-       Pixel beats are ignored until a packet is accepted and a frame starts.
+       Pixel beats are ignored until a packet is accepted and a frame starts. Frame starts at E0 and
+       E0+1 raise no event, and one at E0+2 is the first that can, seen at E0+5 (``start_reset``).
+   * - Reset between a frame start of an unconfigured engine and its pulse
+     - No pulse, because the reset clears the event with every other register (``start_reset``).
+   * - Frame start that cuts a configuration packet
+     - The packet is rejected and the frame start meets an unconfigured engine in the same cycle, so the
+       two events give one pulse. This holds from the edge after the first beat of the packet, even when
+       the engine was configured before the packet. The frame is ignored and its rows raise no event
+       (``start_cut``, ``start_packet``).
+   * - Frame start on the edge after the tlast of a rejected packet, or after the beat that cut it
+     - Two pulses on consecutive edges, one for the packet and one for the frame start
+       (``start_rejected``).
+   * - Frame start on the edge after the tlast of an accepted packet
+     - The engine is configured at that tlast, so the frame starts with no event (``start_rejected``,
+       ``start_early``).
+   * - Frame start one edge before the first beat of a packet
+     - The frame starts, and the packet is refused with one event at its first beat and ignored to its
+       tlast. The old configuration stays in use (``start_early``).
+   * - One-beat packet and frame start at the end of a frame
+     - A packet beat on the edge of the last beat of output row H-1 is refused with one event, and a
+       frame start on the next edge begins a frame. One edge later the packet is parsed and rejected,
+       and the frame start then raises its own event, one edge after the packet's (``start_early``).
+   * - Frame starts repeated while unconfigured
+     - One event for each, so frame starts on consecutive edges give a pulse on each of those edges.
+       The pixel beats between them raise no event, whatever the row length (``start_repeated``).
+   * - Frame start of an unconfigured engine against a frame abort or a flagged row
+     - Never in one cycle, because an abort and a flagged row need a configured engine. After a
+       wrong-length row with no row in progress the frame ends at the aborting beat E. A one-beat packet
+       at E+1 and a frame start at E+2 then give pulses at E+3, E+4 and E+5. After a flagged row whose
+       last beat is at L, a packet must start at L+1 at the earliest, so a frame start that cuts it at
+       L+2 gives its pulse at L+5 (``start_abort``).

@@ -103,7 +103,10 @@ first pixel of input row 0. Rows are 1280 beats, and tlast marks the last beat o
 active from its first beat until the edge that samples the last beat of output row H-1, which is its end.
 While a frame is active, configuration beats and frame starts are errors (see Errors).
 
-A frame that starts while the engine is unconfigured is ignored: it produces no output and no error event.
+A frame that starts while the engine is unconfigured is ignored. It produces no output, and from
+release 1.1 on it raises one error event. Release 1.0 ignores it without an event. The engine is
+unconfigured after a reset and from the first beat of a parsed packet until a good packet is accepted
+at its tlast.
 Pixel beats that arrive while no frame is active, and beats after input row 799, are ignored.
 
 At S(n) the band holds input rows n+B-23 to n+B complete, and row n+B+1 is being written. Writing row R
@@ -137,6 +140,7 @@ rejected configuration packet                              its tlast beat
 configuration packet cut by a non-configuration beat       that beat
 configuration beat while a frame is active                 the first beat of that packet
 frame start while a frame is active                        the frame-start beat
+frame start while the engine is unconfigured               the frame-start beat
 input row shorter than 1280 beats                          its tlast beat
 input row longer than 1280 beats                           its 1281st beat
 output row flagged with ``m_axis_tuser[1]``                its last output beat
