@@ -81,14 +81,13 @@
      if (m_axis_tvalid === 1'b1 && m_axis_tuser[0] === 1'b1 && first_beat_edge < 0)
        first_beat_edge = at;
      if (m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 && first_beat_edge > 0 && first_row_last_edge < 0)
-@@ -881,6 +884,295 @@
+@@ -881,6 +884,296 @@
      wait_frame_done();
    endtask
  
 +  // FRAME STARTS WHILE UNCONFIGURED
 +  // Each of these tests starts from a reset, so that it gives the same edges alone and inside the error run.
 +  task automatic start_clean();
-+    drive_gap();
 +    pulse_reset();
 +    idle(2);
 +  endtask
@@ -120,6 +119,8 @@
 +    int heights [6] = '{2, 2, 2, 0, 2, 2};
 +    int bands [6] = '{0, 0, 0, 0, 24, 0};
 +    int beats [6] = '{10, PACKET_BEATS + 1, PACKET_BEATS, PACKET_BEATS, PACKET_BEATS, 400};
++    string packets [6] = '{"a 10-beat packet", "a 1181-beat packet", "a packet of odd width",
++                           "a packet of height 0", "a packet with B = 24", "a packet cut by a pixel beat"};
 +    start_clean();
 +
 +    // Frame start on the edge after the rejecting beat: two pulses on consecutive edges
@@ -129,7 +130,7 @@
 +        drive_beat(16'h1234, 2'b00, 1'b0);
 +      at = driven_edge;
 +      drive_start();
-+      expect_pulses($sformatf("start after rejected packet %0d", i), at - 2, at + 8, '{at + 3, at + 4});
++      expect_pulses({"start after ", packets[i]}, at - 2, at + 8, '{at + 3, at + 4});
 +    end
 +
 +    // Two edges after the rejection, followed by a frame that must be ignored
@@ -298,8 +299,8 @@
 +    drive_start();
 +    expect_pulses("short row, packet and start", at - 2, at + 8, '{at + 3, at + 4, at + 5});
 +
-+    // Short row during an output row, which ends flagged at the end of the frame. A packet begins on the next
-+    // edge and a start cuts it on the edge after, then a second start.
++    // Short row while output row 1 runs. That row ends flagged at L, the end of the frame, a packet begins
++    // at L+1 and starts follow at L+2, which cuts the packet, and at L+3.
 +    send_packet(1280, 4, 0, 8'h33, "identity");
 +    send_frame(2);
 +    send_row(2, 100);
@@ -377,7 +378,7 @@
    task automatic test_mesh();
      string mesh = "identity";
      int width = 1280;
-@@ -907,6 +1199,7 @@
+@@ -907,6 +1200,7 @@
        "workload": cycle_limit = 1500000;
        "band23": cycle_limit = 1150000;
        "stress": cycle_limit = 400000;
@@ -385,7 +386,7 @@
        default: cycle_limit = 200000;
      endcase
  
-@@ -929,7 +1222,17 @@
+@@ -929,7 +1223,17 @@
        "stress": test_stress();
        "border": test_border();
        "sizes": test_sizes();
