@@ -50,3 +50,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# The testbench again with the probes of internal RTL signals (RECT_PROBES). Coverage and the mutant
+# check build it, gatesim does not. The design's own bench may not look inside the block.
+[[extra_bench]]
+top = "szeged_rect_tb"
+files = ["tb/szeged_rect_tb.sv"]
+defines = ["RECT_PROBES"]
+plusargs = ["+test=bands", "+test=envelope", "+test=errors", "+test=reset +seed=1"]

@@ -646,6 +646,14 @@ module szeged_rect_tb;
     configure_and_run(640, 2, 8, "env_a");
     configure_and_run(640, 2, 8, "env_b");
     configure_and_run(640, 2, 8, "env_c");
+    test_slot_edge();
+  endtask
+
+  // Row 70 of this mesh needs all five slots of each odd macro, while input row 71 is written to the
+  // same macros (B = 0). A slot that stays busy or loses its tag early makes the row miss, and the row
+  // is inside the envelope, so it must not be flagged.
+  task automatic test_slot_edge();
+    configure_and_run(1280, 71, 0, "mutant_slots");
   endtask
 
   task automatic test_lanes();
@@ -813,6 +821,20 @@ module szeged_rect_tb;
     new_frame();
     send_rows(0, 4);
     wait_frame_done();
+
+    test_mesh_collision();
+  endtask
+
+  // A short row that ends at beat 770, while the mesh fetch of beat 768 still reads, and a packet at
+  // once, whose beat 7 writes point 0 during that fetch. Only the abandoned row may take the word.
+  task automatic test_mesh_collision();
+    new_frame();
+    send_rows(0, 1);
+    send_row(1, 771);
+    send_packet(128, 2, 1, 8'h77, "rot5");
+    new_frame();
+    send_rows(0, 3);
+    wait_frame_done();
   endtask
 
   task automatic test_reset();
@@ -952,3 +974,200 @@ module szeged_rect_tb;
   end
 
 endmodule
+
+`ifdef RECT_PROBES
+
+// INTERNAL PROBES
+// The binds name module types, so the flat netlists of the gate-level and mutant runs get no probe.
+// The define comes only from the extra bench of the sign-off configuration.
+package rect_probe;
+  bit frame_active;
+  bit line_gap;      // preload done, row not started, nothing but armed keeps the line clock on
+  bit row_start;
+  int gaps;
+  int quiet_cycles;
+  int mesh_sites;
+  int displaced_reads;
+  int words_written;
+  int stage5_checks;
+  int row_starts;
+endpackage
+
+module rect_line_probe (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        frame_active,
+  input logic        counted,
+  input logic        band_row,
+  input logic        abort,
+  input logic [10:0] column,
+  input logic        mesh_now,
+  input logic        preload_now,
+  input logic        preload_start,
+  input logic        preload_wait,
+  input logic        armed,
+  input logic [3:0]  settle,
+  input logic        beat_valid,
+  input logic        row_start,
+  input logic        row_running
+);
+
+  bit stale_fetch = 1'b0;   // V may come from a fetch that a later mesh start must replace
+  int displaced_seen = 0;
+
+  always_comb begin
+    rect_probe::frame_active = frame_active;
+    rect_probe::line_gap = armed && settle == 4'd0 && !preload_start && !preload_wait && !beat_valid
+                           && !row_start;
+    rect_probe::row_start = row_start;
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      stale_fetch = 1'b0;
+    end else begin
+      if (rect_probe::line_gap) begin
+        rect_probe::gaps++;
+        if (row_running)
+          $error("line clock held by armed alone while a row is running");
+      end
+      if (row_start)
+        rect_probe::row_starts++;
+
+      // Column 768 without a mesh start of a band row
+      if (column == 11'd768 && !abort && !(counted && band_row)) begin
+        rect_probe::mesh_sites++;
+        stale_fetch = 1'b1;
+        if (row_running || armed || beat_valid || preload_start || preload_wait)
+          $error("column 768 comes back while the line uses the mesh fetch");
+      end
+      if (rect_probe::displaced_reads != displaced_seen) begin
+        displaced_seen = rect_probe::displaced_reads;
+        stale_fetch = 1'b1;
+      end
+      if (mesh_now)
+        stale_fetch = 1'b0;
+      if (preload_now && stale_fetch)
+        $error("preload without a mesh start since the last column 768 or displaced mesh read");
+    end
+  end
+
+  final
+    $display("probes: %0d cycles held by armed alone (%0d cache checks), %0d row starts, %0d mesh start sites, %0d displaced mesh reads, %0d words written in byte order, %0d stage-5 copies checked",
+             rect_probe::gaps, rect_probe::quiet_cycles, rect_probe::row_starts, rect_probe::mesh_sites,
+             rect_probe::displaced_reads, rect_probe::words_written, rect_probe::stage5_checks);
+
+endmodule
+
+module rect_cache_probe (
+  input logic       clk,
+  input logic       clk_line,
+  input logic       rst_n,
+  input logic       need0,
+  input logic       need1,
+  input logic [7:0] look1_xa_word,
+  input logic [7:0] xa_word1,
+  input logic       invalidate_tags,
+  input logic       busy_any,
+  input logic [4:0] pending,
+  input logic [1:0] queue_count
+);
+
+  logic [7:0] sampled;
+  bit loaded = 1'b0;
+
+  always @(posedge clk_line or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+    end else begin
+      sampled <= look1_xa_word;
+      loaded <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (need0 || need1) begin
+        rect_probe::stage5_checks++;
+        if (!loaded || xa_word1 !== sampled)
+          $error("xa_word1 %h used without the load of the last line clock edge (%h)", xa_word1, sampled);
+      end
+
+      // Only queued reads may move while the clock is held by armed alone
+      if (rect_probe::line_gap) begin
+        rect_probe::quiet_cycles++;
+        if (need0 || need1 || invalidate_tags || busy_any)
+          $error("request stage busy while the line clock is held by armed alone");
+      end
+
+      if (rect_probe::row_start && (queue_count != 2'd0 || pending != 5'd0))
+        $error("preload reads outstanding at the row start (queue %0d, pending %b)", queue_count, pending);
+    end
+  end
+
+endmodule
+
+module rect_mesh_probe (
+  input logic clk,
+  input logic rst_n,
+  input logic rd_en,
+  input logic wr_en
+);
+
+  always @(negedge clk) begin
+    if (rst_n && rd_en && wr_en) begin
+      rect_probe::displaced_reads++;
+      if (rect_probe::frame_active)
+        $error("mesh read displaced by a write during a frame");
+    end
+  end
+
+endmodule
+
+module rect_write_probe (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        wr_valid,
+  input logic [10:0] wr_col
+);
+
+  logic [2:0] last_byte = 3'd7;
+  logic [7:0] last_word = '0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      last_byte = 3'd7;
+    end else if (wr_valid) begin
+      if (wr_col[2:0] != 3'd0 && (wr_col[2:0] != last_byte + 3'd1 || wr_col[10:3] != last_word))
+        $error("byte %0d of word %0d written after byte %0d of word %0d", wr_col[2:0], wr_col[10:3],
+               last_byte, last_word);
+      if (wr_col[2:0] == 3'd7)
+        rect_probe::words_written++;
+      last_byte = wr_col[2:0];
+      last_word = wr_col[10:3];
+    end
+  end
+
+endmodule
+
+bind rect_line_control rect_line_probe line_probe (.*);
+
+bind rect_tap_cache rect_cache_probe cache_probe (
+  .clk            (clk),
+  .clk_line       (clk_line),
+  .rst_n          (rst_n),
+  .need0          (need0),
+  .need1          (need1),
+  .look1_xa_word  (look1_xa_word),
+  .xa_word1       (xa_word1),
+  .invalidate_tags(invalidate_tags),
+  .busy_any       (busy[0] != 3'd0 || busy[1] != 3'd0 || busy[2] != 3'd0 || busy[3] != 3'd0 || busy[4] != 3'd0),
+  .pending        (pending),
+  .queue_count    (queue_count)
+);
+
+bind rect_mesh_ram rect_mesh_probe mesh_probe (.*);
+
+bind rect_tap_fetch rect_write_probe write_probe (.*);
+
+`endif
