@@ -68,6 +68,8 @@ corner         x step 1.5 pixels and a y zigzag of +-1/8 pixel with a lane row c
                pixels in both cameras, source rows 15 to 23 below the output row
 ramp           like corner in grid row 0, rising to an x step of 4 pixels at grid row 1
 ramp_zigzag    like ramp, rising to an x step of 3 pixels and a zigzag of 16 pixels per cell
+mutant_slots   -2.5 degree rotation with barrel distortion (k1 = -0.06), moved up by 320 rows, both
+               cameras, written by ``tests/cases/mutant_slots.py``
 =============  ================================================================================
 
 The corner meshes use W = 640, so that an x step of 0 (dx falling by 2048 per cell) and of 1.5 pixels
@@ -93,14 +95,16 @@ run                             content                                         
 ``+test=bands``                 B = 11, 0 and 5 with the rot5, zoom067 and zoom150 meshes, B = 0    46,037
                                 with dx near +1023.5 at grid column 0, random input gaps, then
                                 far_right again with a 60-cycle input pause before beat 1029
-``+test=envelope``              the three corner meshes                                             42,986
+``+test=envelope``              the three corner meshes, then mutant_slots with W = 1280, H = 71    135,704
+                                and B = 0
 ``+test=lanes``                 1 degree rotation with 5% zoom, W = 1280, B = 23                    36,428
 ``+test=outside``               outside mesh, W = 256, H = 60, rows 0-53 outside the envelope       78,156
 ``+test=stress``                corner mesh (H = 32), then ramp and ramp_zigzag (H = 64),           298,667
                                 W = 1280, B = 23, input rows back to back
 ``+test=border``                both border meshes, random input gaps                               21,063
 ``+test=sizes``                 W = 2, 6 and 1280, H = 1 and 3, next frame at minimum blanking      25,237
-``+test=errors``                every error event and collision of the interface                    80,811
+``+test=errors``                every error event and collision of the interface, last a mesh       87,972
+                                write during the mesh fetch of beat 768
 ``+test=reset +seed=1``         resets in mid-traffic from random points                            45,286
 ``+test=reset +seed=2``         the same with other reset points and phases                         39,782
 ==============================  ==================================================================  ==========
@@ -192,22 +196,137 @@ run and 0.8 s in the stress run. In the outside run the RTL flags rows 1 to 30 a
 Mutants
 -------
 
-The mutant check on the frozen RTL (commit f32a34d) caught 26 of 30 mutants over all modules and 17 of
-20 in control logic, so both bars are met. Thirteen mutants were set aside by the check's rule (idle
-RAM pins, unused reads, word order or scan mode) and redrawn. No run shows the survivors at the outputs.
-The reasons below come from reading the RTL and were not confirmed by a directed test:
+The mutant check draws its mutants from the frozen RTL (commit f32a34d) with the default seed. Run
+``h1_base`` (``signoff run signoff/szeged_rect.toml --only lock,design,bench,coverage,mutants``) on the
+release bench caught 26 of 30 mutants over all modules and 17 of 20 in control logic, with the same
+seven survivors as the release run. One mutant (number 13, the test pin of a clock gate) was set aside
+by the check's rule and redrawn, and three (numbers 3, 10 and 104) were proved equivalent. The earlier
+text counted thirteen set aside, a misreading of the check's note, which lists mutant 13.
 
-- Bit 4 of a byte in the right write packer is inverted when it is loaded. The byte is loaded again on
-  every write beat that holds it, so the pushed word is unchanged.
-- The tag row bit 1 of the left odd cache stuck at 1 when a slot is taken, and the busy count of the
-  right odd cache stepping by 2 instead of 1, only rename or free slots a cycle early. Inside the
-  envelope the sweep leaves a spare slot in most cycles, and a row that then misses is flagged.
-- The lookahead copy ``xa_word1`` of the left odd cache that is never reset is loaded in every cycle
-  before any beat uses it.
-- Without the armed state the line clock stops between the preload and the row start, and the preload
-  read is repeated by the free-running port before any beat uses it.
-- A mesh read marked issued also during a write, and the mesh row of a band row that is taken as
-  counted, only repeat reads whose data nothing uses.
+Run ``h1_final``, on the bench of this section, catches 28 of 30 and 17 of 20. Two survivors are now
+caught by the envelope run. The other five cannot change any output, for the reasons below, and each
+reason is backed by a probe of the internal signals that it rests on.
+
+=======  ===============================================  ============================================
+mutant   change                                           outcome
+=======  ===============================================  ============================================
+11       right write packer: bit 4 of byte 0 inverted on  no output can change, write probe
+         every write beat that does not load byte 0
+18       left odd cache: bit 1 of the half row in the     caught by ``+test=envelope``
+         tag of slot 4 set at every line clock edge that
+         does not take the slot
+19       left odd cache: ``xa_word1`` not reset           no output can change, cache probe
+27       right odd cache: ``busy[3]`` counts down by 0,   caught by ``+test=envelope``
+         so slot 3 stays busy from its first use until
+         a flush or a reset
+91       ``armed`` never set                              no output can change, line and cache probes
+97       pin-edge register of the mesh SRAM loaded in     no output can change, mesh and line probes
+         every cycle
+109      mesh start whenever the input column counter     no output can change, line probe
+         stands at 768
+=======  ===============================================  ============================================
+
+The earlier reading of mutant 27 had the busy count stepping by 2. Yosys reduces the constant of
+``busy[s] - 3'd1`` to one bit, so the inverted bit subtracts 0, and the slot is lost rather than freed
+early.
+
+Slot edge
+~~~~~~~~~
+
+Mutant 27 leaves the right odd cache with four slots. Mutant 18 renames slot 4 of the left odd cache
+one cycle after the slot is taken (when bit 2 of its row is clear), so the next beat misses the word
+that the slot holds and asks for it again. Both cost a slot only when all five are in use. In the
+cycle model no row of the corner mesh misses with four slots, and the ramp rows that do are outside
+the envelope, where a flag is allowed, so the stress run could not see either mutant.
+
+The envelope sweep with four slots and a 2-entry queue (``model/envelope_sweep.py --slots 4``) flags 20
+sampled rows inside the envelope. One of them is row 390 of the -2.5 degree case with barrel distortion
+(k1 = -0.06) at B = 0. Its source rows fall by about one row in 23 pixels and are clamped to the band at
+both ends, and input row 391 is written into the odd macros while the row reads them. ``mutant_slots``
+is this mesh on both cameras, moved up by 320 rows, a multiple of 64 and of 8, so that grid rows, row
+parity and the half-row bits of the tags are the same as in the sweep. Every row is inside the envelope,
+and the cycle model (``model/tap_fetch_cycle.py``) misses 2 beats of row 70 in each camera with four
+slots and none with five. The envelope run sends the mesh after the corner meshes with W = 1280, H = 71
+and B = 0.
+
+The unmutated RTL passes with no flagged row. Both mutants fail on the row in the mutant check of
+``h1_final``, whose ``mutants/runs/18.log.cmd`` and ``27.log.cmd`` repeat the envelope run with
+``+verilator+rand+reset+1`` and ``+signoff_mutant=18`` or ``27``::
+
+    MISMATCH test=envelope cycle 135678: row 70 is inside the envelope but flagged
+    BENCH FAIL
+
+The envelope run grows from 42,986 to 135,704 cycles.
+
+Survivors without an effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant 11 inverts the held bit 4 of byte 0 in every write beat of bytes 1 to 7. A word is pushed
+  with the beat of its byte 7, and bytes 1 to 6 of the same word come between the load of byte 0 and
+  the push, so the bit has been inverted six times and is back. A row starts at byte 0, and an abort
+  or a reset can only cut a word, after which the next word loads byte 0 again. The write probe
+  checks that every write beat carries byte 0 or the byte after that of the previous write beat, in
+  the same word.
+- Mutant 19 leaves ``xa_word1`` at its start value until the first line clock edge after a reset.
+  The register is loaded at every line clock edge, and ``need0`` and ``need1``, which are reset, change
+  only at those edges. Every request, tag and duplicate check that reads ``xa_word1`` is qualified by
+  them, and stage 11 uses the slot numbers of lane 1 in a macro only when lane 1 reads that macro, which
+  is when ``need1`` was set. The cache probe checks that in every cycle with ``need0`` or ``need1``
+  set, ``xa_word1`` holds the word sampled at the last line clock edge.
+- Mutant 91 stops the line clock between the preload and the row start, from the end of the settle count
+  after the last preload beat until the edge after the row start. In that gap the request stage of every
+  cache is empty and every busy count is zero, so only the queue and the crossing registers could
+  change. A preload read that waits on the write pointer (B = 0) stays at the head of the queue, and the
+  free-running port issues it in every cycle. When the clock runs again its slot takes the word at the
+  first edge and at most one more queued read follows, both before the first line beat reaches stage 11.
+  The cache probe checks, in the gap, that the request stage is idle, and, at every row start, that no
+  preload read is queued or pending. With the clause of ``armed`` removed in a scratch copy of the RTL,
+  that second check fails in the bands run at the far_right frame with the input pause (one read queued,
+  slot 1 pending), while the mutant itself passes that run in the mutant check.
+- Mutant 97 loads the mesh pin-edge register in every cycle instead of after each read. The mesh fetch
+  takes the register only three phases after each of its 16 reads, which come on consecutive cycles,
+  so at those phases the register holds the word of that read in both versions. A write displaces a
+  read only in the collision of the interface (Collisions, mesh write against mesh read), while no
+  frame is active, and the words then go only into the V of the abandoned row. The mesh probe fails on
+  a displaced read during a frame, and the line probe requires a new mesh start between a displaced
+  read and the next preload. The error run now makes this collision.
+- Mutant 109 starts a mesh fetch and loads the row context whenever the input column counter stands
+  at 768, also in gaps between beats, in rows before the band and in rows after the last band row.
+  Column 768 comes at least 768 cycles after the last tlast, when the previous row has ended, and
+  before the preload at beat 1024. Such a start therefore repeats the fetch of the next row, whose own
+  start follows at beat 768 of its band row, or fetches for a row that never starts. The line probe
+  checks that at every such column 768 no row is running and no preload or beat is in flight, and that
+  a mesh start of a band row comes between it and the next preload.
+
+Probes
+~~~~~~
+
+The probes read signals inside the block, which the design's own bench may not do, and they would not
+elaborate on the gate-level netlists, where the RTL hierarchy is gone. A define in ``design.json``
+would reach every build of the bench, gatesim included. The probes are therefore a block at the end of
+the testbench under ``RECT_PROBES``, and only the extra bench of the sign-off configuration sets that
+define. It runs ``+test=bands``, ``+test=envelope``, ``+test=errors`` and ``+test=reset +seed=1``, which
+took 1.7 s of processor time in the mutant check of ``h1_final``. The design's twelve runs took 12.8 s
+there, against 10.5 s in ``h1_base``, on a shared machine.
+
+The probe modules are bound to the RTL module types (``rect_line_control``, ``rect_tap_cache``,
+``rect_tap_fetch`` and ``rect_mesh_ram``), and a failed check is an ``$error``. The coverage check
+builds the extra bench on the RTL, where the binds attach. The mutant check builds it on its flat
+netlist, which has no instance of these modules, so the binds attach nowhere, and gatesim does not
+build it. Extra benches are left out at a release, so the probes are not part of the release bars. Each
+run of the extra bench prints its counts after its verdict. In the coverage check of ``h1_final``:
+
+==========  ============  ==========  ===========  =========  =============  ===============
+run         cycles held   row starts  column 768   displaced  words in       stage-5 copies
+            by armed                  sites        reads      byte order     checked
+==========  ============  ==========  ===========  =========  =============  ===============
+bands       3,271         13          17           0          9,280          6,904
+envelope    18,018        77          24           0          32,320         124,862
+errors      8,949         37          3            2          13,990         4,772
+reset 1     4,013         17          4            0          6,980          1,700
+==========  ============  ==========  ===========  =========  =============  ===============
+
+Words count both cameras. Each held cycle is checked in all four caches.
 
 Final netlist
 -------------
