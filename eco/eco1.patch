@@ -81,7 +81,7 @@
      if (m_axis_tvalid === 1'b1 && m_axis_tuser[0] === 1'b1 && first_beat_edge < 0)
        first_beat_edge = at;
      if (m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 && first_beat_edge > 0 && first_row_last_edge < 0)
-@@ -881,6 +884,296 @@
+@@ -903,6 +906,296 @@
      wait_frame_done();
    endtask
  
@@ -378,7 +378,7 @@
    task automatic test_mesh();
      string mesh = "identity";
      int width = 1280;
-@@ -907,6 +1200,7 @@
+@@ -929,6 +1222,7 @@
        "workload": cycle_limit = 1500000;
        "band23": cycle_limit = 1150000;
        "stress": cycle_limit = 400000;
@@ -386,7 +386,7 @@
        default: cycle_limit = 200000;
      endcase
  
-@@ -929,7 +1223,17 @@
+@@ -951,7 +1245,17 @@
        "stress": test_stress();
        "border": test_border();
        "sizes": test_sizes();
