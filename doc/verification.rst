@@ -364,6 +364,120 @@ The four first-beat counts (left and right camera, lanes 0 and 1) are equal in e
 run prints ``FIGURE line_latency 14`` and ``FIGURE line_cycles 640`` on the final netlist as on the RTL.
 
 
+Release 1.1
+-----------
+
+Release 1.1 raises an error event for a frame start while the engine is unconfigured (SZEGED-RECT
+interface, Errors). The committed RTL, model, bench and cases stay those of release 1.0, and the
+changes of release 1.1 are one patch, ``eco/eco1.patch``. ``make eco-source`` takes ``rtl``, ``model``,
+``tb``, ``tests/cases`` and ``design.json`` from the last commit into ``build/eco1/src``, applies the
+patch without fuzz and rewrites the copy's ``design.json`` to name the copy's files, which
+``signoff/szeged_rect_eco1.toml`` then reads. The target stopped on two broken copies of the patch, one
+with a changed context line inside the RTL hunk and one with a changed first context line, which
+``patch`` alone applies with fuzz 1.
+
+The bench reads its meshes from ``tests/cases`` at the repository root, not from the copy, so a patch
+that changed a mesh would not reach the runs. This patch changes no case file.
+
+Bench and model
+~~~~~~~~~~~~~~~
+
+The scoreboard of the bench and ``model/rect_model.py`` schedule an event at E+3 for a frame start
+sampled at E while the engine is unconfigured. A beat that cuts a packet is then handled like any beat
+of an unconfigured engine, so a cutting frame start adds its event to the rejection in the same cycle.
+The release 1.0 runs now expect the new pulse wherever they send such a frame start: the error run after
+its rejected and cut packets, and both reset runs at E0+2 after a reset inside an input row.
+
+The sign-off command takes at most twelve runs, so the new tests have no runs of their own. The error
+run calls them one after the other after the release 1.0 cases, which takes it from 87,972 to 185,103
+cycles. Each test starts with a reset, so it gives the same edges when run alone with ``+test=NAME``.
+Besides the scoreboard, each test lists the edges at which it expects a pulse by the E+3 rule and
+compares them with the pulses seen over a window around each case.
+
+==================  =====================================================================================
+test                cases
+==================  =====================================================================================
+``start_rejected``  frame start on the edge after packets rejected for length (10 and 1181 beats), W, H
+                    and B, and after a packet cut by a pixel beat: two pulses on consecutive edges. A
+                    frame start two edges after a rejection, whose frame is ignored. A frame start on the
+                    edge after the tlast of a good packet, which begins a frame.
+``start_cut``       frame starts that cut packets at beat 600, at the tlast position and after 1181 beats,
+                    one pulse each. The rows of the ignored frame raise nothing, and the start of the next
+                    frame gives its own pulse.
+``start_packet``    a configured engine, then frame starts on the two edges after the first beat of a
+                    packet (one pulse for the cut, one for the second start), packets of 2 to 4 beats cut
+                    the same way, and a frame start with no packet
+``start_reset``     frame starts at E0 to E0+3 after a reset of a configured engine, with pulses at E0+5
+                    and E0+6 only. A frame after the reset, a reset inside a packet followed by a frame
+                    start at E0+2, a reset one and two edges after a frame start (no pulse), and a frame
+                    at E0+2.
+``start_repeated``  frame starts on four consecutive edges, then on every other edge, one with tlast set.
+                    Three frames with rows of 1280, 100 and 1300 beats, and three frames with 20% input
+                    gaps, one pulse each.
+``start_abort``     a short row 0 with no output row, then a one-beat packet and a frame start on the next
+                    two edges: pulses on three consecutive edges. A short row during an output row, with
+                    the flagged row's pulse at L, a packet beat at L+1 and frame starts at L+2 and L+3. A
+                    long row with no row in progress, followed by a packet beat and two frame starts.
+``start_early``     a one-beat packet on the last edge of a frame (refused) and a frame start on the next
+                    edge (a frame). The same two beats one edge later (rejected, then an unconfigured
+                    start). A frame start one edge before the first beat of a packet, which is refused
+                    while the frame runs on the old configuration.
+==================  =====================================================================================
+
+The bench does not run the Python model. To check the model's event list, we printed every beat and
+every pulse from a scratch copy of the bench on the patched RTL and fed the beats to the model edge by
+edge. In the seven new tests, the error run and both reset runs, the model's events and the pulses
+agree at every edge, apart from the pulses of flagged rows, which the model does not list as events.
+
+Failing on release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-tests-bad`` runs the patched bench on the release 1.0 RTL, one run for each new test, and
+requires every run to end in BENCH FAIL with a missing ``status_error`` pulse. Each of the seven failed,
+first at these lines (commit be61775):
+
+==================  ==========================================================================
+test                first failing line
+==================  ==========================================================================
+``start_rejected``  ``MISMATCH test=start_rejected cycle 25: status_error expected 1, got 0``
+``start_cut``       ``MISMATCH test=start_cut cycle 3176: status_error expected 1, got 0``
+``start_packet``    ``MISMATCH test=start_packet cycle 3807: status_error expected 1, got 0``
+``start_reset``     ``MISMATCH test=start_reset cycle 3809: status_error expected 1, got 0``
+``start_repeated``  ``MISMATCH test=start_repeated cycle 15: status_error expected 1, got 0``
+``start_abort``     ``MISMATCH test=start_abort cycle 1296: status_error expected 1, got 0``
+``start_early``     ``MISMATCH test=start_early cycle 6406: status_error expected 1, got 0``
+==================  ==========================================================================
+
+The pulse lists fail there as well, for example ``start after a 10-beat packet: pulse at edge 25
+expected 1, seen 0``. The target itself failed when given a run that passes on release 1.0
+(``ECO_TESTS="start_cut sizes"``, which ends with ``sizes did not fail on a missing pulse``). We also
+built the patched bench by hand on the release 1.0 RTL with the sign-off command's Verilator options,
+and the error run and both reset runs fail there too.
+
+Sign-off of the patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-test`` at commit be61775 passed the lock, design, bench, coverage and mutant checks on the
+patched copy:
+
+- The twelve runs pass and took 13.8 s of Verilator wall time together, with four jobs. The error run
+  takes 185,103 cycles and 86 pulses. The workload run gives 640 line cycles and a line latency of 14,
+  as on release 1.0.
+- Coverage passes. The two places left unreached are the scan-mode arm of the reset synchronizer and
+  the idle arm of the write packer (``rect_write_pack.sv``, line 15).
+- The mutant check caught 28 of 30 mutants over all modules and 17 of 20 in control logic, so both bars
+  are met. One drawn mutant sits in the new logic (``frame_start_beat`` stuck at 0 in
+  ``unconfigured_start``), and ``+test=reset +seed=1`` caught it. The five survivors are the mutants
+  11, 19, 91, 97 and 109 that the Mutants section explains. The last of them, the mesh start at column
+  768, is number 110 in this run.
+
+``make eco-fourstate`` passed on the same copy (``FOURSTATE PASS: control outputs known in 200 cycles
+after reset``).
+
+Not run on release 1.1: the probes, because ``signoff/szeged_rect_eco1.toml`` has no extra bench, the
+gate-level runs, and every check from synthesis on, which belong to the physical ECO.
+
+
 Layout timing
 -------------
 
