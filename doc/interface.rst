@@ -189,8 +189,14 @@ A packet whose first beat arrives while no frame is active is parsed:
 A rejected packet leaves the engine unconfigured until a good packet is accepted. The mesh words it
 wrote are not used.
 
-A packet whose first beat arrives while a frame is active is ignored up to and including its tlast, with
-one event at its first beat. The registers and the mesh are unchanged and the engine stays configured.
+A packet whose first beat arrives while a frame is active is refused. It is ignored up to and including
+its tlast, with one event at its first beat. The registers and the mesh are unchanged and the engine
+stays configured.
+
+A beat with ``s_axis_tuser[1]`` clear ends a refused packet as well, as it cuts a parsed one, but it
+raises no event for the packet and is handled as any pixel beat or frame start. The configuration beats
+after it are a new packet. While the frame is still active that packet is refused with its own event at
+its first beat, and once the frame has ended it is parsed.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,6 +395,11 @@ edges and row ranges follow the SZEGED-RECT specification, section Errors and fr
    * - Configuration beat while a frame is active
      - One event at the first beat of the packet, which is ignored to its tlast. The frame continues
        unchanged.
+   * - Pixel beat or frame start inside a refused packet
+     - The beat ends the refused packet without an event of its own and is handled as usual.
+       Configuration beats after it form a new packet, which raises one more event while the frame is
+       active and is parsed after the end of the frame. A refused packet still open at the end of the
+       frame is ended by the next pixel beat, even though that beat is ignored (``refused_cut``).
    * - Frame start while a frame is active
      - One event. The frame is aborted at that beat, the row in progress finishes flagged, and later
        rows are abandoned. The new frame starts at the same beat. The input row cut by the frame start

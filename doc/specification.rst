@@ -147,6 +147,8 @@ output row flagged with ``m_axis_tuser[1]``                its last output beat
 =========================================================  ===========================================
 
 A configuration packet that arrives while a frame is active is ignored up to its tlast, with one event.
+A non-configuration beat ends such a packet early without an event, so configuration beats after it are
+a new packet, refused with another event while the frame lasts and parsed after its end.
 A frame start during an active frame and an input row of the wrong length both abort the frame.
 
 - The output row in progress finishes its W/2 beats with ``m_axis_tuser[1]`` set on its last beat. A row

@@ -27,7 +27,7 @@
  
 --- a/model/rect_model.py
 +++ b/model/rect_model.py
-@@ -233,7 +233,6 @@
+@@ -236,7 +236,6 @@
              self.packet = []
              self.cfg = None
              self.events.add(edge + 3)
@@ -35,7 +35,7 @@
          if user & 2:
              self.config_beat(edge, data, last)
          elif user & 1:
-@@ -265,6 +264,7 @@
+@@ -268,6 +267,7 @@
              self.events.add(edge + 3)
              self.abort(edge)
          elif self.cfg is None:
@@ -45,15 +45,7 @@
          self.frame_end = None
 --- a/tb/szeged_rect_tb.sv
 +++ b/tb/szeged_rect_tb.sv
-@@ -62,6 +62,7 @@
-   int rows_flagged = 0;
-   int rows_outside = 0;
-   int pulses_seen = 0;
-+  bit pulse_at [longint];
-   longint first_beat_edge = -1;
-   longint first_row_start = -1;
-   longint first_row_last_edge = -1;
-@@ -223,6 +224,7 @@
+@@ -224,6 +224,7 @@
        event_at[at + 3] = 1'b1;
        void'(abort_rows(at, unused_last));
      end else if (!configured) begin
@@ -61,7 +53,7 @@
        return;
      end
      frame_active = 1'b1;
-@@ -272,7 +274,6 @@
+@@ -276,7 +277,6 @@
        packet_count = 0;
        configured = 1'b0;
        event_at[at + 3] = 1'b1;
@@ -69,19 +61,7 @@
      end
      if (s_axis_tuser[1])
        config_beat(at);
-@@ -370,8 +371,10 @@
-         prepare_row(row);
-     end
- 
--    if (status_error === 1'b1)
-+    if (status_error === 1'b1) begin
-       pulses_seen++;
-+      pulse_at[at] = 1'b1;
-+    end
-     if (m_axis_tvalid === 1'b1 && m_axis_tuser[0] === 1'b1 && first_beat_edge < 0)
-       first_beat_edge = at;
-     if (m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 && first_beat_edge > 0 && first_row_last_edge < 0)
-@@ -903,6 +906,296 @@
+@@ -977,6 +977,280 @@
      wait_frame_done();
    endtask
  
@@ -95,22 +75,6 @@
 +  task automatic drive_start();
 +    new_frame();
 +    drive_beat(pixel_word(0, 0), 2'b01, 1'b0);
-+  endtask
-+
-+  // The pulses seen from edge first to edge last must be exactly those listed.
-+  task automatic expect_pulses(string label, longint first, longint last, longint edges [$]);
-+    bit listed;
-+    bit seen;
-+    idle_until(last + 2);
-+    for (longint at = first; at <= last; at++) begin
-+      listed = 1'b0;
-+      foreach (edges[i])
-+        if (edges[i] == at)
-+          listed = 1'b1;
-+      seen = pulse_at.exists(at) != 0;
-+      if (seen != listed)
-+        fail($sformatf("%s: pulse at edge %0d expected %b, seen %b", label, at, listed, seen));
-+    end
 +  endtask
 +
 +  task automatic test_start_rejected();
@@ -378,7 +342,7 @@
    task automatic test_mesh();
      string mesh = "identity";
      int width = 1280;
-@@ -929,6 +1222,7 @@
+@@ -1003,6 +1277,7 @@
        "workload": cycle_limit = 1500000;
        "band23": cycle_limit = 1150000;
        "stress": cycle_limit = 400000;
@@ -386,7 +350,7 @@
        default: cycle_limit = 200000;
      endcase
  
-@@ -951,7 +1245,17 @@
+@@ -1025,7 +1300,17 @@
        "stress": test_stress();
        "border": test_border();
        "sizes": test_sizes();
@@ -403,5 +367,5 @@
 +      "start_abort": test_start_abort();
 +      "start_early": test_start_early();
        "reset": test_reset();
+       "refused_cut": test_refused_cut();
        "mesh": test_mesh();
-       default: fail($sformatf("unknown test %s", test_name));

@@ -229,6 +229,9 @@ class Model:
             self.accept_from = edge + 2
         if edge < self.accept_from or not valid:
             return
+        # A beat with tuser[1] clear ends a refused packet too, without an event of its own
+        if not user & 2:
+            self.packet_ignored = False
         if self.packet and not user & 2:
             self.packet = []
             self.cfg = None

@@ -62,6 +62,7 @@ module szeged_rect_tb;
   int rows_flagged = 0;
   int rows_outside = 0;
   int pulses_seen = 0;
+  bit pulse_at [longint];
   longint first_beat_edge = -1;
   longint first_row_start = -1;
   longint first_row_last_edge = -1;
@@ -268,6 +269,9 @@ module szeged_rect_tb;
     end
     if (at < accept_from || !s_axis_tvalid)
       return;
+    // A beat with tuser[1] clear ends a refused packet too, without an event of its own
+    if (!s_axis_tuser[1])
+      packet_ignored = 1'b0;
     if (packet_count > 0 && !s_axis_tuser[1]) begin
       packet_count = 0;
       configured = 1'b0;
@@ -370,8 +374,10 @@ module szeged_rect_tb;
         prepare_row(row);
     end
 
-    if (status_error === 1'b1)
+    if (status_error === 1'b1) begin
       pulses_seen++;
+      pulse_at[at] = 1'b1;
+    end
     if (m_axis_tvalid === 1'b1 && m_axis_tuser[0] === 1'b1 && first_beat_edge < 0)
       first_beat_edge = at;
     if (m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 && first_beat_edge > 0 && first_row_last_edge < 0)
@@ -560,6 +566,22 @@ module szeged_rect_tb;
         return rows[i].last;
     return -1;
   endfunction
+
+  // The pulses seen from edge first to edge last must be exactly those listed.
+  task automatic expect_pulses(string label, longint first, longint last, longint edges [$]);
+    bit listed;
+    bit seen;
+    idle_until(last + 2);
+    for (longint at = first; at <= last; at++) begin
+      listed = 1'b0;
+      foreach (edges[i])
+        if (edges[i] == at)
+          listed = 1'b1;
+      seen = pulse_at.exists(at) != 0;
+      if (seen != listed)
+        fail($sformatf("%s: pulse at edge %0d expected %b, seen %b", label, at, listed, seen));
+    end
+  endtask
 
   // RESET
   // The reset falls between a falling and a rising edge, stays low across exactly two rising edges and
@@ -823,6 +845,7 @@ module szeged_rect_tb;
     wait_frame_done();
 
     test_mesh_collision();
+    test_refused_cut();
   endtask
 
   // A short row that ends at beat 770, while the mesh fetch of beat 768 still reads, and a packet at
@@ -834,6 +857,57 @@ module szeged_rect_tb;
     send_packet(128, 2, 1, 8'h77, "rot5");
     new_frame();
     send_rows(0, 3);
+    wait_frame_done();
+  endtask
+
+  task automatic send_columns(int row, int first, int count);
+    for (int column = first; column < first + count; column++)
+      drive_beat(pixel_word(row, column), {1'b0, row == 0 && column == 0}, column == ROW_BEATS - 1);
+  endtask
+
+  // Refused packets cut by pixel beats. Each cut ends the refused packet, so the configuration beats
+  // after it are a new packet, refused with an event of its own while the frame is active and parsed
+  // once the frame has ended.
+  task automatic test_refused_cut();
+    longint first;
+    longint cut_a;
+    longint cut_b;
+    longint open_at_end;
+    longint rejected;
+
+    send_packet(64, 2, 0, 8'h3C, "identity");
+    idle(2);
+    first = driven_edge + 1;
+    new_frame();
+    send_columns(0, 0, 400);
+
+    // Two refused packets in row 0, each cut by its pixel beats
+    cut_a = driven_edge + 1;
+    send_packet(128, 2, 1, 8'h00, "rot5", 3, 1'b0);
+    send_columns(0, 400, 400);
+    cut_b = driven_edge + 1;
+    send_packet(128, 2, 1, 8'h00, "rot5", 5, 1'b0);
+    send_columns(0, 800, ROW_BEATS - 800);
+    send_columns(1, 0, ROW_BEATS);
+
+    // Refused packet still open at the end of the frame, cut by an ignored pixel beat after it
+    idle(5);
+    open_at_end = driven_edge + 1;
+    send_packet(128, 2, 1, 8'h00, "rot5", 2, 1'b0);
+    while (!frame_end_known)
+      drive_gap();
+    idle_until(frame_end + 1);
+    drive_beat(pixel_word(2, 0), 2'b00, 1'b0);
+
+    // The next packet is parsed and rejected for its length
+    send_packet(128, 2, 1, 8'h00, "rot5", 10);
+    rejected = driven_edge;
+    expect_pulses("refused packets cut by pixel beats", first, rejected + 6,
+                  '{cut_a + 3, cut_b + 3, open_at_end + 3, rejected + 3});
+
+    // A good packet after the cut is accepted and used by the next frame
+    send_packet(128, 2, 1, 8'h00, "rot5");
+    send_frame(3);
     wait_frame_done();
   endtask
 
@@ -953,6 +1027,7 @@ module szeged_rect_tb;
       "sizes": test_sizes();
       "errors": test_errors();
       "reset": test_reset();
+      "refused_cut": test_refused_cut();
       "mesh": test_mesh();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
