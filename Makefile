@@ -12,7 +12,14 @@ RTL := $(wildcard rtl/*.sv)
 CONSTRAINTS := constraints/szeged_rect.func.sdc constraints/szeged_rect.shift.sdc
 SETTINGS := flow/common.tcl
 
-.PHONY: test synth floorplan place place-detail early check-floorplan check-floorplan-bad clean
+# Release 1.1 is the variant eco1, built from release 1.0's final database and the patch in eco/.
+BASE_RESULTS := build/flow/results/ihp-sg13g2/szeged_rect/base
+ECO_DIR := build/eco1
+ECO_PATCH := eco/eco1.patch
+ECO_RTL = $(addprefix $(ECO_DIR)/src/,$(sort $(wildcard rtl/*.sv)))
+VARIANT_SUFFIX := $(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
+
+.PHONY: test synth floorplan place place-detail early check-floorplan check-floorplan-bad check-floorplan-final-bad clean
 
 SIGNOFF_JOBS ?= 4
 
@@ -24,12 +31,15 @@ test:
 # SYNTHESIS
 synth: $(RESULTS)/1_2_yosys.v
 
+ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk $(CONSTRAINTS)
 	$(ORFS) synth
+endif
 
 # FLOORPLAN
 floorplan: $(RESULTS)/2_3_pdn.odb
 
+ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS)
 	mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl
@@ -39,28 +49,46 @@ $(RESULTS)/2_2_scan_replace.odb: $(RESULTS)/2_1_floorplan.odb flow/scan_replace.
 
 $(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan_replace.odb flow/pdn.tcl
 	$(OPENROAD) -log $(LOGS)/2_3_pdn.log flow/pdn.tcl
+endif
 
 # PLACEMENT
 place: $(RESULTS)/3_1_place_global.odb
 
+ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/3_1_place_global.odb: $(RESULTS)/2_3_pdn.odb flow/place_global.tcl
 	$(OPENROAD) -log $(LOGS)/3_1_place_global.log flow/place_global.tcl
+endif
 
 place-detail: $(RESULTS)/3_3_place_detail.odb
 
+ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_place_global.odb flow/scan_stitch.tcl
 	$(OPENROAD) -log $(LOGS)/3_2_scan_stitch.log flow/scan_stitch.tcl
 
 $(RESULTS)/3_3_place_detail.odb: $(RESULTS)/3_2_scan_stitch.odb flow/place_detail.tcl
 	$(OPENROAD) -log $(LOGS)/3_3_place_detail.log flow/place_detail.tcl
+endif
 
 # EARLY SIGN-OFF
 early: $(RESULTS)/3_3_place_detail.odb
 	signoff run signoff/szeged_rect.toml --early $(RESULTS)/3_3_place_detail.odb -j $(SIGNOFF_JOBS)
 
 # FLOORPLAN CHECK
-check-floorplan: $(RESULTS)/3_3_place_detail.odb scripts/check_floorplan.tcl
-	$(OPENROAD) scripts/check_floorplan.tcl
+# Release 1.1 has no placement stage of its own: its final database is checked against release 1.0's
+# floorplan, without the items that hold a detailed placement.
+ifneq ($(FLOW_VARIANT),eco1)
+FLOORPLAN_DB := $(RESULTS)/2_1_floorplan.odb
+PLACED_DB := $(RESULTS)/3_3_place_detail.odb
+PLACED_STAGE := placement
+else
+FLOORPLAN_DB := $(BASE_RESULTS)/2_1_floorplan.odb
+PLACED_DB := $(RESULTS)/6_final.odb
+PLACED_STAGE := final
+endif
+
+check-floorplan: $(PLACED_DB) scripts/check_floorplan.tcl
+	CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB) CHECK_PLACED_DB=$(PLACED_DB) CHECK_STAGE=$(PLACED_STAGE) \
+		$(OPENROAD) scripts/check_floorplan.tcl
 
 # Every case must fail, each on the check that its fault belongs to.
 check-floorplan-bad: $(RESULTS)/3_3_place_detail.odb scripts/check_floorplan.tcl
@@ -74,6 +102,15 @@ check-floorplan-bad: $(RESULTS)/3_3_place_detail.odb scripts/check_floorplan.tcl
 	! CHECK_PLACED_DB=$(RESULTS)/pin_north.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_pin_north.log
 	grep -q "^pins  *FAIL" $(LOGS)/check_pin_north.log
 	@echo "check-floorplan-bad: every bad input was rejected"
+
+# A final database with a signal wire on TopMetal1 must fail the layer item.
+check-floorplan-final-bad: scripts/check_floorplan.tcl tests/cases/wire_top_metal.tcl
+	mkdir -p $(LOGS)
+	$(OPENROAD) tests/cases/wire_top_metal.tcl
+	! CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB) CHECK_PLACED_DB=$(RESULTS)/wire_top_metal.odb CHECK_STAGE=final \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_wire_top_metal.log
+	grep -q "^layers  *FAIL  signals up to Metal5, [1-9][0-9]* shapes above" $(LOGS)/check_wire_top_metal.log
+	@echo "check-floorplan-final-bad: the wire on TopMetal1 was found"
 
 clean:
 	rm -rf build/flow
@@ -106,9 +143,11 @@ check-fourstate-bad:
 # CLONING
 clone: $(RESULTS)/3_4_clone.odb
 
+ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/3_4_clone.odb: $(RESULTS)/3_3_place_detail.odb flow/clone.tcl $(SETTINGS)
 	mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/3_4_clone.log flow/clone.tcl
+endif
 
 # FANOUT CHECK
 check-fanout: $(RESULTS)/3_4_clone.odb scripts/check_fanout.tcl
@@ -137,36 +176,78 @@ check-chains-bad: $(RESULTS)/3_4_clone.odb scripts/check_chains.tcl tests/cases/
 # CLOCK TREE
 cts: $(RESULTS)/4_2_cts_repair.odb
 
+ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_clone.odb flow/cts.tcl flow/reports.tcl
 	$(OPENROAD) -log $(LOGS)/4_1_cts.log flow/cts.tcl
 
 $(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl $(CONSTRAINTS)
 	$(OPENROAD) -log $(LOGS)/4_2_cts_repair.log flow/cts_repair.tcl
+endif
 
 # ROUTING
 route-global: $(RESULTS)/5_1_grt.odb
 
+ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_cts_repair.odb flow/route_global.tcl flow/reports.tcl
 	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/route_global.tcl
+endif
 
 route: $(RESULTS)/5_3_fill.odb
 
+ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/route_detail.tcl
 	$(OPENROAD_ROUTE) -log $(LOGS)/5_2_route.log flow/route_detail.tcl
 
 $(RESULTS)/5_3_fill.odb: $(RESULTS)/5_2_route.odb flow/fill.tcl
 	$(OPENROAD) -log $(LOGS)/5_3_fill.log flow/fill.tcl
+endif
 
 # FINAL VIEWS
 final: $(RESULTS)/6_final.gds
 
 # ECO
+ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fill.odb flow/eco.tcl flow/reports.tcl
 	$(OPENROAD_ROUTE) -log $(LOGS)/5_4_eco.log flow/eco.tcl
 
 # Second round: resizing only, on the extracted wires of the first round's routing.
 $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb flow/eco.tcl flow/reports.tcl
 	ECO_MODE=size ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD_ROUTE) -log $(LOGS)/5_5_eco.log flow/eco.tcl
+else
+# Release 1.1 starts from release 1.0's final database. Its netlist change is derived from the frozen
+# and the patched synthesis, and replaces the two repair rounds; the later stages are release 1.0's.
+# The digest is rewritten only when the patched RTL changes, so that a bench or model change in the
+# patch does not start the layout again.
+$(ECO_DIR)/rtl.sha256: $(RTL) $(ECO_PATCH)
+	$(MAKE) eco-source
+	sha256sum $(ECO_RTL) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RESULTS)/1_2_yosys.v: $(ECO_DIR)/rtl.sha256 flow/config.mk $(CONSTRAINTS)
+	$(ORFS) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))" synth
+
+$(ECO_DIR)/patch.tcl: $(RESULTS)/1_2_yosys.v $(BASE_RESULTS)/6_final.gds scripts/eco_patch.py
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_patch.py --frozen-synth $(BASE_RESULTS)/1_2_yosys.v --patched-synth $(RESULTS)/1_2_yosys.v \
+		--layout $(BASE_RESULTS)/6_final.v --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		--tcl $@.new --report $(ECO_DIR)/patch.rpt
+	mv $@.new $@
+
+$(RESULTS)/5_5_eco.odb: $(ECO_DIR)/patch.tcl flow/eco1.tcl flow/reports.tcl $(BASE_RESULTS)/6_final.gds
+	mkdir -p $(LOGS)
+	ECO_PATCH=$(ECO_DIR)/patch.tcl $(OPENROAD_ROUTE) -log $(LOGS)/5_5_eco.log flow/eco1.tcl
+endif
+
+# The frozen synthesis given as the patched one changes no register, so the derivation must stop.
+.PHONY: eco-patch-bad
+eco-patch-bad: scripts/eco_patch.py
+	mkdir -p $(ECO_DIR)/patch_bad
+	! python3 scripts/eco_patch.py --frozen-synth $(BASE_RESULTS)/1_2_yosys.v --patched-synth $(BASE_RESULTS)/1_2_yosys.v \
+		--layout $(BASE_RESULTS)/6_final.v --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		--tcl $(ECO_DIR)/patch_bad/patch.tcl --report $(ECO_DIR)/patch_bad/patch.rpt 2> $(ECO_DIR)/patch_bad/stderr.log
+	grep -q "^ECO PATCH FAIL: no register changed" $(ECO_DIR)/patch_bad/stderr.log
+	test ! -e $(ECO_DIR)/patch_bad/patch.tcl
+	@echo "eco-patch-bad: the unchanged synthesis was rejected"
 
 # Facing via cuts on different nets, which Magic reads as one contact, are routed again.
 $(RESULTS)/5_6_reroute.odb: $(RESULTS)/5_5_eco.odb flow/reroute.tcl flow/facing_cuts.tcl
@@ -185,7 +266,7 @@ $(RESULTS)/szeged_rect_%.lib: $(RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINT
 # HAND-OFF SET
 # The set for integration, from the final database: GDS, abstract with antenna areas, netlists, timing
 # models, SPEF and a stand-alone SDC for each mode and corner, listed with their sha256 in MANIFEST.
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(VARIANT_SUFFIX)
 VIEW_LIBS := $(RESULTS)/szeged_rect_slow.lib $(RESULTS)/szeged_rect_typ.lib $(RESULTS)/szeged_rect_fast.lib
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(HANDOFF)/szeged_rect.$(mode).$(corner).sdc))
 HANDOFF_COPIES := $(HANDOFF)/szeged_rect.gds $(foreach corner,slow typ fast,$(HANDOFF)/szeged_rect_$(corner).lib $(HANDOFF)/szeged_rect_$(corner).spef)
@@ -201,9 +282,9 @@ $(HANDOFF)/szeged_rect.lef: $(VIEW_LIBS) flow/handoff.tcl
 # port the slack of the mode SDC.
 $(HANDOFF)/szeged_rect.%.sdc: $(VIEW_LIBS) flow/handoff_sdc.tcl $(CONSTRAINTS)
 	mkdir -p $(HANDOFF)
-	HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_STEP=write \
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_STEP=write \
 		$(OPENROAD) -log $(LOGS)/7_handoff_sdc_$*.log flow/handoff_sdc.tcl
-	HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_STEP=compare \
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_STEP=compare \
 		$(OPENROAD) -log $(LOGS)/7_handoff_sdc_$*_compare.log flow/handoff_sdc.tcl
 
 $(HANDOFF)/szeged_rect.gds: $(RESULTS)/6_final.gds
@@ -248,17 +329,33 @@ handoff-sdc-bad: $(HANDOFF)/szeged_rect.func.slow.sdc
 	@echo "handoff-sdc-bad: the budget without the clock arrival was rejected"
 
 # SIGN-OFF
-# Every own check runs even when an earlier one fails, and the target fails if any did.
+# make signoff builds and signs off release 1.0 (variant base) and then release 1.1 (variant eco1).
+# Every check of a variant runs even when an earlier one fails, each failure is listed in the variant's
+# failed file, and the target fails if any did. A line that calls make runs nothing else, so that a dry
+# run (make -n) only prints.
 FINAL_DB := $(RESULTS)/6_final.odb
-OWN_CHECKS := check-fourstate check-floorplan check-scan stage-table clock-report check-facing-cuts check-handoff
+SIGNOFF_NAME := szeged_rect$(VARIANT_SUFFIX)
+SIGNOFF_FAILED := build/signoff/$(SIGNOFF_NAME).failed
+OWN_CHECKS := check-floorplan check-scan stage-table clock-report check-facing-cuts check-handoff \
+	$(if $(filter eco1,$(FLOW_VARIANT)),eco-fourstate,check-fourstate)
 
-signoff: handoff
-	status=0; \
-	signoff run signoff/szeged_rect.toml -j $(SIGNOFF_JOBS) --out build/signoff/szeged_rect || status=1; \
-	FANOUT_DB=$(FINAL_DB) $(OPENROAD) scripts/check_fanout.tcl || status=1; \
-	CHAIN_DB=$(FINAL_DB) $(OPENROAD) scripts/check_chains.tcl || status=1; \
-	STAGE_SPEF=$(RESULTS)/szeged_rect_slow.spef $(MAKE) -k $(OWN_CHECKS) || status=1; \
-	exit $$status
+.PHONY: signoff-variant
+signoff:
+	mkdir -p build/signoff
+	rm -f build/signoff/failed
+	$(MAKE) signoff-variant FLOW_VARIANT=base || echo base >> build/signoff/failed
+	$(MAKE) signoff-variant FLOW_VARIANT=eco1 || echo eco1 >> build/signoff/failed
+	@if [ -s build/signoff/failed ]; then echo "signoff failed in: $$(cat build/signoff/failed)"; exit 1; fi
+
+signoff-variant: handoff
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) \
+		|| echo "signoff run" >> $(SIGNOFF_FAILED)
+	FANOUT_DB=$(FINAL_DB) $(OPENROAD) scripts/check_fanout.tcl || echo check-fanout >> $(SIGNOFF_FAILED)
+	CHAIN_DB=$(FINAL_DB) $(OPENROAD) scripts/check_chains.tcl || echo check-chains >> $(SIGNOFF_FAILED)
+	$(MAKE) -k $(OWN_CHECKS) STAGE_SPEF=$(RESULTS)/szeged_rect_slow.spef || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "$(SIGNOFF_NAME) failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # FACING CUTS
 .PHONY: check-facing-cuts check-facing-cuts-bad
@@ -278,9 +375,9 @@ check-facing-cuts-bad: scripts/check_facing_cuts.tcl flow/facing_cuts.tcl tests/
 .PHONY: drc-extra
 drc-extra:
 	mkdir -p build/drc_extra
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/szeged_rect.toml > build/drc_extra/szeged_rect.toml
-	grep -q "^extra_rules = true$$" build/drc_extra/szeged_rect.toml
-	signoff run build/drc_extra/szeged_rect.toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(SIGNOFF_NAME).toml > build/drc_extra/$(SIGNOFF_NAME).toml
+	grep -q "^extra_rules = true$$" build/drc_extra/$(SIGNOFF_NAME).toml
+	signoff run build/drc_extra/$(SIGNOFF_NAME).toml --only drc -j $(SIGNOFF_JOBS) --out build/signoff/drc_extra$(VARIANT_SUFFIX)
 
 .PHONY: stage-table stage-table-bad clock-report clock-report-bad
 
@@ -289,7 +386,7 @@ drc-extra:
 STAGE_DB ?= $(RESULTS)/6_final.odb
 
 stage-table: scripts/stage_table.tcl
-	STAGE_DB=$(STAGE_DB) $(OPENROAD) scripts/stage_table.tcl
+	STAGE_DB=$(STAGE_DB) STAGE_REPORT=build/stage_table/stage_table$(VARIANT_SUFFIX).rpt $(OPENROAD) scripts/stage_table.tcl
 
 # The cut clock must push stages past 90% of its period, and the two unmatched stages must be found.
 stage-table-bad: scripts/stage_table.tcl tests/cases/stage_table_fast.sdc tests/cases/stage_table_unmatched.tcl
@@ -314,6 +411,7 @@ clock-report: scripts/clock_report.tcl
 	status=0; \
 	for corner in slow typ fast; do \
 		CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(RESULTS)/szeged_rect_$$corner.spef \
+			CLOCK_REPORT_DIR=build/clock_report$(VARIANT_SUFFIX) \
 			$(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
@@ -332,7 +430,7 @@ clock-report-bad: scripts/clock_report.tcl
 
 # SCAN SHIFT SIMULATION
 SCAN_DB ?= $(RESULTS)/6_final.odb
-SCAN_DIR := build/scan_shift
+SCAN_DIR := build/scan_shift$(VARIANT_SUFFIX)
 STDCELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
 SCAN_SIM = iverilog -g2012 -o $(1)/sim -s scan_shift_tb -I $(1) scripts/scan_shift_tb.sv $(1)/szeged_rect_sim.v $(STDCELL_MODELS) $(SRAM_MODELS) 2> $(1)/compile.log
 
@@ -420,8 +518,8 @@ cell-growth-bad: scripts/cell_growth.tcl tests/cases/spare_cell.tcl
 # HAND-OFF CHECK
 # The set is read as the integration will read it: the abstract, the netlists against the signed-off
 # database, MANIFEST, and each corner's timing model against the flat block in a session of its own.
-HANDOFF_DIR ?= build/handoff
-HANDOFF_CHECK_DIR ?= build/handoff_check
+HANDOFF_DIR ?= $(HANDOFF)
+HANDOFF_CHECK_DIR ?= build/handoff_check$(VARIANT_SUFFIX)
 HANDOFF_DB ?= $(RESULTS)/6_final.odb
 HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_DB=$(HANDOFF_DB) \
 	$(OPENROAD) scripts/check_handoff.tcl

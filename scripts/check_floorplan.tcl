@@ -5,6 +5,14 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
 }
 set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$results_dir/2_1_floorplan.odb"}]
 set placed_db [expr {[info exists ::env(CHECK_PLACED_DB)] ? $::env(CHECK_PLACED_DB) : "$results_dir/3_3_place_detail.odb"}]
+# A final database holds the tree, repair and fill cells, which the density limit does not count, and
+# its chains run through repair buffers and delay cells. Its chains are held by check_chains.tcl and the
+# scan shift simulation instead.
+set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placement"}]
+if {$check_stage ni {placement final}} {
+    puts "FLOORPLAN CHECK FAIL: CHECK_STAGE must be placement or final, not $check_stage"
+    exit 1
+}
 
 set failures 0
 proc verdict {name passed detail} {
@@ -15,6 +23,10 @@ proc verdict {name passed detail} {
         puts [format "%-14s FAIL  %s" $name $detail]
         incr failures
     }
+}
+
+proc skipped {name reason} {
+    puts [format "%-14s SKIP  %s" $name $reason]
 }
 
 proc microns {value} {
@@ -240,6 +252,10 @@ foreach inst [$block getInsts] {
     set area [expr {($ux - $lx) * ($uy - $ly)}]
     dict set filled $key [expr {[dict exists $filled $key] ? [dict get $filled $key] + $area : $area}]
 }
+if {$check_stage eq "final"} {
+    set regions {}
+    skipped density "the limit holds the detailed placement, and a final database holds tree, repair and fill cells"
+}
 dict for {region box} $regions {
     lassign $box rlx rly rux ruy
     set region_free 0.0
@@ -340,8 +356,12 @@ dict for {name count} $flops {
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
+if {$check_stage eq "final"} {
+    skipped scan "chains of a final database are traced by check_chains.tcl and shifted by the scan shift simulation"
+} else {
 verdict scan [expr {[llength $broken] == 0 && $missing == 0 && $repeated == 0 && $longest - $shortest <= 2}] \
     "[dict size $flops] flops, lengths $lengths, $missing outside every chain, $repeated in two[expr {[llength $broken] ? ", [join $broken {, }]" : ""}]"
+}
 
 # ROUTING LAYERS
 set top_signal [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
@@ -355,8 +375,12 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
+                && [[$decoder getLayer] getRoutingLevel] > $top_signal} {
             incr high_wires
         }
     }
