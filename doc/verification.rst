@@ -103,8 +103,9 @@ run                             content                                         
                                 W = 1280, B = 23, input rows back to back
 ``+test=border``                both border meshes, random input gaps                               21,063
 ``+test=sizes``                 W = 2, 6 and 1280, H = 1 and 3, next frame at minimum blanking      25,237
-``+test=errors``                every error event and collision of the interface, last a mesh       87,972
-                                write during the mesh fetch of beat 768
+``+test=errors``                every error event and collision of the interface, a mesh write      96,886
+                                during the mesh fetch of beat 768, last refused packets cut by
+                                pixel beats (``refused_cut``)
 ``+test=reset +seed=1``         resets in mid-traffic from random points                            45,286
 ``+test=reset +seed=2``         the same with other reset points and phases                         39,782
 ==============================  ==================================================================  ==========
@@ -129,6 +130,68 @@ The error run raises each event of the interface at a chosen edge:
 - a long row, and a short row whose event falls on the last beat of the row in progress
 - a short row past beat 768 with no row in progress, followed at once by a packet, then a frame that uses
   the new mesh
+- packets refused during a frame and cut by pixel beats (``refused_cut``, below)
+
+Refused packets cut by a pixel beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model and the bench had treated a packet refused during a frame as ignored up to its tlast, so they
+expected one event even when pixel beats of the frame came between its configuration beats. The RTL
+ends a refused packet at the first beat with ``s_axis_tuser[1]`` clear, as it does a parsed one, and
+raises one event for every run of configuration beats that follows such a cut while the frame is
+active. The SZEGED-RECT interface (sections Configuration packet and Collisions) now defines the cut as
+ending the refused packet. Otherwise a refused packet without a tlast would swallow the first packet
+after the frame. The model and the bench scoreboard follow that rule, and the RTL is unchanged.
+
+The case ``refused_cut`` ends the error run and also runs alone as ``+test=refused_cut``. With W = 64,
+H = 2 and B = 0 it sends:
+
+- a refused packet of 3 beats after beat 399 of input row 0, cut by beats 400 to 799
+- a refused packet of 5 beats, cut by the rest of the row
+- a refused packet of 2 beats after input row 1, still open at the end of the frame and cut by one
+  pixel beat after it, which is itself ignored
+- a 10-beat packet, which must be parsed and rejected, then a good packet (W = 128, B = 1) and a
+  frame that uses it
+
+Besides the scoreboard, the case lists its four pulse edges by the E+3 rule and compares them with the
+pulses seen from the frame start to six edges after the rejected packet's tlast. The record of pulse
+edges and its check (``pulse_at`` and ``expect_pulses``) came with the release 1.1 tests. They are now
+part of release 1.0's bench, so the patch no longer adds them.
+
+The case passes on the release 1.0 RTL, alone and in the error run, and on the patched copy of release
+1.1 (see Release 1.1):
+
+=============================  =========  =========  ============  ============  ==========
+run                            cycles     cycles     rows checked  pulses        result
+                               before     after      before/after  before/after
+=============================  =========  =========  ============  ============  ==========
+``refused_cut``, release 1.0   \-         8,943      \- / 4        \- / 4        BENCH PASS
+``errors``, release 1.0        87,972     96,886     37 / 41       26 / 30       BENCH PASS
+``errors``, release 1.1        185,103    194,024    65 / 69       86 / 90       BENCH PASS
+=============================  =========  =========  ============  ============  ==========
+
+We checked the case against the old rule with a scratch copy of the bench whose scoreboard keeps
+ignoring a refused packet up to its tlast. On the release 1.0 RTL both runs fail there, in the case
+alone at::
+
+    MISMATCH test=refused_cut cycle 1996: status_error expected 0, got 1
+    MISMATCH test=refused_cut cycle 3766: status_error expected 0, got 1
+    MISMATCH test=refused_cut cycle 3816: status_error expected 0, got 1
+    BENCH FAIL
+
+and in the error run at cycles 89,939, 91,709 and 91,759. The three pulses are those of the second and
+third refused packets and of the rejected packet, which the old rule did not expect. The pulse list
+passes on that copy, because it does not use the scoreboard.
+
+The bench does not run the Python model, so we printed every beat and every pulse of the case and of the
+error run from another scratch copy of the bench on the release 1.0 RTL and fed the beats to the model
+edge by edge. The model's events and the pulses agree at every edge, apart from the pulses of flagged
+rows. The model of the previous commit misses the same three pulses as the scratch bench.
+
+``make test`` at commit fce606e passed the lock, design, bench, coverage and mutant checks. The twelve
+runs took 11.7 s of simulation together. Coverage reaches 100% of lines and 99.4% of branches, and the
+mutant check caught 28 of 30 and 17 of 20 with the five survivors of the Mutants section. The gate-level
+runs were not repeated for this change.
 
 Reset
 ~~~~~
@@ -389,7 +452,7 @@ The release 1.0 runs now expect the new pulse wherever they send such a frame st
 its rejected and cut packets, and both reset runs at E0+2 after a reset inside an input row.
 
 The sign-off command takes at most twelve runs, so the new tests have no runs of their own. The error
-run calls them one after the other after the release 1.0 cases, which takes it from 87,972 to 185,103
+run calls them one after the other after the release 1.0 cases, which takes it from 96,886 to 194,024
 cycles. Each test starts with a reset, so it gives the same edges when run alone with ``+test=NAME``.
 Besides the scoreboard, each test lists the edges at which it expects a pulse by the E+3 rule and
 compares them with the pulses seen over a window around each case.
@@ -448,8 +511,9 @@ test                first failing line
 ``start_early``     ``MISMATCH test=start_early cycle 6406: status_error expected 1, got 0``
 ==================  ==========================================================================
 
-The pulse lists fail there as well, for example ``start after a 10-beat packet: pulse at edge 25
-expected 1, seen 0``. The target itself failed when given a run that passes on release 1.0
+``make eco-tests-bad`` gave the same seven lines again at commit fce606e, after the patch was
+regenerated on the bench with ``refused_cut``. The pulse lists fail there as well, for example
+``start after a 10-beat packet: pulse at edge 25 expected 1, seen 0``. The target itself failed when given a run that passes on release 1.0
 (``ECO_TESTS="start_cut sizes"``, which ends with ``sizes did not fail on a missing pulse``). We also
 built the patched bench by hand on the release 1.0 RTL with the sign-off command's Verilator options,
 and the error run and both reset runs fail there too.
@@ -473,6 +537,12 @@ patched copy:
 
 ``make eco-fourstate`` passed on the same copy (``FOURSTATE PASS: control outputs known in 200 cycles
 after reset``).
+
+After the patch was regenerated on the bench of commit fce606e, ``make eco-test`` passed the same
+five checks again. ``make eco-source`` applied the patch with no fuzz and no offset, and its RTL hunk is
+unchanged. The twelve runs took 14.0 s of simulation, the error run takes 194,024 cycles and 90 pulses,
+and the mutant check again caught 28 of 30 and 17 of 20, with the same five survivors (the mesh start at
+column 768 again as number 110). ``make eco-fourstate`` was not run again.
 
 Not run on release 1.1: the probes, because ``signoff/szeged_rect_eco1.toml`` has no extra bench, the
 gate-level runs, and every check from synthesis on, which belong to the physical ECO.
