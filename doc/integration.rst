@@ -34,6 +34,10 @@ fast corner that the kit gives for them.
 the pin plan, each timing model against the flat block's own timing of the same ports, and the
 netlist against the signed-off database (see Timing models).
 
+Release 1.1 has a set of its own, built from its final database by ``make handoff FLOW_VARIANT=eco1``
+into ``build/handoff_eco1`` with its own manifest, and checked by ``make check-handoff FLOW_VARIANT=eco1``.
+The section Release 1.1 gives what differs from release 1.0.
+
 Outline and pins
 ----------------
 
@@ -242,3 +246,30 @@ activity of the workload run, a sustained 60 fps frame: 17.6 mW in the clock net
 registers, 5.0 mW in combinational logic, 1.4 mW in the macros and 0.02 mW leakage. The figure rests on
 the kit's Liberty power tables and on the simulated activity, with the macros at their typical
 Liberty power, so it is an estimate.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the signed-off layout of release 1.0. Its only change at the ports is
+on ``status_error``. A frame start (``s_axis_tuser`` = 01) that arrives while the engine is unconfigured
+now raises one error event, seen three edges after the beat like every other input event. Release 1.0
+ignores such a frame start without an event. The frame is still ignored in both releases. The
+engine is unconfigured after a reset, and from the first beat of a parsed packet until a good packet is
+accepted, so the SoC's software can now tell a missing or rejected configuration from a stalled ISP.
+The interface gives every case in which the new event meets another event, in its Collisions table.
+
+For the SoC the following stay exactly as in release 1.0:
+
+- outline, pins, pin order and layers, so ``szeged_rect.lef`` is byte-identical
+- supply stripes and pins, the clock tree and every placed cell of release 1.0
+- the port budgets and the clock arrival, so the six stand-alone SDC files are byte-identical
+- the worst slacks (setup 0.147 ns slow, hold 0.049 ns fast), the fixed latencies and the power
+  estimate (36.1 mW)
+
+The following files change and must be taken from the release 1.1 set:
+
+- ``szeged_rect.gds``, ``szeged_rect.v`` and ``szeged_rect.pg.v``, which hold four more cells near the
+  line control in the centre of the die
+- the three Liberty models and SPEF files, in which the timing arcs of the ports differ from release
+  1.0's by at most 1.4 ps (``s_axis_tuser[0]`` at the slow corner)
+

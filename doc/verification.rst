@@ -106,8 +106,8 @@ run                             content                                         
 ``+test=errors``                every error event and collision of the interface, a mesh write      96,886
                                 during the mesh fetch of beat 768, last refused packets cut by
                                 pixel beats (``refused_cut``)
-``+test=reset +seed=1``         resets in mid-traffic from random points                            45,286
-``+test=reset +seed=2``         the same with other reset points and phases                         39,782
+``+test=reset +seed=1``         resets in mid-traffic from random points                            43,499
+``+test=reset +seed=2``         the same with other reset points and phases                         42,379
 ==============================  ==================================================================  ==========
 
 Errors
