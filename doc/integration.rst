@@ -250,7 +250,8 @@ Liberty power, so it is an estimate.
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO on the signed-off layout of release 1.0. Its only change at the ports is
+Release 1.1 is a functional ECO on the signed-off layout of release 1.0, signed off by run 12, whose
+figures this section gives. Its only change at the ports is
 on ``status_error``. A frame start (``s_axis_tuser`` = 01) that arrives while the engine is unconfigured
 now raises one error event, seen three edges after the beat like every other input event. Release 1.0
 ignores such a frame start without an event. The frame is still ignored in both releases. The

@@ -426,6 +426,21 @@ band B      runs                                  unflagged rows  first beats ma
 The four first-beat counts (left and right camera, lanes 0 and 1) are equal in every run. The workload
 run prints ``FIGURE line_latency 14`` and ``FIGURE line_cycles 640`` on the final netlist as on the RTL.
 
+The bench has more tests since run 11, so run 12 gives larger counts. Its gate-level runs on the final
+netlists passed from all four starts with equal counts, every first beat matched in all four lanes:
+
+==========  =====================================  =====================================
+band B      release 1.0, ``make signoff``          release 1.1, ``signoff run --release``
+==========  =====================================  =====================================
+0           168                                    195
+11          802                                    802
+23          861                                    861
+1, 2, 3,    40                                     40
+5, 8
+==========  =====================================  =====================================
+
+Release 1.1 has 27 more rows at B = 0 from the frames of the new tests in the error run.
+
 
 Release 1.1
 -----------
@@ -544,8 +559,10 @@ unchanged. The twelve runs took 14.0 s of simulation, the error run takes 194,02
 and the mutant check again caught 28 of 30 and 17 of 20, with the same five survivors (the mesh start at
 column 768 again as number 110). ``make eco-fourstate`` was not run again.
 
-Not run on release 1.1: the probes, because ``signoff/szeged_rect_eco1.toml`` has no extra bench, the
-gate-level runs, and every check from synthesis on, which belong to the physical ECO.
+``signoff/szeged_rect_eco1.toml`` has the same extra bench with the probes, on the patched bench. In run
+12 (``runs/eco_12.rst``), ``make signoff`` ran every check of the configuration on the patched copy and
+the ECO's database, the gate-level runs on the patched synthesis and the final netlist included, and
+``signoff run --release`` passed on it with the counts of the section Final netlist.
 
 
 Layout timing
@@ -590,6 +607,19 @@ Outline and cell counts
 The outline is fixed in ``flow/common.tcl``. ``make check-floorplan`` holds the die and core of the
 floorplan and placed databases to those figures within 5 nm, and ``make check-floorplan-bad`` runs
 ``tests/cases/die_resized.tcl``, which widens the die by one site, and must see the ``die`` line fail.
+
+Release 1.1 has no floorplan or placement stage of its own, so ``make FLOW_VARIANT=eco1 check-floorplan``
+reads release 1.0's floorplan and release 1.1's final database (``CHECK_STAGE=final``). It judges die,
+outline, macros, keep-outs, pins and layers there, and prints the local density and the chain trace as
+skipped, because the density limit holds a detailed placement without tree, repair and fill cells, and
+the chains of a final database run through repair buffers and delay cells. The chains of the final
+database are held by ``check_chains.tcl`` and the scan shift simulation, and the ``[frozen]`` check of
+the sign-off command shows that no cell of release 1.0 moved. The layer item now reads routed wires,
+which no placed database has. ``make check-floorplan-final-bad`` adds a signal wire on TopMetal1
+(``tests/cases/wire_top_metal.tcl``) and must see the ``layers`` line fail.
+
+The ECO derivation (``scripts/eco_patch.py``) stops when no register changed between the two
+syntheses. ``make eco-patch-bad`` gives it the frozen synthesis twice and must see it stop.
 
 ``make unit-cells`` counts a synthesis that keeps every module by unit, and ``make cell-growth`` gives
 each cell that a flow stage adds or removes a cause, from the synthesized netlist to the final

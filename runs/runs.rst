@@ -4,7 +4,7 @@ Runs
 Runs 1 to 3 were made with ``make place-detail`` at 4 threads on the commit named. WNS and TNS are setup
 at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal clocks and placement parasitics in
 runs 1 to 3. Runs 4 and 5 are timed with propagated clocks and global-route parasitics, and their
-overflow is the global router's. Runs 6 to 11 went to GDS; their figures are those of ``signoff run``
+overflow is the global router's. Runs 6 to 12 went to GDS; their figures are those of ``signoff run``
 on the routed database after the ECO stage, and DRC is the router's own count after the last pass.
 
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
@@ -21,6 +21,8 @@ run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  
 9    a104e9f  reroute, GDS    +0.147    0          +0.049 fast   0         0    0.93  59,809
 10   fb719cd  make signoff    +0.147    0          +0.049 fast   0         0    0.93  59,809
 11   51f8178  make signoff    +0.147    0          +0.049 fast   0         0    0.93  59,809
+12   5fa42dc  make signoff    +0.147    0          +0.049 fast   0         0    0.93  59,809
+12   5fa42dc  ECO 1, GDS      +0.147    0          +0.049 fast   0         0    0.93  59,813
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
 
 Area is the placed standard-cell area, and cells are placed standard cells without taps or fill.
@@ -49,3 +51,7 @@ Area is the placed standard-cell area, and cells are placed standard cells witho
 - Run 11 (``route_11.rst``) is the release run. ``make signoff`` from a clean clone also built the
   hand-off set, every stage equalled run 10, and it gave SIGNOFF PASS. The hand-off check and
   ``signoff run --release`` passed on its database at commit b027010.
+- Run 12 (``eco_12.rst``) is the release run of release 1.1. ``make signoff`` from a clean clone rebuilt
+  release 1.0 with every stage equal to run 11, then built the functional ECO (variant ``eco1``) on its
+  final database: 4 cells added, none moved, 11 nets rerouted. Both configurations gave SIGNOFF PASS
+  with every own check, and ``signoff run --release`` passed on release 1.1.

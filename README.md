@@ -15,11 +15,18 @@ every corner and every own check. It gives **SIGNOFF PASS**, every own check pas
 `signoff run --release` on the same database passes with nothing pending. The layout is the one of runs 9
 and 10 (picture above).
 
+Release 1.1 is a functional ECO on that layout: a frame start while the engine is unconfigured now raises
+a `status_error` event. Run 12, one `make signoff` from a clean checkout, rebuilt release 1.0 with run
+11's figures and then built and signed off release 1.1 (see Release 1.1).
+
 ## Targets and results
 
 The block is flat, so the sign-off command's timing is the block's flat timing. Figures are from the
 full `signoff run` of `make signoff` in run 11 (RTL frozen at f32a34d, the default variant) unless
-named. That run leaves out the kit's extra DRC rules, which ran on their own (see Release 1.0).
+named. That run leaves out the kit's extra DRC rules, which ran on their own (see Release 1.0). Run 12
+repeated every release 1.0 figure below except the bench's, which grew with the tests added since (see
+the notes under the table). Release 1.1 (variant `eco1`, run 12) has the same figures except those
+listed after the table.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -48,6 +55,21 @@ named. That run leaves out the kit's extra DRC rules, which ran on their own (se
 | scan | 8 chains through every flop | 727 or 728 flops a chain, shifted in simulation | run 11, `make check-scan` |
 | hand-off views | GDS, LEF, netlist, SDC, Liberty, SPEF | built and checked; models within 0.0044 ns of flat timing | run 11, `make handoff check-handoff` |
 
+Release 1.1 differs from release 1.0 in these figures (run 12):
+
+| target | release 1.0 | release 1.1 |
+|---|---|---|
+| placed cells | 59,809 | 59,813 (3 cells of the patch and one delay cell for hold) |
+| cell area | 931,397 um2 | 931,435 um2 |
+| synthesized cells with ABC buffers | 91,562 | 91,219 (the patched RTL synthesized again) |
+| `[frozen]` against release 1.0 | not applicable | ports, pins, pin order, outline, placement and clock tree unchanged; 4 cells added, none moved, removed or resized, 11 nets rerouted |
+| hand-off views | run 11's set | new GDS, netlists, Liberty and SPEF; LEF and the six SDC files byte-identical to release 1.0's |
+| DRC, extra rules | passed (run 10's GDS) | passed, every partition clean (`make FLOW_VARIANT=eco1 drc-extra`, 13,117 s) on a GDS of the same layout as run 12's |
+
+Since run 11 the bench has more tests in both releases (the mutant survivors, refused packets cut by pixel
+beats), so the mutant check now catches 28 of 30 and 17 of 20 in both (`make test`, `make eco-test`,
+run 12), and the gate-level row counts of the verification plan (Final netlist) are run 11's.
+
 ## Release 1.0
 
 - Commit: b027010. The RTL is frozen at f32a34d, and the flow, constraints and hand-off scripts are
@@ -67,6 +89,32 @@ named. That run leaves out the kit's extra DRC rules, which ran on their own (se
   - Capture mode (`scan_mode` high, `scan_en` low) as a timed mode of its own, and ATPG. The
     specification names modes `func` and `shift` only.
   - Dynamic IR drop. The sign-off check and the specification's limit are static.
+
+## Release 1.1
+
+- Commit: 5fa42dc, built and signed off by run 12. Later commits change only records and documents. Release 1.0's RTL, constraints and flow scripts are unchanged, and `make` still
+  builds and signs off release 1.0 from them.
+- Change at the ports: a frame start (`s_axis_tuser` = 01) that arrives while the engine is unconfigured
+  raises one `status_error` event three edges after the beat. Release 1.0 ignores it without an event.
+  The frame is still ignored. Nothing else changes at the ports: pins, outline, supply, clock, port
+  budgets and latencies are release 1.0's (integration notes, Release 1.1).
+- Function: `eco/eco1.patch` holds the RTL, model and bench change. `make eco-source` applies it to a copy
+  in `build/eco1/src`, and `make eco-test`, `make eco-fourstate` and `make eco-tests-bad` (each new test
+  fails on the release 1.0 RTL) run in CI beside release 1.0's checks.
+- Layout: the variant `eco1` starts from release 1.0's final database. `scripts/eco_patch.py` derives
+  the netlist change from the frozen and the patched synthesis, and `flow/eco1.tcl` places, routes and
+  fills only what it touches (`runs/eco_12.rst`).
+- Signed off by run 12: `make signoff SIGNOFF_JOBS=8` from a clean clone of 5fa42dc with an empty
+  build folder gave SIGNOFF PASS for `signoff/szeged_rect.toml` and `signoff/szeged_rect_eco1.toml`, and
+  every own check passed on both databases. `signoff run --release` on release 1.1's database gave
+  SIGNOFF PASS with `signoff/pending` empty.
+- Hand-off set: `make handoff FLOW_VARIANT=eco1` writes `build/handoff_eco1`, and its manifest is
+  `runs/release_1.1_manifest.txt`. `make check-handoff FLOW_VARIANT=eco1` passed on it.
+- The kit's extra DRC rules: `make FLOW_VARIANT=eco1 drc-extra` passed with every partition clean in
+  13,117 s, started alongside the other runs on the ECO's GDS built in the working folder before run 12.
+  Read without its date fields, that GDS has the sha256 of run 12's (373ab6e6...), and its stage
+  databases are byte-identical to run 12's.
+- Not run: as for release 1.0 (density rules, capture mode and ATPG, dynamic IR drop).
 
 ## RTL freeze
 
@@ -104,7 +152,16 @@ to them. The derivation stays in the specification (Floorplan).
   fanout of 8. Sharing them would save about 900 cells and was not done, since it changes the
   signed-off layout.
 - `signoff run` checks `record` against `runs/signoff.csv`, written by a `--record` run on run 10's
-  database, whose figures run 11 repeats.
+  database, whose figures runs 11 and 12 repeat. The rows of `szeged_rect_eco1` come from a `--record`
+  run on release 1.1's database, which run 12 rebuilt byte for byte.
+- Release 1.1 (variant `eco1`) is built on release 1.0's final database by the ECO stage
+  `flow/eco1.tcl`, and `make signoff` signs off both. Its floorplan check reads the final database,
+  where local density and the chain trace are left to release 1.0's placement, `check_chains.tcl` and
+  the scan shift simulation (verification plan, Outline and cell counts).
+- Refused packets: a beat with `s_axis_tuser[1]` clear ends a refused packet, as it ends a parsed one,
+  and configuration beats after it form a new packet with its own event. The RTL of both releases does
+  this. The interface, the model and the bench had expected one event for the whole run and now follow
+  the RTL (verification plan, Errors).
 
 ## Use
 
@@ -129,14 +186,19 @@ to them. The derivation stays in the specification (Floorplan).
 | `make handoff` | the hand-off set in `build/handoff`, with stand-alone SDC and a manifest |
 | `make check-handoff` | the hand-off set read alone: abstract, netlists, manifest, models against flat timing |
 | `make pin-table RUN_NAME=...` | writes the pin table of the integration notes from the hand-off abstract |
-| `make signoff` | rebuilds to GDS, builds the hand-off set, runs `signoff run` and every own check |
+| `make signoff` | rebuilds release 1.0 and then release 1.1 to GDS, builds both hand-off sets, runs `signoff run` and every own check on both |
+| `make eco-source eco-test eco-fourstate eco-tests-bad` | release 1.1's patched copy, its function checks, its four-state check, and its new tests on the release 1.0 RTL |
+| `make FLOW_VARIANT=eco1 TARGET` | a flow, hand-off or check target on release 1.1 (for example `handoff`, `check-handoff`, `drc-extra`) |
+| `make eco-patch-bad check-floorplan-final-bad` | the ECO derivation and the floorplan check of a final database must fail on bad inputs |
 
 Each own check has a target ending in `-bad` that must see its check fail on a bad input. The tests are
-run by `make test`. CI (`.ci/run`) runs it, the flow through detailed placement, the early sign-off, the
-floorplan check with its three bad inputs, the four-state check with its bad input and the unit count's
-bad input. `make signoff` runs outside CI. On run 11 it took 1 h 59 min: 86 minutes from
-synthesis to the timing views, 5 for the hand-off set, 22 for the full sign-off run and 5 for the own
-checks.
+run by `make test`. CI (`.ci/run`) runs it, release 1.1's function checks on the patched copy
+(`make eco-test eco-fourstate eco-tests-bad`), the flow through detailed placement, the early sign-off,
+the floorplan check with its three bad inputs, the four-state check with its bad input and the unit
+count's bad input. A clean CI run of commit 5fa42dc with an empty HOME took 12 minutes. `make signoff`
+runs outside CI. On run 12 it took 160 minutes for both releases: 114 for release 1.0 (82 to the
+timing views, 5 for the hand-off set, 22 for the full sign-off run and 5 for the own checks) and 46 for
+release 1.1 (14 from synthesis to its hand-off set, 22 for the sign-off run and 6 for the own checks).
 
 ## Required tools
 
