@@ -259,14 +259,15 @@ run and 0.8 s in the stress run. In the outside run the RTL flags rows 1 to 30 a
 Mutants
 -------
 
-The mutant check draws its mutants from the frozen RTL (commit f32a34d) with the default seed. Run
-``h1_base`` (``signoff run signoff/szeged_rect.toml --only lock,design,bench,coverage,mutants``) on the
+The mutant check draws its mutants from the frozen RTL (commit f32a34d) with the default seed. A run
+(``signoff run signoff/szeged_rect.toml --only lock,design,bench,coverage,mutants``) on the
 release bench caught 26 of 30 mutants over all modules and 17 of 20 in control logic, with the same
 seven survivors as the release run. One mutant (number 13, the test pin of a clock gate) was set aside
 by the check's rule and redrawn, and three (numbers 3, 10 and 104) were proved equivalent. The earlier
 text counted thirteen set aside, a misreading of the check's note, which lists mutant 13.
 
-Run ``h1_final``, on the bench of this section, catches 28 of 30 and 17 of 20. Two survivors are now
+A run on the bench of this section catches 28 of 30 and 17 of 20, as do the full runs of both releases
+in run 12. Two survivors are now
 caught by the envelope run. The other five cannot change any output, for the reasons below, and each
 reason is backed by a probe of the internal signals that it rests on.
 
@@ -313,7 +314,7 @@ slots and none with five. The envelope run sends the mesh after the corner meshe
 and B = 0.
 
 The unmutated RTL passes with no flagged row. Both mutants fail on the row in the mutant check of
-``h1_final``, whose ``mutants/runs/18.log.cmd`` and ``27.log.cmd`` repeat the envelope run with
+that run, whose ``mutants/runs/18.log.cmd`` and ``27.log.cmd`` repeat the envelope run with
 ``+verilator+rand+reset+1`` and ``+signoff_mutant=18`` or ``27``::
 
     MISMATCH test=envelope cycle 135678: row 70 is inside the envelope but flagged
@@ -369,15 +370,15 @@ elaborate on the gate-level netlists, where the RTL hierarchy is gone. A define 
 would reach every build of the bench, gatesim included. The probes are therefore a block at the end of
 the testbench under ``RECT_PROBES``, and only the extra bench of the sign-off configuration sets that
 define. It runs ``+test=bands``, ``+test=envelope``, ``+test=errors`` and ``+test=reset +seed=1``, which
-took 1.7 s of processor time in the mutant check of ``h1_final``. The design's twelve runs took 12.8 s
-there, against 10.5 s in ``h1_base``, on a shared machine.
+took 1.7 s of processor time in the mutant check of that run. The design's twelve runs took 12.8 s
+there, against 10.5 s on the release bench, on a shared machine.
 
 The probe modules are bound to the RTL module types (``rect_line_control``, ``rect_tap_cache``,
 ``rect_tap_fetch`` and ``rect_mesh_ram``), and a failed check is an ``$error``. The coverage check
 builds the extra bench on the RTL, where the binds attach. The mutant check builds it on its flat
 netlist, which has no instance of these modules, so the binds attach nowhere, and gatesim does not
 build it. Extra benches are left out at a release, so the probes are not part of the release bars. Each
-run of the extra bench prints its counts after its verdict. In the coverage check of ``h1_final``:
+run of the extra bench prints its counts after its verdict. In the coverage check of that run:
 
 ==========  ============  ==========  ===========  =========  =============  ===============
 run         cycles held   row starts  column 768   displaced  words in       stage-5 copies
