@@ -12,11 +12,6 @@ RTL := $(wildcard rtl/*.sv)
 CONSTRAINTS := constraints/szeged_rect.func.sdc constraints/szeged_rect.shift.sdc
 SETTINGS := flow/common.tcl
 
-# Release 1.1 is the variant eco1, built from release 1.0's final database and the patch in eco/.
-BASE_RESULTS := build/flow/results/ihp-sg13g2/szeged_rect/base
-ECO_DIR := build/eco1
-ECO_PATCH := eco/eco1.patch
-ECO_RTL = $(addprefix $(ECO_DIR)/src/,$(sort $(wildcard rtl/*.sv)))
 VARIANT_SUFFIX := $(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 
 .PHONY: test synth floorplan place place-detail early check-floorplan check-floorplan-bad check-floorplan-final-bad clean
@@ -31,15 +26,12 @@ test:
 # SYNTHESIS
 synth: $(RESULTS)/1_2_yosys.v
 
-ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk $(CONSTRAINTS)
 	$(ORFS) synth
-endif
 
 # FLOORPLAN
 floorplan: $(RESULTS)/2_3_pdn.odb
 
-ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS)
 	mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl
@@ -49,42 +41,29 @@ $(RESULTS)/2_2_scan_replace.odb: $(RESULTS)/2_1_floorplan.odb flow/scan_replace.
 
 $(RESULTS)/2_3_pdn.odb: $(RESULTS)/2_2_scan_replace.odb flow/pdn.tcl
 	$(OPENROAD) -log $(LOGS)/2_3_pdn.log flow/pdn.tcl
-endif
 
 # PLACEMENT
 place: $(RESULTS)/3_1_place_global.odb
 
-ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/3_1_place_global.odb: $(RESULTS)/2_3_pdn.odb flow/place_global.tcl
 	$(OPENROAD) -log $(LOGS)/3_1_place_global.log flow/place_global.tcl
-endif
 
 place-detail: $(RESULTS)/3_3_place_detail.odb
 
-ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_place_global.odb flow/scan_stitch.tcl
 	$(OPENROAD) -log $(LOGS)/3_2_scan_stitch.log flow/scan_stitch.tcl
 
 $(RESULTS)/3_3_place_detail.odb: $(RESULTS)/3_2_scan_stitch.odb flow/place_detail.tcl
 	$(OPENROAD) -log $(LOGS)/3_3_place_detail.log flow/place_detail.tcl
-endif
 
 # EARLY SIGN-OFF
 early: $(RESULTS)/3_3_place_detail.odb
 	signoff run signoff/szeged_rect.toml --early $(RESULTS)/3_3_place_detail.odb -j $(SIGNOFF_JOBS)
 
 # FLOORPLAN CHECK
-# Release 1.1 has no placement stage of its own: its final database is checked against release 1.0's
-# floorplan, without the items that hold a detailed placement.
-ifneq ($(FLOW_VARIANT),eco1)
 FLOORPLAN_DB := $(RESULTS)/2_1_floorplan.odb
 PLACED_DB := $(RESULTS)/3_3_place_detail.odb
 PLACED_STAGE := placement
-else
-FLOORPLAN_DB := $(BASE_RESULTS)/2_1_floorplan.odb
-PLACED_DB := $(RESULTS)/6_final.odb
-PLACED_STAGE := final
-endif
 
 check-floorplan: $(PLACED_DB) scripts/check_floorplan.tcl
 	CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB) CHECK_PLACED_DB=$(PLACED_DB) CHECK_STAGE=$(PLACED_STAGE) \
@@ -143,11 +122,9 @@ check-fourstate-bad:
 # CLONING
 clone: $(RESULTS)/3_4_clone.odb
 
-ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/3_4_clone.odb: $(RESULTS)/3_3_place_detail.odb flow/clone.tcl $(SETTINGS)
 	mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/3_4_clone.log flow/clone.tcl
-endif
 
 # FANOUT CHECK
 check-fanout: $(RESULTS)/3_4_clone.odb scripts/check_fanout.tcl
@@ -176,78 +153,36 @@ check-chains-bad: $(RESULTS)/3_4_clone.odb scripts/check_chains.tcl tests/cases/
 # CLOCK TREE
 cts: $(RESULTS)/4_2_cts_repair.odb
 
-ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_clone.odb flow/cts.tcl flow/reports.tcl
 	$(OPENROAD) -log $(LOGS)/4_1_cts.log flow/cts.tcl
 
 $(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl $(CONSTRAINTS)
 	$(OPENROAD) -log $(LOGS)/4_2_cts_repair.log flow/cts_repair.tcl
-endif
 
 # ROUTING
 route-global: $(RESULTS)/5_1_grt.odb
 
-ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_cts_repair.odb flow/route_global.tcl flow/reports.tcl
 	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/route_global.tcl
-endif
 
 route: $(RESULTS)/5_3_fill.odb
 
-ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/route_detail.tcl
 	$(OPENROAD_ROUTE) -log $(LOGS)/5_2_route.log flow/route_detail.tcl
 
 $(RESULTS)/5_3_fill.odb: $(RESULTS)/5_2_route.odb flow/fill.tcl
 	$(OPENROAD) -log $(LOGS)/5_3_fill.log flow/fill.tcl
-endif
 
 # FINAL VIEWS
 final: $(RESULTS)/6_final.gds
 
 # ECO
-ifneq ($(FLOW_VARIANT),eco1)
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fill.odb flow/eco.tcl flow/reports.tcl
 	$(OPENROAD_ROUTE) -log $(LOGS)/5_4_eco.log flow/eco.tcl
 
 # Second round: resizing only, on the extracted wires of the first round's routing.
 $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb flow/eco.tcl flow/reports.tcl
 	ECO_MODE=size ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD_ROUTE) -log $(LOGS)/5_5_eco.log flow/eco.tcl
-else
-# Release 1.1 starts from release 1.0's final database. Its netlist change is derived from the frozen
-# and the patched synthesis, and replaces the two repair rounds; the later stages are release 1.0's.
-# The digest is rewritten only when the patched RTL changes, so that a bench or model change in the
-# patch does not start the layout again.
-$(ECO_DIR)/rtl.sha256: $(RTL) $(ECO_PATCH)
-	$(MAKE) eco-source
-	sha256sum $(ECO_RTL) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(RESULTS)/1_2_yosys.v: $(ECO_DIR)/rtl.sha256 flow/config.mk $(CONSTRAINTS)
-	$(ORFS) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_RTL))" synth
-
-$(ECO_DIR)/patch.tcl: $(RESULTS)/1_2_yosys.v $(BASE_RESULTS)/6_final.gds scripts/eco_patch.py
-	mkdir -p $(ECO_DIR)
-	python3 scripts/eco_patch.py --frozen-synth $(BASE_RESULTS)/1_2_yosys.v --patched-synth $(RESULTS)/1_2_yosys.v \
-		--layout $(BASE_RESULTS)/6_final.v --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-		--tcl $@.new --report $(ECO_DIR)/patch.rpt
-	mv $@.new $@
-
-$(RESULTS)/5_5_eco.odb: $(ECO_DIR)/patch.tcl flow/eco1.tcl flow/reports.tcl $(BASE_RESULTS)/6_final.gds
-	mkdir -p $(LOGS)
-	ECO_PATCH=$(ECO_DIR)/patch.tcl $(OPENROAD_ROUTE) -log $(LOGS)/5_5_eco.log flow/eco1.tcl
-endif
-
-# The frozen synthesis given as the patched one changes no register, so the derivation must stop.
-.PHONY: eco-patch-bad
-eco-patch-bad: scripts/eco_patch.py
-	mkdir -p $(ECO_DIR)/patch_bad
-	! python3 scripts/eco_patch.py --frozen-synth $(BASE_RESULTS)/1_2_yosys.v --patched-synth $(BASE_RESULTS)/1_2_yosys.v \
-		--layout $(BASE_RESULTS)/6_final.v --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-		--tcl $(ECO_DIR)/patch_bad/patch.tcl --report $(ECO_DIR)/patch_bad/patch.rpt 2> $(ECO_DIR)/patch_bad/stderr.log
-	grep -q "^ECO PATCH FAIL: no register changed" $(ECO_DIR)/patch_bad/stderr.log
-	test ! -e $(ECO_DIR)/patch_bad/patch.tcl
-	@echo "eco-patch-bad: the unchanged synthesis was rejected"
 
 # Facing via cuts on different nets, which Magic reads as one contact, are routed again.
 $(RESULTS)/5_6_reroute.odb: $(RESULTS)/5_5_eco.odb flow/reroute.tcl flow/facing_cuts.tcl
@@ -329,23 +264,17 @@ handoff-sdc-bad: $(HANDOFF)/szeged_rect.func.slow.sdc
 	@echo "handoff-sdc-bad: the budget without the clock arrival was rejected"
 
 # SIGN-OFF
-# make signoff builds and signs off release 1.0 (variant base) and then release 1.1 (variant eco1).
-# Every check of a variant runs even when an earlier one fails, each failure is listed in the variant's
-# failed file, and the target fails if any did. A line that calls make runs nothing else, so that a dry
-# run (make -n) only prints.
+# make signoff builds release 1.2 to its hand-off set and runs signoff run and every own check. Every check
+# runs even when an earlier one fails, each failure is listed in the failed file, and the target fails if
+# any did. A line that calls make runs nothing else, so that a dry run (make -n) only prints.
 FINAL_DB := $(RESULTS)/6_final.odb
 SIGNOFF_NAME := szeged_rect$(VARIANT_SUFFIX)
 SIGNOFF_FAILED := build/signoff/$(SIGNOFF_NAME).failed
-OWN_CHECKS := check-floorplan check-scan stage-table clock-report check-facing-cuts check-handoff \
-	$(if $(filter eco1,$(FLOW_VARIANT)),eco-fourstate,check-fourstate)
+OWN_CHECKS := check-floorplan check-scan stage-table clock-report check-facing-cuts check-handoff check-fourstate
 
 .PHONY: signoff-variant
 signoff:
-	mkdir -p build/signoff
-	rm -f build/signoff/failed
-	$(MAKE) signoff-variant FLOW_VARIANT=base || echo base >> build/signoff/failed
-	$(MAKE) signoff-variant FLOW_VARIANT=eco1 || echo eco1 >> build/signoff/failed
-	@if [ -s build/signoff/failed ]; then echo "signoff failed in: $$(cat build/signoff/failed)"; exit 1; fi
+	$(MAKE) signoff-variant
 
 signoff-variant: handoff
 	mkdir -p build/signoff
@@ -566,57 +495,18 @@ check-handoff-bad: scripts/check_handoff.tcl $(HANDOFF_CASES)
 	grep -q "^sha256  *FAIL .*differing from MANIFEST: szeged_rect.func.typ.sdc$$" $(HANDOFF_BAD)/stale_manifest.log
 	@echo "check-handoff-bad: every faulty copy of the set was rejected"
 
-# ECO 1 FUNCTION
-# Release 1.1 is the committed RTL, model, bench and cases with the ECO patch applied, in a copy of its own.
-# Its design.json names the copy's files, so that signoff/szeged_rect_eco1.toml judges the patched sources.
-ECO_SRC := build/eco1/src
-ECO_PATCH := eco/eco1.patch
-ECO_TESTS := start_rejected start_cut start_packet start_reset start_repeated start_abort start_early
-ECO_BAD := build/eco1/tests_bad
-ECO_FOURSTATE := build/eco1/fourstate
+# PAST RELEASES
+# A past release is rebuilt from its commit in a worktree of its own, with an empty build folder, by that
+# commit's make signoff. Release 1.1's make signoff builds release 1.0 first. The bench lock of release 1.2
+# does not hold in such a worktree, because the bench of the earlier commit differs from the locked one.
+RELEASE_COMMIT_1.0 := b027010f9d95184e53ed86f931354c0d521cc4bf
+RELEASE_COMMIT_1.1 := 5fa42dc173bc60f488cdc1754dccac7f65560425
+PAST_DIR = build/past/release_$(RELEASE)
 
-.PHONY: eco-source eco-test eco-tests-bad eco-fourstate
-
-# The copy is taken from the last commit, not the work tree. A hunk that needs fuzz or is rejected stops
-# the target.
-eco-source: $(ECO_PATCH)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	git archive HEAD rtl model tb tests/cases design.json | tar -x -C $(ECO_SRC)
-	patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_PATCH)
-	python3 -c "import json; path = '$(ECO_SRC)/design.json'; design = json.load(open(path)); \
-		copy = lambda name: '$(ECO_SRC)/' + name; bench = design['bench']; \
-		design['files'] = [copy(name) for name in design['files']]; design['model'] = copy(design['model']); \
-		bench['files'] = [copy(name) for name in bench['files']]; bench['data'] = [copy(name) for name in bench['data']]; \
-		json.dump(design, open(path, 'w'), indent=2)"
-
-eco-test: eco-source
-	signoff run signoff/szeged_rect_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-		--out build/signoff/eco1_function
-
-# The patched bench on the release 1.0 RTL, one run for each new test. Every run must fail on a
-# missing status_error pulse.
-eco-tests-bad: eco-source
-	rm -rf $(ECO_BAD)
-	mkdir -p $(ECO_BAD)
-	python3 -c "import json; design = json.load(open('$(ECO_SRC)/design.json')); \
-		design['files'] = json.load(open('design.json'))['files']; \
-		design['bench']['plusargs'] = ['+test=' + name for name in '$(ECO_TESTS)'.split()]; \
-		json.dump(design, open('$(ECO_BAD)/design.json', 'w'), indent=2)"
-	sed 's#^design = .*#design = "$(ECO_BAD)/design.json"#' signoff/szeged_rect_eco1.toml > $(ECO_BAD)/szeged_rect_eco1.toml
-	grep -q '^design = "$(ECO_BAD)/design.json"$$' $(ECO_BAD)/szeged_rect_eco1.toml
-	! signoff run $(ECO_BAD)/szeged_rect_eco1.toml --only bench -j $(SIGNOFF_JOBS) --out build/signoff/eco1_tests_bad \
-		> $(ECO_BAD)/signoff.log
-	for name in $(ECO_TESTS); do \
-		log=build/signoff/eco1_tests_bad/bench/run.test=$$name.log; \
-		grep -q "^BENCH FAIL" $$log && grep -m 1 "^MISMATCH test=$$name .*status_error expected 1, got 0" $$log \
-			|| { echo "eco-tests-bad: $$name did not fail on a missing pulse"; exit 1; }; \
-	done
-	@echo "eco-tests-bad: every new test failed on the release 1.0 RTL"
-
-eco-fourstate: eco-source
-	mkdir -p $(ECO_FOURSTATE)
-	iverilog -g2012 -DFUNCTIONAL -o $(ECO_FOURSTATE)/sim -s szeged_rect_reset_tb $(addprefix $(ECO_SRC)/,$(RTL_FILES)) \
-		$(FOURSTATE_BENCH) $(SRAM_MODELS) 2> $(ECO_FOURSTATE)/compile.log
-	vvp -n $(ECO_FOURSTATE)/sim | tee $(ECO_FOURSTATE)/run.log
-	grep -q "^FOURSTATE PASS" $(ECO_FOURSTATE)/run.log
+.PHONY: past-release
+past-release:
+	test -n "$(RELEASE_COMMIT_$(RELEASE))"
+	if [ -d $(PAST_DIR) ]; then git worktree remove --force $(PAST_DIR); fi
+	git worktree prune
+	git worktree add --detach $(PAST_DIR) $(RELEASE_COMMIT_$(RELEASE))
+	$(MAKE) -C $(PAST_DIR) signoff FLOW_VARIANT=base SIGNOFF_JOBS=$(SIGNOFF_JOBS)

@@ -236,7 +236,6 @@ class Model:
             self.packet = []
             self.cfg = None
             self.events.add(edge + 3)
-            return
         if user & 2:
             self.config_beat(edge, data, last)
         elif user & 1:
@@ -268,6 +267,7 @@ class Model:
             self.events.add(edge + 3)
             self.abort(edge)
         elif self.cfg is None:
+            self.events.add(edge + 3)
             return
         self.frame_active = True
         self.frame_end = None

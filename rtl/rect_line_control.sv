@@ -71,6 +71,7 @@ module rect_line_control #(
   logic        pixel_beat;
   logic        frame_start_beat;
   logic        early_start;
+  logic        unconfigured_start;
   logic        new_frame;
   logic        counted;
   logic [10:0] column;
@@ -103,6 +104,7 @@ module rect_line_control #(
   assign pixel_beat = in_valid & ~in_user[1];
   assign frame_start_beat = pixel_beat & in_user[0];
   assign early_start = frame_start_beat & frame_active;
+  assign unconfigured_start = frame_start_beat & ~cfg_valid;
   assign new_frame = frame_start_beat & cfg_valid;
   assign counted = pixel_beat & (new_frame | (input_open & ~frame_start_beat));
   assign column = new_frame ? 11'd0 : in_col;
@@ -359,7 +361,7 @@ module rect_line_control #(
 
       tap_flush <= flush_now;
       line_clock_enable <= preload_start | armed | beat_next | (settle != 4'd0) | flush_now;
-      evt_line <= abort;
+      evt_line <= abort | unconfigured_start;
     end
   end
 

@@ -92,15 +92,16 @@ run 12), and the gate-level row counts of the verification plan (Final netlist) 
 
 ## Release 1.1
 
-- Commit: 5fa42dc, built and signed off by run 12. Later commits change only records and documents. Release 1.0's RTL, constraints and flow scripts are unchanged, and `make` still
-  builds and signs off release 1.0 from them.
+- Commit: 5fa42dc, built and signed off by run 12. Later commits up to 1e0baa5 change only records and
+  documents. From the next commit on, `rtl/`, `model/` and `tb/` hold release 1.1's function and the
+  variant `eco1` is gone from main, so `make` no longer builds release 1.0 or 1.1 from main. Both are
+  rebuilt from their commits by `make past-release` (see Use).
 - Change at the ports: a frame start (`s_axis_tuser` = 01) that arrives while the engine is unconfigured
   raises one `status_error` event three edges after the beat. Release 1.0 ignores it without an event.
   The frame is still ignored. Nothing else changes at the ports: pins, outline, supply, clock, port
   budgets and latencies are release 1.0's (integration notes, Release 1.1).
-- Function: `eco/eco1.patch` holds the RTL, model and bench change. `make eco-source` applies it to a copy
-  in `build/eco1/src`, and `make eco-test`, `make eco-fourstate` and `make eco-tests-bad` (each new test
-  fails on the release 1.0 RTL) run in CI beside release 1.0's checks.
+- Function: at commit 5fa42dc, `eco/eco1.patch` held the RTL, model and bench change, applied by
+  `make eco-source` to a copy, with its own function checks in CI. The patch is now part of the sources.
 - Layout: the variant `eco1` starts from release 1.0's final database. `scripts/eco_patch.py` derives
   the netlist change from the frozen and the patched synthesis, and `flow/eco1.tcl` places, routes and
   fills only what it touches (`runs/eco_12.rst`).
@@ -186,14 +187,12 @@ to them. The derivation stays in the specification (Floorplan).
 | `make handoff` | the hand-off set in `build/handoff`, with stand-alone SDC and a manifest |
 | `make check-handoff` | the hand-off set read alone: abstract, netlists, manifest, models against flat timing |
 | `make pin-table RUN_NAME=...` | writes the pin table of the integration notes from the hand-off abstract |
-| `make signoff` | rebuilds release 1.0 and then release 1.1 to GDS, builds both hand-off sets, runs `signoff run` and every own check on both |
-| `make eco-source eco-test eco-fourstate eco-tests-bad` | release 1.1's patched copy, its function checks, its four-state check, and its new tests on the release 1.0 RTL |
-| `make FLOW_VARIANT=eco1 TARGET` | a flow, hand-off or check target on release 1.1 (for example `handoff`, `check-handoff`, `drc-extra`) |
-| `make eco-patch-bad check-floorplan-final-bad` | the ECO derivation and the floorplan check of a final database must fail on bad inputs |
+| `make signoff` | rebuilds the design to GDS, builds the hand-off set, runs `signoff run` and every own check |
+| `make past-release RELEASE=1.1` | checks out the release's commit in `build/past/release_1.1` and runs that commit's `make signoff` there (release 1.1's builds release 1.0 first); `RELEASE=1.0` builds release 1.0 alone |
+| `make check-floorplan-final-bad` | the floorplan check of a final database must fail on a signal wire above Metal5 |
 
 Each own check has a target ending in `-bad` that must see its check fail on a bad input. The tests are
-run by `make test`. CI (`.ci/run`) runs it, release 1.1's function checks on the patched copy
-(`make eco-test eco-fourstate eco-tests-bad`), the flow through detailed placement, the early sign-off,
+run by `make test`. CI (`.ci/run`) runs it, the flow through detailed placement, the early sign-off,
 the floorplan check with its three bad inputs, the four-state check with its bad input and the unit
 count's bad input. A clean CI run of commit 5fa42dc with an empty HOME took 12 minutes. `make signoff`
 runs outside CI. On run 12 it took 160 minutes for both releases: 114 for release 1.0 (82 to the
