@@ -274,3 +274,41 @@ The following files change and must be taken from the release 1.1 set:
 - the three Liberty models and SPEF files, in which the timing arcs of the ports differ from release
   1.0's by at most 1.4 ps (``s_axis_tuser[0]`` at the slow corner)
 
+
+Packets cut by pixel beats
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SoC's software may send a configuration packet while the ISP still sends pixel beats. During a frame
+the packet is refused, and a pixel beat ends it as it ends a parsed packet (SZEGED-RECT interface,
+section Configuration packet). Every run of configuration beats after a pixel beat is then a packet of
+its own:
+
+- A run whose first beat is sampled while the frame is active is refused with one event at that beat and
+  is ignored up to the next pixel beat or its tlast. The edge of the last output beat of the frame still
+  counts as active. The registers and the mesh keep their values, and the frame and the frames after it
+  run on the old configuration.
+- A run whose first beat is sampled after the last output beat of the frame is parsed as a new packet.
+  Its first beat unconfigures the engine, and it is rejected at its tlast with one event, because it is
+  only the rest of a packet. The previous configuration is lost, and a complete packet must be sent
+  again.
+
+Both releases behave alike up to this point. They differ only at the frame starts that follow the
+rejection. Release 1.1 raises one event for each, and release 1.0 ignores them without an event.
+Neither release gives output for those frames, and in both a complete good packet restores operation.
+Software should therefore send a packet only between frames, and send it again whole after a
+rejection.
+
+The testbench ``szeged_rect_cut_tb`` runs these cases on the RTL of both releases (verification plan,
+Runs resumed after a cut). The case ``cut_resumed_active`` sends four runs in one frame,
+``cut_resumed_at_end`` sends the rest of a cut packet on the edge of the last output beat,
+``cut_resumed_after_end`` sends it one edge later and then two frames, and ``restore`` sends a good
+packet and a frame. Pulses and output rows seen:
+
+=========================  ===========  ===========  ====================================
+case                       pulses, 1.0  pulses, 1.1  output rows, both releases
+=========================  ===========  ===========  ====================================
+``cut_resumed_active``     4            4            4, old configuration
+``cut_resumed_at_end``     2            2            4, old configuration
+``cut_resumed_after_end``  2            4            2 before the rest of the packet, then none
+``restore``                0            0            3, new configuration
+=========================  ===========  ===========  ====================================

@@ -1,10 +1,12 @@
 SZEGED-RECT verification
 ========================
 
-The block is verified by one self-checking top-level testbench, ``szeged_rect_tb``, and a bit-exact
+The block is verified by a self-checking top-level testbench, ``szeged_rect_tb``, and a bit-exact
 reference model in Python, ``model/rect_model.py``. Both are written from the SZEGED-RECT specification
 and the SZEGED-RECT interface, not from the RTL. The bench drives the input stream, predicts every output
-beat and every ``status_error`` pulse at its exact edge, and compares all outputs in every cycle.
+beat and every ``status_error`` pulse at its exact edge, and compares all outputs in every cycle. A
+second bench, ``szeged_rect_cut_tb``, covers refused packets whose configuration beats resume after a
+cut (Runs resumed after a cut).
 
 Checking
 --------
@@ -192,6 +194,85 @@ rows. The model of the previous commit misses the same three pulses as the scrat
 runs took 11.7 s of simulation together. Coverage reaches 100% of lines and 99.4% of branches, and the
 mutant check caught 28 of 30 and 17 of 20 with the five survivors of the Mutants section. The gate-level
 runs were not repeated for this change.
+
+Runs resumed after a cut
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second testbench, ``szeged_rect_cut_tb`` in ``tb/szeged_rect_cut_tb.sv``, follows a refused packet cut
+by pixel beats to the point where its configuration beats resume, during the frame, on its last output
+beat and after it. It has no scoreboard. The bench books the expected output beats and pulse edges while
+it drives, compares every output at every edge by the rules of the main bench, and counts pulses and
+output rows by case. Of the engine state it keeps only the configuration, whether a frame runs and
+the edge at which it ends.
+
+Packet A is the identity mesh with W = 16, H = 2 and B = 0, and border 0x5A. Packet B has W = 24, H = 3
+and B = 1, border 0xA5, and shifts the left camera by +3 pixels in x and the right camera by +1 row at
+every mesh point, so every output pixel is an input pixel and is checked exactly.
+
+=========================  ==============================================================================
+case                       content
+=========================  ==============================================================================
+``setup``                  packet A and one frame
+``cut_resumed_active``     a frame on A with four runs of packet B: 3, 4 and 1 beats in input row 0, each
+                           cut by pixel beats, and 5 beats in row 1 ended by a tlast. Then a frame with
+                           no packet, which must still run on A.
+``cut_resumed_at_end``     6 beats of B in row 0, cut by pixel beats, and the other 1174 beats from the
+                           edge of the last output beat of the frame, which must be refused. Then a frame
+                           on A.
+``cut_resumed_after_end``  the same with the rest one edge later, which must be parsed and rejected, then
+                           two frames of two rows with no output
+``restore``                packet B and one frame of four input rows
+=========================  ==============================================================================
+
+The frame starts of an unconfigured engine raise an event when the bench runs with ``+release=1.1``,
+the default, and none with ``+release=1.0``. We ran it on the RTL, on release 1.0's RTL from commit
+b027010 and on a copy of the RTL patched with ``tests/cases/cut_reject_lost.patch``, which drops the
+event of a packet rejected at its tlast. Each run takes 30,596 cycles, 4.5 s in Icarus and 0.1 s in
+Verilator. The runs on the RTL and on the patched copy were made in both simulators with the same
+result, and those on release 1.0 in Icarus only. Pulses and output rows by case, in the order of the
+table above:
+
+=========================  ===========  =============  =============  ==========
+RTL                        expectation  pulses         output rows    result
+=========================  ===========  =============  =============  ==========
+release 1.1                1.1          0, 4, 2, 4, 0  2, 4, 4, 2, 3  BENCH PASS
+release 1.0                1.0          0, 4, 2, 2, 0  2, 4, 4, 2, 3  BENCH PASS
+release 1.0                1.1          0, 4, 2, 2, 0  2, 4, 4, 2, 3  BENCH FAIL
+release 1.1, patched copy  1.1          0, 4, 2, 3, 0  2, 4, 4, 2, 3  BENCH FAIL
+=========================  ===========  =============  =============  ==========
+
+On release 1.1 the four pulses of ``cut_resumed_after_end`` are the refused head of the packet, the
+rejected rest and the two frame starts. Release 1.0 gives the first two only, and with the release 1.1
+expectation it fails at the two frame starts::
+
+    MISMATCH case=cut_resumed_after_end edge 19096: status_error 0, expected 1
+    MISMATCH case=cut_resumed_after_end edge 21676: status_error 0, expected 1
+
+The patched copy loses the pulse of the rejected rest::
+
+    MISMATCH case=cut_resumed_after_end edge 19089: status_error 0, expected 1
+    MISMATCH case=cut_resumed_after_end: pulse or output row count differs
+    BENCH FAIL
+
+A failing run ends with ``$fatal``, so both simulators exit non-zero. The runs on the RTL use these
+commands from the repository root, with the kit's SRAM models and the behavioural clock gate of the
+four-state check::
+
+    RTL=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+    SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+    MODELS="tests/fourstate/sg13g2_slgcp_1.v $SRAM/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
+            $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    mkdir -p build/cut
+    iverilog -g2012 -DFUNCTIONAL -o build/cut/sim -s szeged_rect_cut_tb $RTL tb/szeged_rect_cut_tb.sv $MODELS
+    vvp -n build/cut/sim
+    verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module szeged_rect_cut_tb -Mdir build/cut/vl \
+        $RTL tb/szeged_rect_cut_tb.sv $MODELS
+    build/cut/vl/Vszeged_rect_cut_tb
+
+For release 1.0 the RTL files are taken from ``git show b027010:rtl/FILE`` into ``build/cut/release_1_0``,
+and the simulation runs with ``+release=1.0``. The patched copy is ``rtl`` copied to ``build/cut/bad`` and
+patched with ``patch -p1``. Icarus prints its usual notes on constant selects in ``always_*``
+processes while it compiles the RTL.
 
 Reset
 ~~~~~
