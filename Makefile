@@ -117,6 +117,27 @@ check-fourstate-bad:
 	vvp -n build/fourstate/bad/sim | tee build/fourstate/bad/run.log
 	grep -q "^FOURSTATE FAIL" build/fourstate/bad/run.log
 
+# REFUSED PACKETS RESUMED AFTER A CUT
+CUT_BENCH := tb/szeged_rect_cut_tb.sv tests/fourstate/sg13g2_slgcp_1.v
+
+.PHONY: check-cut check-cut-bad
+
+check-cut:
+	mkdir -p build/cut
+	iverilog -g2012 -DFUNCTIONAL -o build/cut/sim -s szeged_rect_cut_tb $(RTL_FILES) $(CUT_BENCH) $(SRAM_MODELS) 2> build/cut/compile.log
+	vvp -n build/cut/sim | tee build/cut/run.log
+	grep -q "^BENCH PASS" build/cut/run.log
+
+# The patched copy must fail, which shows that the bench sees a lost rejection event.
+check-cut-bad:
+	rm -rf build/cut/bad
+	mkdir -p build/cut/bad
+	cp -r rtl build/cut/bad/
+	patch -d build/cut/bad -p1 < tests/cases/cut_reject_lost.patch
+	iverilog -g2012 -DFUNCTIONAL -o build/cut/bad/sim -s szeged_rect_cut_tb $(addprefix build/cut/bad/,$(RTL_FILES)) $(CUT_BENCH) $(SRAM_MODELS) 2> build/cut/bad/compile.log
+	vvp -n build/cut/bad/sim | tee build/cut/bad/run.log
+	grep -q "^BENCH FAIL" build/cut/bad/run.log
+
 .PHONY: clone check-fanout check-fanout-bad check-chains check-chains-bad
 
 # CLONING
@@ -270,7 +291,8 @@ handoff-sdc-bad: $(HANDOFF)/szeged_rect.func.slow.sdc
 FINAL_DB := $(RESULTS)/6_final.odb
 SIGNOFF_NAME := szeged_rect$(VARIANT_SUFFIX)
 SIGNOFF_FAILED := build/signoff/$(SIGNOFF_NAME).failed
-OWN_CHECKS := check-floorplan check-scan stage-table clock-report check-facing-cuts check-handoff check-fourstate
+OWN_CHECKS := check-floorplan check-scan stage-table clock-report check-facing-cuts check-handoff check-fourstate \
+	check-macro-clocks power-report
 
 .PHONY: signoff-variant
 signoff:
@@ -283,8 +305,78 @@ signoff-variant: handoff
 		|| echo "signoff run" >> $(SIGNOFF_FAILED)
 	FANOUT_DB=$(FINAL_DB) $(OPENROAD) scripts/check_fanout.tcl || echo check-fanout >> $(SIGNOFF_FAILED)
 	CHAIN_DB=$(FINAL_DB) $(OPENROAD) scripts/check_chains.tcl || echo check-chains >> $(SIGNOFF_FAILED)
+	MACRO_CLOCK_DB=$(RESULTS)/4_1_cts.odb $(OPENROAD) scripts/check_macro_clocks.tcl || echo "check-macro-clocks 4_1_cts" >> $(SIGNOFF_FAILED)
 	$(MAKE) -k $(OWN_CHECKS) STAGE_SPEF=$(RESULTS)/szeged_rect_slow.spef || echo "own checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "$(SIGNOFF_NAME) failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+
+# MACRO CLOCKS
+# Every macro's A_CLK must trace back to clk through buffers and inverters only, on the clock-tree and
+# on the final database.
+MACRO_CLOCK_DB ?= $(FINAL_DB)
+
+.PHONY: check-macro-clocks check-macro-clocks-bad
+check-macro-clocks: scripts/check_macro_clocks.tcl
+	MACRO_CLOCK_DB=$(MACRO_CLOCK_DB) $(OPENROAD) scripts/check_macro_clocks.tcl
+
+# The mesh macro's clock buffer moved behind the line gate must fail the trace.
+check-macro-clocks-bad: $(RESULTS)/4_1_cts.odb scripts/check_macro_clocks.tcl tests/cases/macro_clock_gated.tcl
+	mkdir -p $(LOGS)
+	MACRO_CLOCK_DB=$(RESULTS)/4_1_cts.odb MACRO_CLOCK_BAD_DB=$(RESULTS)/macro_clock_gated.odb \
+		$(OPENROAD) tests/cases/macro_clock_gated.tcl
+	! MACRO_CLOCK_DB=$(RESULTS)/macro_clock_gated.odb $(OPENROAD) scripts/check_macro_clocks.tcl \
+		> $(LOGS)/check_macro_clock_gated.log
+	grep -q "^u_mesh.u_macro  *FAIL .*driven through sg13g2_slgcp_1 u_gate_line.u_cell" $(LOGS)/check_macro_clock_gated.log
+	@echo "check-macro-clocks-bad: the macro clock behind the line gate was found"
+
+# CLOCK POWER ESTIMATE
+# The clock-tree database timed for power before routing, with placement wires and the activity of the
+# last sign-off workload. Gates that the workload did not have need their open fraction in
+# CLOCK_POWER_FRACTIONS (gate=fraction, space separated).
+CLOCK_POWER_DB ?= $(RESULTS)/4_2_cts_repair.odb
+CLOCK_POWER_ACTIVITY ?= build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl
+
+.PHONY: clock-power
+clock-power: scripts/clock_power.tcl
+	mkdir -p $(LOGS)
+	CLOCK_POWER_DB=$(CLOCK_POWER_DB) CLOCK_POWER_ACTIVITY=$(CLOCK_POWER_ACTIVITY) \
+		$(OPENROAD) -log $(LOGS)/clock_power.log scripts/clock_power.tcl
+
+# POWER REPORT
+# The sign-off run and the database are not prerequisites, so that the report never starts a flow stage.
+POWER_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
+POWER_DB ?= $(FINAL_DB)
+POWER_DIR ?= build/power_report/$(notdir $(POWER_SIGNOFF))
+
+.PHONY: power-report power-report-bad
+power-report: scripts/clock_branches.tcl scripts/power_report.py
+	mkdir -p $(POWER_DIR)
+	BRANCH_DB=$(POWER_DB) BRANCH_OUT=$(POWER_DIR)/branches.tsv $(OPENROAD) scripts/clock_branches.tcl \
+		> $(POWER_DIR)/branches.log
+	status=0; \
+	python3 scripts/power_report.py $(POWER_SIGNOFF)/power/instances.tsv $(POWER_DIR)/branches.tsv \
+		$(POWER_SIGNOFF)/activity/activity.tcl --figures $(POWER_SIGNOFF)/report.json \
+		> $(POWER_DIR)/power_report.rpt || status=1; \
+	cat $(POWER_DIR)/power_report.rpt; \
+	exit $$status
+
+# The intact rows must pass, and the same rows with one cut short or with a cell of no class must fail.
+POWER_CASE_INPUTS := tests/cases/power_branches.tsv tests/cases/power_activity.tcl
+POWER_CASES := $(addprefix tests/cases/power_,instances.tsv unparsed.tsv unknown_master.tsv)
+
+power-report-bad: scripts/power_report.py $(POWER_CASES) $(POWER_CASE_INPUTS)
+	mkdir -p build/power_report/bad
+	python3 scripts/power_report.py tests/cases/power_instances.tsv $(POWER_CASE_INPUTS) \
+		> build/power_report/bad/intact.log
+	grep -q "^POWER REPORT PASS" build/power_report/bad/intact.log
+	! python3 scripts/power_report.py tests/cases/power_unparsed.tsv $(POWER_CASE_INPUTS) \
+		> build/power_report/bad/unparsed.log
+	grep -q "^POWER REPORT FAIL: tests/cases/power_unparsed.tsv line 9: 4 columns, expected 6" \
+		build/power_report/bad/unparsed.log
+	! python3 scripts/power_report.py tests/cases/power_unknown_master.tsv $(POWER_CASE_INPUTS) \
+		> build/power_report/bad/unknown_master.log
+	grep -q "^POWER REPORT FAIL: instance eco_spare_0 (sg13g2_sighold, logic) falls in no class" \
+		build/power_report/bad/unknown_master.log
+	@echo "power-report-bad: the row cut short and the cell of no class were rejected"
 
 # FACING CUTS
 .PHONY: check-facing-cuts check-facing-cuts-bad

@@ -58,3 +58,10 @@ top = "szeged_rect_tb"
 files = ["tb/szeged_rect_tb.sv"]
 defines = ["RECT_PROBES"]
 plusargs = ["+test=bands", "+test=envelope", "+test=errors", "+test=reset +seed=1"]
+
+# Refused packets cut by pixel beats whose configuration beats resume during the frame, on its last
+# output beat and after it (integration notes, Packets cut by pixel beats).
+[[extra_bench]]
+top = "szeged_rect_cut_tb"
+files = ["tb/szeged_rect_cut_tb.sv"]
+plusargs = ["+release=1.1"]
