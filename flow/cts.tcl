@@ -3,19 +3,46 @@ source flow/reports.tcl
 load_stage 3_4_clone
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# CLOCK GATES
+# Each gate is moved to the centroid of its sinks before the tree is built, so that its branch starts
+# near its registers and not near the enable logic where placement left it.
+set block [ord::get_db_block]
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    $gate setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    utl::report "Gate [$gate getName] moved to the centroid of its $count sinks"
+}
+detailed_placement
+
 # CLOCK TREE
-# The flags are spelled out because the tool defaults ignore the IHP fanout limit of 8, which binds
-# the clock nets as well. The root nets get no non-default rule, because timing repair after a tree
+# Buffers are chosen by level. A leaf cluster of at most 8 sinks (the kit's fanout limit) within 100 um
+# gets a buf_2, trunks get a buf_8 every 200 um, and no dummy load is added. The flags are spelled out
+# because the tool defaults ignore the fanout limit. The clock-path slew limit lets the net repair
+# upsize a leaf whose sinks would see more than the sign-off's 150 ps at the typical corner (about
+# 220 ps at the slow corner). The root nets get no non-default rule, because timing repair after a tree
 # built with one is known to stop in odb (ODB-0445) on this kit.
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set_max_transition -clock_path 0.22 [all_clocks]
 clock_tree_synthesis \
-    -root_buf sg13g2_buf_16 \
-    -buf_list $clock_buffers \
+    -root_buf sg13g2_buf_8 \
+    -tree_buf sg13g2_buf_8 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 \
+    -sink_clustering_max_diameter 100 \
+    -sink_clustering_buffer sg13g2_buf_2 \
     -macro_clustering_size 5 \
-    -distance_between_buffers 100 \
+    -distance_between_buffers 200 \
+    -dont_use_dummy_load \
     -repair_clock_nets \
     -apply_ndr none
 
@@ -25,7 +52,6 @@ clock_tree_synthesis \
 # no later than the registers. Each macro is therefore fed from one level above the leaf net that clocks
 # most of its wrapper's registers, through a buffer halfway to the pin, which also keeps A_CLK within its
 # 0.38 ns slew limit.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     set macro_name [get_full_name $macro]
@@ -64,6 +90,25 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
         set old_net $next_net
     }
 }
+
+# LEAF SLEW
+# A leaf buffer whose registers see more than 0.19 ns at the slow corner is upsized. The slow corner's
+# clock slew is about 1.4 times the typical one here, so every clock pin stays within the sign-off's
+# 150 ps at the typical corner with some room for the routed wires.
+estimate_parasitics -placement
+set upsized 0
+foreach leaf [get_cells -filter "ref_name == sg13g2_buf_2 && name =~ clkbuf_*"] {
+    set output [get_pins -of_objects $leaf -filter "direction == output"]
+    set worst 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    if {$worst > 0.19} {
+        replace_cell $leaf sg13g2_buf_4
+        incr upsized
+    }
+}
+utl::report "Leaf buffers upsized for clock slew: $upsized"
 
 # LEGALIZATION
 detailed_placement

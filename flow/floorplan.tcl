@@ -101,11 +101,59 @@ foreach {name corner orientation} [concat $band_macros $mesh_macro] {
 
 # TIE CELLS
 # Synthesis leaves one tie cell of each kind for the whole block, mostly on SRAM pins. The resizer puts
-# a tie cell beside each tied pin (1,050 here), and its -max_fanout does not make them share one.
+# a tie cell beside each tied pin, and its -max_fanout does not make them share one.
 foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation 2 -max_fanout 8 $library/$cell/$pin
 }
+
+# Neighbouring tied pins of one macro then share a tie cell, up to the fanout limit of 8, in the order of
+# the pins along the macro's edge. The kept cell is moved to the middle of its pins.
+set tie_groups {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_tielo sg13g2_tiehi}} continue
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL" || [$net getITermCount] != 2} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            set load $iterm
+        }
+    }
+    if {![[[$load getInst] getMaster] isBlock]} continue
+    lassign [$load getAvgXY] found load_x load_y
+    dict lappend tie_groups "$master [[$load getInst] getName]" [list $load_x $load_y $inst $net $load]
+}
+set ties_before 0
+set ties_after 0
+dict for {key members} $tie_groups {
+    set members [lsort -real -index 1 [lsort -real -index 0 $members]]
+    incr ties_before [llength $members]
+    for {set first 0} {$first < [llength $members]} {incr first 8} {
+        set group [lrange $members $first [expr {$first + 7}]]
+        lassign [lindex $group 0] x y keep keep_net
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+            lassign $member load_x load_y inst net load
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+            if {$inst eq $keep} continue
+            $load disconnect
+            $load connect $keep_net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+        $keep setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+        incr ties_after
+    }
+}
+utl::report "Macro tie cells shared: $ties_before before, $ties_after after"
 
 # MACRO LEGALITY
 set halo [expr {round($macro_halo * $dbu)}]
