@@ -7,6 +7,7 @@ module rect_tap_cache #(
 ) (
     input  logic                    clk,
     input  logic                    clk_line,
+    input  logic                    scan_en,
     input  logic                    rst_n,
     input  logic                    flush,
     input  logic                    invalidate,
@@ -539,15 +540,44 @@ module rect_tap_cache #(
     end
 
     // CROSSING REGISTERS
-    always_ff @(posedge clk_line or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int s = 0; s < SLOTS; s++) begin
-                data[s] <= '0;
+    // Each slot has a gate of its own below the line clock and takes dout at every edge that it passes.
+    logic [SLOTS-1:0] slot_load;
+    logic [SLOTS-1:0] slot_clock;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+        assign slot_load[s] = read2_valid & read2_slot == SLOT_BITS'(s);
+
+        rect_clock_gate u_gate (
+            .clk    (clk_line),
+            .enable (slot_load[s]),
+            .scan_en(scan_en),
+            .gclk   (slot_clock[s])
+        );
+
+        logic [63:0] word;
+
+        always_ff @(posedge slot_clock[s] or negedge rst_n) begin
+            if (!rst_n) begin
+                word <= '0;
+            end else begin
+                word <= dout;
             end
-        end else if (read2_valid) begin
-            data[read2_slot] <= dout;
+        end
+
+        assign data[s] = word;
+    end
+
+`ifndef SYNTHESIS
+    // SLOT GATE CHECK
+    always @(posedge clk_line) begin
+        for (int s = 0; s < SLOTS; s++) begin
+            if (rst_n && read2_valid && read2_slot == SLOT_BITS'(s) && dout != data[s]) begin
+                assert (slot_load[s])
+                else $fatal(1, "crossing register gate: slot %0d of macro %0d closed on a load", s, MACRO);
+            end
         end
     end
+`endif
 
     always_comb begin
         for (int s = 0; s < SLOTS; s++) begin

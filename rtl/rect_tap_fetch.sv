@@ -6,6 +6,7 @@ module rect_tap_fetch #(
     input  logic        clk,
     input  logic        clk_line,
     input  logic        clk_write,
+    input  logic        scan_en,
     input  logic        rst_n,
 
     input  logic        wr_valid,
@@ -209,6 +210,7 @@ module rect_tap_fetch #(
     ) u_even (
         .clk          (clk),
         .clk_line     (clk_line),
+        .scan_en      (scan_en),
         .rst_n        (rst_n),
         .flush        (tap_flush),
         .invalidate   (invalidate),
@@ -258,6 +260,7 @@ module rect_tap_fetch #(
     ) u_odd (
         .clk          (clk),
         .clk_line     (clk_line),
+        .scan_en      (scan_en),
         .rst_n        (rst_n),
         .flush        (tap_flush),
         .invalidate   (invalidate),
