@@ -141,21 +141,58 @@ module rect_tap_fetch #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int e = 0; e < 2; e++) begin
-                buffer_addr[e] <= '0;
-                buffer_row[e]  <= '0;
-                buffer_word[e] <= '0;
-                buffer_data[e] <= '0;
+    // Each entry has a gate of its own and takes the pushed word at every edge that it passes.
+    logic [1:0] entry_load;
+    logic [1:0] entry_clock;
+
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+        assign entry_load[e] = push & buffer_tail == 1'(e);
+
+        rect_clock_gate u_gate (
+            .clk    (clk),
+            .enable (entry_load[e]),
+            .scan_en(scan_en),
+            .gclk   (entry_clock[e])
+        );
+
+        logic [10:0] addr;
+        logic [9:0]  row;
+        logic [7:0]  word;
+        logic [63:0] data;
+
+        always_ff @(posedge entry_clock[e] or negedge rst_n) begin
+            if (!rst_n) begin
+                addr <= '0;
+                row  <= '0;
+                word <= '0;
+                data <= '0;
+            end else begin
+                addr <= push_addr;
+                row  <= wr_row;
+                word <= push_word;
+                data <= push_data;
             end
-        end else if (push) begin
-            buffer_addr[buffer_tail] <= push_addr;
-            buffer_row[buffer_tail]  <= wr_row;
-            buffer_word[buffer_tail] <= push_word;
-            buffer_data[buffer_tail] <= push_data;
+        end
+
+        assign buffer_addr[e] = addr;
+        assign buffer_row[e]  = row;
+        assign buffer_word[e] = word;
+        assign buffer_data[e] = data;
+    end
+
+`ifndef SYNTHESIS
+    // ENTRY GATE CHECK
+    always @(posedge clk) begin
+        for (int e = 0; e < 2; e++) begin
+            if (rst_n && wr_valid && wr_col[2:0] == 3'd7 && buffer_tail == 1'(e)
+                && {push_addr, wr_row, push_word, push_data}
+                   != {buffer_addr[e], buffer_row[e], buffer_word[e], buffer_data[e]}) begin
+                assert (entry_load[e])
+                else $fatal(1, "write buffer gate: entry %0d closed on a push", e);
+            end
         end
     end
+`endif
 
     // WRITE POINTER
     logic [9:0] commit_row;
