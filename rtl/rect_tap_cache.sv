@@ -571,7 +571,7 @@ module rect_tap_cache #(
     // SLOT GATE CHECK
     always @(posedge clk_line) begin
         for (int s = 0; s < SLOTS; s++) begin
-            if (rst_n && read2_valid && read2_slot == SLOT_BITS'(s) && dout != data[s]) begin
+            if (rst_n && read2_valid && read2_slot == SLOT_BITS'(s) && dout !== data[s]) begin
                 assert (slot_load[s])
                 else $fatal(1, "crossing register gate: slot %0d of macro %0d closed on a load", s, MACRO);
             end

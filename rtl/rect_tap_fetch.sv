@@ -186,7 +186,7 @@ module rect_tap_fetch #(
         for (int e = 0; e < 2; e++) begin
             if (rst_n && wr_valid && wr_col[2:0] == 3'd7 && buffer_tail == 1'(e)
                 && {push_addr, wr_row, push_word, push_data}
-                   != {buffer_addr[e], buffer_row[e], buffer_word[e], buffer_data[e]}) begin
+                   !== {buffer_addr[e], buffer_row[e], buffer_word[e], buffer_data[e]}) begin
                 assert (entry_load[e])
                 else $fatal(1, "write buffer gate: entry %0d closed on a push", e);
             end
