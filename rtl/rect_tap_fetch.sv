@@ -195,10 +195,23 @@ module rect_tap_fetch #(
 `endif
 
     // WRITE POINTER
+    // write_taken comes late out of the allocation cone of both caches, so the gate opens whenever
+    // the buffer holds a word, which every taken write needs, and the registers keep their enable.
     logic [9:0] commit_row;
     logic [7:0] commit_count;
+    logic       commit_open;
+    logic       commit_clock;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign commit_open = buffer_count != 2'd0;
+
+    rect_clock_gate u_gate_commit (
+        .clk    (clk),
+        .enable (commit_open),
+        .scan_en(scan_en),
+        .gclk   (commit_clock)
+    );
+
+    always_ff @(posedge commit_clock or negedge rst_n) begin
         if (!rst_n) begin
             commit_row   <= '0;
             commit_count <= '0;
@@ -207,6 +220,16 @@ module rect_tap_fetch #(
             commit_count <= head_word + 8'd1;
         end
     end
+
+`ifndef SYNTHESIS
+    // WRITE POINTER GATE CHECK
+    always @(posedge clk) begin
+        if (rst_n && write_taken && {commit_row, commit_count} !== {head_row, head_word + 8'd1}) begin
+            assert (commit_open)
+            else $fatal(1, "write pointer gate: closed on a taken write");
+        end
+    end
+`endif
 
     // ROW START
     // The first preload beat of a row drops every tag, because row numbers restart with each frame.
