@@ -3,6 +3,7 @@ module rect_line_control #(
   parameter int PRELOAD_BEATS = 4
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [15:0] in_data,
@@ -184,7 +185,6 @@ module rect_line_control #(
       in_col <= '0;
       next_row <= '0;
       count <= '0;
-      period <= '0;
     end else begin
       if (counted) begin
         in_col <= in_last ? 11'd0 : column + 11'd1;
@@ -198,10 +198,29 @@ module rect_line_control #(
       end
 
       count <= (row_end | timed_start) ? PERIOD_BITS'(1) : count + PERIOD_BITS'(1);
+    end
+  end
 
-      if (row_end & last_input_row) begin
-        period <= count;
-      end
+  // LINE PERIOD
+  // The load condition is deep, so the gate opens for the whole of input row 799 and the register
+  // keeps its enable.
+  logic period_open;
+  logic period_clock;
+
+  assign period_open = in_row == 10'(LAST_ROW);
+
+  rect_clock_gate u_gate_period (
+    .clk    (clk),
+    .enable (period_open),
+    .scan_en(scan_en),
+    .gclk   (period_clock)
+  );
+
+  always_ff @(posedge period_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      period <= '0;
+    end else if (row_end & last_input_row) begin
+      period <= count;
     end
   end
 
@@ -232,22 +251,44 @@ module rect_line_control #(
       mesh_start <= 1'b0;
       preload_start <= 1'b0;
       preload_wait <= 1'b0;
+    end else begin
+      mesh_start <= mesh_now;
+      preload_start <= preload_now;
+      preload_wait <= preload_start;
+    end
+  end
+
+  // mesh_now is deep, so the gate opens on a shallow superset of it (input column 768, or cycle
+  // 767 of a timed row) and the registers keep their enable.
+  logic       context_open;
+  logic       context_clock;
+  logic [9:0] context_lo;
+  logic [9:0] context_hi;
+
+  assign context_open = (in_col == 11'(MESH_BEAT)) | (timed & (count == PERIOD_BITS'(MESH_BEAT - 1)));
+  assign context_lo = (band_top < 11'(BAND_ROWS)) ? 10'd0 : 10'(band_top - 11'(BAND_ROWS));
+  assign context_hi = (band_top > 11'(LAST_ROW)) ? 10'(LAST_ROW) : band_top[9:0];
+
+  rect_clock_gate u_gate_context (
+    .clk    (clk),
+    .enable (context_open),
+    .scan_en(scan_en),
+    .gclk   (context_clock)
+  );
+
+  always_ff @(posedge context_clock or negedge rst_n) begin
+    if (!rst_n) begin
       row_index <= '0;
       row_fy <= '0;
       row_gy <= '0;
       band_lo <= '0;
       band_hi <= '0;
-    end else begin
-      mesh_start <= mesh_now;
-      preload_start <= preload_now;
-      preload_wait <= preload_start;
-      if (mesh_now) begin
-        row_index <= next_row;
-        row_fy <= next_row[5:0];
-        row_gy <= next_row[9:6];
-        band_lo <= (band_top < 11'(BAND_ROWS)) ? 10'd0 : 10'(band_top - 11'(BAND_ROWS));
-        band_hi <= (band_top > 11'(LAST_ROW)) ? 10'(LAST_ROW) : band_top[9:0];
-      end
+    end else if (mesh_now) begin
+      row_index <= next_row;
+      row_fy <= next_row[5:0];
+      row_gy <= next_row[9:6];
+      band_lo <= context_lo;
+      band_hi <= context_hi;
     end
   end
 
@@ -364,5 +405,19 @@ module rect_line_control #(
       evt_line <= abort | unconfigured_start;
     end
   end
+
+`ifndef SYNTHESIS
+  // GATE CHECKS
+  always @(posedge clk) begin
+    if (rst_n && row_end && row == 10'(LAST_ROW) && period !== count) begin
+      assert (period_open)
+      else $fatal(1, "line period gate: closed on a load");
+    end
+    if (rst_n && mesh_now && {row_index, band_lo, band_hi} !== {next_row, context_lo, context_hi}) begin
+      assert (context_open)
+      else $fatal(1, "row context gate: closed on a load");
+    end
+  end
+`endif
 
 endmodule

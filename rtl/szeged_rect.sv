@@ -228,6 +228,7 @@ module szeged_rect (
     .PRELOAD_BEATS(4)
   ) u_line (
     .clk               (clk),
+    .scan_en           (scan_en),
     .rst_n             (rst_sync_n),
     .in_valid          (in_valid),
     .in_data           (in_data),
