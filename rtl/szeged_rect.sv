@@ -228,6 +228,7 @@ module szeged_rect (
     .PRELOAD_BEATS(4)
   ) u_line (
     .clk               (clk),
+    .scan_en           (scan_en),
     .rst_n             (rst_sync_n),
     .in_valid          (in_valid),
     .in_data           (in_data),
@@ -412,6 +413,7 @@ module szeged_rect (
     .clk          (clk),
     .clk_line     (clk_line),
     .clk_write    (clk_write),
+    .scan_en      (scan_en),
     .rst_n        (rst_sync_n),
     .wr_valid     (wr_valid),
     .wr_row       (wr_row),
@@ -469,6 +471,7 @@ module szeged_rect (
     .clk          (clk),
     .clk_line     (clk_line),
     .clk_write    (clk_write),
+    .scan_en      (scan_en),
     .rst_n        (rst_sync_n),
     .wr_valid     (wr_valid),
     .wr_row       (wr_row),
