@@ -154,10 +154,12 @@ foreach pin [sta::all_registers -clock_pins] {
     }
 }
 
-# Every clock gate must itself hang on the clock port
+# Every clock gate hangs on the clock port or on the branch of another gate, whose own input is checked
+# in the same loop
 foreach gate [dict keys $clock_gates] {
     set input [[[$block findInst $gate] findITerm CLK] getNet]
-    if {$input eq "NULL" || [lindex [trace_net $input] 0] ne "port:clk"} {
+    set root [expr {$input eq "NULL" ? "unconnected" : [lindex [trace_net $input] 0]}]
+    if {$root ne "port:clk" && ![dict exists $clock_gates $root]} {
         lappend off_tree $gate/CLK
     }
 }

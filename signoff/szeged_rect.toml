@@ -65,3 +65,25 @@ plusargs = ["+test=bands", "+test=envelope", "+test=errors", "+test=reset +seed=
 top = "szeged_rect_cut_tb"
 files = ["tb/szeged_rect_cut_tb.sv"]
 plusargs = ["+release=1.1"]
+
+# Each clock-gate check must stop the bench when its gate enable misses a load.
+
+[[fault]]
+patch = "tests/cases/gate_slot_missed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/gate_buffer_missed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/gate_commit_missed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/gate_period_missed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/gate_context_missed.patch"
+fails = "bench"
