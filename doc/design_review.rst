@@ -4,7 +4,8 @@ Design review
 The plan of SZEGED-RECT was reviewed before any design work by reviewers who had no part in it and were
 given only the requirements and the plan. They worked concrete cases through it and reported only
 faults they could show. Findings 1 to 11 come from that review, and the plan and the specification were
-changed as listed. Findings 12 and 13 come from a second review of later changes. The fix of 12 is in
+changed as listed. Findings 12 and 13 come from a second review of later changes, and findings 14 to 19
+from the review of the plan of release 1.2. The fix of 12 is in
 the specification, and the fix of 13 is in the cloning stage of the flow.
 
 .. list-table::
@@ -132,6 +133,84 @@ the specification, and the fix of 13 is in the cloning stage of the flow.
      - ``make check-chains`` (every flop on exactly one chain, lengths within 5%, no chain ending on
        the synchronizer's first stage) and ``make check-chains-bad`` on a database with one clone left
        out. The scan shift simulation through all 8 chains is not written yet.
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (a clock tree and clock gating planned for power on release 1.1's function,
+outline and pins) was read against the requirements once more before any work on it. The findings
+below changed the plan as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 27 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 14
+     - Macro clocks behind a pin-edge gate. The clock-tree stage taps each macro's ``A_CLK`` from the
+       leaf that clocks most of its wrapper's registers. With the 64 read-data flops of
+       ``u_band_left_even`` gated, that leaf is gated, so a preload read after an idle cycle is never
+       sampled and buffered writes are lost, at all five macros.
+     - high
+     - The pin-edge registers stay on the free-running clock, so the tap stays ungated. Every
+       ``A_CLK`` is traced to ``clk`` through buffers and inverters only.
+     - ``make check-macro-clocks`` on the clock-tree and final databases, ``make
+       check-macro-clocks-bad`` (the mesh macro's clock buffer moved behind the line gate), the
+       gate-level runs of the sign-off
+   * - 15
+     - Power recovery breaks the 90% stage rule. The rule is held by the stage table, not by the
+       constraints. Stage 3-4 right1 is at 9.363 ns of 10.584 ns with about 2 ns of setup slack, so
+       downsizing on slack can push it past the rule while sign-off timing still passes.
+     - medium
+     - No recovery on slack is run, because the combinational logic draws about 5 mW of the total and
+       the tree and gating reach the power goals without it. A later recovery must load the stage
+       limits as constraints.
+     - ``make stage-table`` on the final database
+   * - 16
+     - Pin compatibility judged on the wrong items. The abstract's pins carry antenna areas of the
+       port buffers and diodes, which a new route changes, while the SoC's port timing rests on the
+       mean clock insertion (1.458 ns fast in release 1.1), which had no bound. A rise of more than
+       0.176 ns breaks hold at the abutting ISP in an SoC that keeps its clock balance.
+     - medium
+     - Names, directions, use, layers and shapes of the pins are compared with release 1.1's, and
+       changed antenna figures are listed. The mean insertion is held within 0.1 ns a corner, or the
+       integration notes give the new figures and say that the SoC must rebalance and time the ports
+       again.
+     - the pin comparison of the abstracts and the insertion table at three corners in the
+       integration notes (Release 1.2)
+   * - 17
+     - The fold-in breaks CI and ``make signoff``. Once ``rtl/`` holds the ECO, the ECO patch no longer
+       applies without fuzz and its bad-input test expects a missing pulse, so CI and the ECO half of
+       ``make signoff`` fail.
+     - medium
+     - The ECO variant is retired from main in the fold-in commit, and past releases are rebuilt from
+       their commits in a worktree (``make past-release``).
+     - a clean CI run, the clean-checkout ``make signoff`` of release 1.2 and one rebuild of release
+       1.1 by ``make past-release RELEASE=1.1``
+   * - 18
+     - ``status_error`` after a refused packet cut beyond the frame's end. A refused packet cut by
+       pixel beats whose remaining beats arrive after the frame's last output beat is parsed as a new
+       packet, unconfigures the engine and is rejected. That is one pulse, but the configuration is
+       lost, and later frame starts are dropped (release 1.0) or pulse (release 1.1).
+     - low to medium
+     - The integration notes describe both cases for both releases and say that a complete packet
+       must be sent again.
+     - ``szeged_rect_cut_tb`` (``make check-cut``, and an extra bench of the sign-off),
+       ``make check-cut-bad``
+   * - 19
+     - Gating that misses a load. A gate enable written from a shorter condition than the registers'
+       own load rule would close the gate in a cycle with a load, and the register keeps a stale
+       value that only some data patterns expose.
+     - medium
+     - Each gated group has a check in its RTL, run in every bench run, that stops the simulation
+       when a register of the group would take a new value under its original load rule while its
+       gate is closed.
+     - the checks of the five gated groups in every bench run, and five sign-off faults (one patch
+       each) that must fail the bench
 
 The table records faults and their fixes, not results. The status of each covering test or run is kept
 in the results table of the README and in ``signoff/pending``.
