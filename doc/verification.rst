@@ -254,24 +254,10 @@ The patched copy loses the pulse of the rejected rest::
     MISMATCH case=cut_resumed_after_end: pulse or output row count differs
     BENCH FAIL
 
-A failing run ends with ``$fatal``, so both simulators exit non-zero. The runs on the RTL use these
-commands from the repository root, with the kit's SRAM models and the behavioural clock gate of the
-four-state check::
-
-    RTL=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-    SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-    MODELS="tests/fourstate/sg13g2_slgcp_1.v $SRAM/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
-            $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    mkdir -p build/cut
-    iverilog -g2012 -DFUNCTIONAL -o build/cut/sim -s szeged_rect_cut_tb $RTL tb/szeged_rect_cut_tb.sv $MODELS
-    vvp -n build/cut/sim
-    verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module szeged_rect_cut_tb -Mdir build/cut/vl \
-        $RTL tb/szeged_rect_cut_tb.sv $MODELS
-    build/cut/vl/Vszeged_rect_cut_tb
-
-For release 1.0 the RTL files are taken from ``git show b027010:rtl/FILE`` into ``build/cut/release_1_0``,
-and the simulation runs with ``+release=1.0``. The patched copy is ``rtl`` copied to ``build/cut/bad`` and
-patched with ``patch -p1``. Icarus prints its usual notes on constant selects in ``always_*``
+A failing run ends with ``$fatal``, so both simulators exit non-zero. ``make check-cut`` runs the bench
+on the RTL in Icarus, with the kit's SRAM models and the behavioural clock gate of the four-state
+check, and ``make check-cut-bad`` runs it on the patched copy and must see ``BENCH FAIL``. The run on
+release 1.0 took the RTL files from commit b027010 with ``+release=1.0``. Icarus prints its usual notes on constant selects in ``always_*``
 processes while it compiles the RTL.
 
 Reset
@@ -528,8 +514,9 @@ Release 1.1
 -----------
 
 Release 1.1 raises an error event for a frame start while the engine is unconfigured (SZEGED-RECT
-interface, Errors). The committed RTL, model, bench and cases stay those of release 1.0, and the
-changes of release 1.1 are one patch, ``eco/eco1.patch``. ``make eco-source`` takes ``rtl``, ``model``,
+interface, Errors). Up to commit 1e0baa5 the committed RTL, model, bench and cases stayed those of
+release 1.0, and the changes of release 1.1 were one patch, ``eco/eco1.patch``. Release 1.2 folds that
+patch into the sources, so the targets named in this section exist only at those commits. ``make eco-source`` takes ``rtl``, ``model``,
 ``tb``, ``tests/cases`` and ``design.json`` from the last commit into ``build/eco1/src``, applies the
 patch without fuzz and rewrites the copy's ``design.json`` to name the copy's files, which
 ``signoff/szeged_rect_eco1.toml`` then reads. The target stopped on two broken copies of the patch, one
@@ -646,6 +633,94 @@ column 768 again as number 110). ``make eco-fourstate`` was not run again.
 the ECO's database, the gate-level runs on the patched synthesis and the final netlist included, and
 ``signoff run --release`` passed on it with the counts of the section Final netlist.
 
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's function and adds clock gates to registers that load on an enable.
+The bench and the meshes are release 1.1's, and the sign-off lock holds them, so every new test is a
+file of its own or a check inside the RTL.
+
+Clock gate checks
+~~~~~~~~~~~~~~~~~
+
+Each gated group has a check in the RTL of its module, outside synthesis (``ifndef SYNTHESIS``, which
+the Yosys slang front end defines). On every edge of the group's own clock it takes the group's
+original load rule, and when a register of the group would take a value that differs from the one it
+holds (compared with ``!==``, so that a load over an unknown value counts), the gate enable must be
+high. Otherwise the simulation stops with ``$fatal`` and the group's name. The checks run in every
+bench run on the RTL, in the coverage and mutant runs, and in the four-state run.
+
+=================================  =====================================  =====  =====  =======================
+group                              gate clock and enable                  gates  flops  gated clock edges
+=================================  =====================================  =====  =====  =======================
+crossing register slots ``data``   ``clk_line``, read returns to slot     20     1,280  3.6% of before
+write buffer entries               ``clk``, push into the entry           4      372    4.6%
+write pointer (``commit_*``)       ``clk``, buffer not empty              2      36     9.5%
+line period                        ``clk``, input row 799                 1      20     0.12%
+row context                        ``clk``, mesh start column of a row    1      40     0.06%
+=================================  =====================================  =====  =====  =======================
+
+The last column counts gated clock edges against the clock edges the group had before, over the
+workload run (1,402,833 edges of ``clk``), with edge counters in a scratch copy of the RTL. The write
+pointer loads on ``write_taken``, which comes out of the allocation cone and is too deep for a gate
+enable, so its gate opens whenever the buffer holds a word and the registers keep ``write_taken`` as
+their enable. The two line-control gates work the same way.
+
+Each check is seen to fail on a gate enable that misses a load. ``tests/cases/gate_*_missed.patch``
+holds one patch for each group (slot 0 left out of the slot decode, entry 1 left out of the entry
+decode, the pointer gate open only on a full buffer, the period gate one row early, the context gate
+without its column term). Each is a ``[[fault]]`` of ``signoff/szeged_rect.toml`` that must fail the
+bench. A run of ``signoff run --only faults`` at commit c8d300e passed all five in 169 s, and a bench
+run of each patch stopped on its own check, for example::
+
+    %Fatal: rect_tap_cache.sv:576: Assertion failed in szeged_rect_tb.dut.u_tap_right.u_even.unnamedblk30: crossing register gate: slot 0 of macro 0 closed on a load
+    %Fatal: rect_tap_fetch.sv:191: Assertion failed in szeged_rect_tb.dut.u_tap_left.unnamedblk1: write buffer gate: entry 1 closed on a push
+
+A run of the design, bench, coverage and mutant checks on the gated RTL at commit 4466d4e passed: 12
+runs with line cycles 640 and line latency 14, lines 100% and branches 99.4%, and mutants 28 of 30
+and 18 of 20. Its survivors are 12, 19, 92 and 98, which are the survivors 11, 19, 91 and 97 of the
+Mutants section under numbers moved by one, and 109 is no longer drawn. Two drawn mutants sit in the
+new logic (a slot gate's clock stuck at 1, and an inverted slot compare in the load rule), and both
+were caught.
+
+Macro clocks
+~~~~~~~~~~~~
+
+The five macros and their pin-edge registers stay on the free-running clock.
+``scripts/check_macro_clocks.tcl`` walks back from each ``A_CLK`` and fails unless it reaches ``clk``
+through buffers and inverters only. ``make signoff`` runs it on the clock-tree and the final databases.
+``make check-macro-clocks-bad`` moves the mesh macro's clock buffer onto the line gate's branch
+(``tests/cases/macro_clock_gated.tcl``), and the check must name the gate.
+
+Clock power estimate
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_power.tcl`` (``make clock-power``) reads a clock-tree database at the typical corner
+with wires estimated from placement, takes each data pin's activity from the last sign-off workload
+and sets every clock pin from its branch: the clock rate behind no gate, and the gate's open fraction
+behind one. It also gives the worst clock-pin slew at the typical corner, which the sign-off holds to
+150 ps. On release 1.0's clock-tree database it gave 17.57 mW for the clock network, against the
+sign-off's 17.61 mW on the final database of run 11.
+
+Power report
+~~~~~~~~~~~~
+
+``scripts/power_report.py`` (``make power-report``) breaks the sign-off's ``power/instances.tsv`` down
+by kind, by clock branch and by unit. ``scripts/clock_branches.tcl`` gives each instance its branch
+(traced through buffers and inverters to the port or to a gate), its tree level and its unit (the unit
+of the nearest register or macro that it feeds). The script fails on an unparsed row, a cell of no
+class, an instance missing from the branch table, a gate without activity, and a total that differs
+from the sign-off's figures by more than 0.1%. ``make power-report-bad`` must see the first two fail on
+``tests/cases/power_unparsed.tsv`` and ``power_unknown_master.tsv``.
+
+Refused packets resumed after a cut
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-cut`` runs ``tb/szeged_rect_cut_tb.sv`` in Icarus (see Runs resumed after a cut), and the
+sign-off builds it as an extra bench. ``make check-cut-bad`` runs it on a copy of the RTL with
+``tests/cases/cut_reject_lost.patch``, which drops the event of a rejected packet, and must see
+``BENCH FAIL``.
 
 Layout timing
 -------------
