@@ -91,6 +91,113 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     }
 }
 
+# CLOCK FANOUT
+# A gated net of a few dozen sinks gets an H-tree whose root net can reach 16 sinks, twice the kit's
+# limit. Such a net's sinks are split by x into groups of at most 8, each behind a buf_2 at its centroid.
+proc clock_cells {} {
+    set cells {}
+    foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_* || is_clock_gate == 1"] {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {[llength [get_property $output clocks]]} {
+            lappend cells $cell
+        }
+    }
+    return $cells
+}
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set split 0
+foreach cell [clock_cells] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $loads] <= 8} continue
+    set placed {}
+    foreach load $loads {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+        lappend placed [list $x $y $load]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set groups [expr {([llength $placed] + 7) / 8}]
+    set size [expr {([llength $placed] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+        set group [lrange $placed $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / double([llength $group]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group]) / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap member $group {lindex $member 2}] -location [list $x $y] \
+            -buffer_name clock_split_$split -net_name clock_split_net_$split
+        incr split
+    }
+}
+utl::report "Clock buffers added for the fanout limit: $split"
+
+# BRANCH BALANCE
+# The tree builder balances gated branches against the free one only coarsely (more than 1.6 ns of
+# spread at the slow corner with 32 gates). Each gate whose registers arrive early is delayed by a chain
+# of buf_2 in front of its clock pin, towards the mean of the ungated registers, first the gates on the
+# free branch and then the gates below another gate. Late branches are left as they are.
+proc branch_registers {net} {
+    set registers {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            lappend registers {*}[branch_registers [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        } elseif {![get_property $cell is_clock_gate]} {
+            lappend registers $pin
+        }
+    }
+    return $registers
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc gate_parent {gate} {
+    set net [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
+    while {1} {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell is_clock_gate]} {
+            return $cell
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+}
+
+set clock_port_net [get_nets clk]
+set target [mean_arrival [branch_registers $clock_port_net]]
+set gates [get_cells -filter "is_clock_gate == 1"]
+set step 0.06
+set delays 0
+foreach level {top nested} {
+    estimate_parasitics -placement
+    foreach gate $gates {
+        set nested [expr {[gate_parent $gate] ne ""}]
+        if {$nested != ($level eq "nested")} continue
+        set registers [branch_registers [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+        if {![llength $registers]} continue
+        set early [expr {$target - [mean_arrival $registers]}]
+        set count [expr {max(0, min(20, int(round($early / $step))))}]
+        lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clock_delay_$delays -net_name clock_delay_net_$delays
+            incr delays
+        }
+        utl::report [format "Gate %s: registers %.3f ns early, %d delay buffers" [get_full_name $gate] $early $count]
+    }
+}
+
 # LEAF SLEW
 # A leaf buffer whose registers see more than 0.19 ns at the slow corner is upsized. The slow corner's
 # clock slew is about 1.4 times the typical one here, so every clock pin stays within the sign-off's

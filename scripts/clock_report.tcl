@@ -61,9 +61,13 @@ foreach inst [$block getInsts] {
         dict set repeaters $name [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
     }
 }
+# Gates are kept under their database names, which hold brackets that a pattern would read as a set.
 set clock_gates {}
+set gate_cells {}
 foreach gate [get_cells -filter "is_clock_gate == 1" *] {
-    dict set clock_gates [get_full_name $gate] 1
+    set gate_name [[sta::sta_to_db_inst $gate] getName]
+    dict set clock_gates $gate_name 1
+    dict set gate_cells $gate_name $gate
 }
 
 # TREE TRACE
@@ -212,10 +216,10 @@ dict for {name entry} $registers {
     lappend all_arrivals [lindex $entry 0]
 }
 set mean 0.0
-lappend lines [format "%-28s %6s %8s %8s %8s %8s %8s" group registers min mean max spread "vs mean"]
+lappend lines [format "%-46s %6s %8s %8s %8s %8s %8s" group registers min mean max spread "vs mean"]
 if {[llength $all_arrivals]} {
     lassign [summary $all_arrivals] count low mean high spread
-    lappend lines [format "%-28s %6d %8.3f %8.3f %8.3f %8.3f" "all registers" $count $low $mean $high $spread]
+    lappend lines [format "%-46s %6d %8.3f %8.3f %8.3f %8.3f" "all registers" $count $low $mean $high $spread]
 
     set branches {}
     dict for {name entry} $registers {
@@ -223,7 +227,7 @@ if {[llength $all_arrivals]} {
     }
     foreach branch [lsort [dict keys $branches]] {
         lassign [summary [dict get $branches $branch]] count low branch_mean high spread
-        lappend lines [format "%-28s %6d %8.3f %8.3f %8.3f %8.3f %+8.3f" "branch $branch" $count $low $branch_mean \
+        lappend lines [format "%-46s %6d %8.3f %8.3f %8.3f %8.3f %+8.3f" "branch $branch" $count $low $branch_mean \
             $high $spread [expr {$branch_mean - $mean}]]
     }
 
@@ -231,17 +235,17 @@ if {[llength $all_arrivals]} {
     foreach {label pattern} {"input register u_input" u_input.* "output register u_output" u_output.*} {
         set values [group_arrivals $pattern]
         if {![llength $values]} {
-            lappend lines [format "%-28s %6d" $label 0]
+            lappend lines [format "%-46s %6d" $label 0]
             continue
         }
         lassign [summary $values] count low group_mean high spread
-        lappend lines [format "%-28s %6d %8.3f %8.3f %8.3f %8.3f %+8.3f" $label $count $low $group_mean $high $spread \
+        lappend lines [format "%-46s %6d %8.3f %8.3f %8.3f %8.3f %+8.3f" $label $count $low $group_mean $high $spread \
             [expr {$group_mean - $mean}]]
     }
 }
 
 lappend lines ""
-lappend lines [format "%-28s %8s %9s %8s %8s" macro A_CLK registers mean offset]
+lappend lines [format "%-46s %8s %9s %8s %8s" macro A_CLK registers mean offset]
 set gated_macros {}
 dict for {macro entry} $macros {
     lassign $entry arrival branch
@@ -256,18 +260,18 @@ dict for {macro entry} $macros {
     }
     set values [group_arrivals $wrapper.*]
     if {![llength $values]} {
-        lappend lines [format "%-28s %8.3f %9d" $macro $arrival 0]
+        lappend lines [format "%-46s %8.3f %9d" $macro $arrival 0]
         continue
     }
     lassign [summary $values] count low wrapper_mean high spread
-    lappend lines [format "%-28s %8.3f %9d %8.3f %+8.3f" $macro $arrival $count $wrapper_mean [expr {$arrival - $wrapper_mean}]]
+    lappend lines [format "%-46s %8.3f %9d %8.3f %+8.3f" $macro $arrival $count $wrapper_mean [expr {$arrival - $wrapper_mean}]]
 }
 
 # The enable of a gate is launched by registers near the mean and checked at the gate's own clock pin
 lappend lines ""
-lappend lines [format "%-28s %8s %9s %8s %8s" "clock gate" CLK registers mean offset]
+lappend lines [format "%-46s %8s %9s %8s %8s" "clock gate" CLK registers mean offset]
 foreach gate [lsort [dict keys $clock_gates]] {
-    set pin [get_pins $gate/CLK]
+    set pin [get_pins -of_objects [dict get $gate_cells $gate] -filter "lib_pin_name == CLK"]
     set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
     set values {}
     dict for {name entry} $registers {
@@ -276,11 +280,11 @@ foreach gate [lsort [dict keys $clock_gates]] {
         }
     }
     if {![llength $values]} {
-        lappend lines [format "%-28s %8.3f %9d" $gate $arrival 0]
+        lappend lines [format "%-46s %8.3f %9d" $gate $arrival 0]
         continue
     }
     lassign [summary $values] count low branch_mean high spread
-    lappend lines [format "%-28s %8.3f %9d %8.3f %+8.3f" $gate $arrival $count $branch_mean [expr {$arrival - $branch_mean}]]
+    lappend lines [format "%-46s %8.3f %9d %8.3f %+8.3f" $gate $arrival $count $branch_mean [expr {$arrival - $branch_mean}]]
 }
 
 # STRUCTURE
