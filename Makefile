@@ -378,6 +378,13 @@ power-report-bad: scripts/power_report.py $(POWER_CASES) $(POWER_CASE_INPUTS)
 		build/power_report/bad/unknown_master.log
 	@echo "power-report-bad: the row cut short and the cell of no class were rejected"
 
+# CLOCK PICTURE
+# The clock nets over the placement, coloured by branch, for the run records.
+.PHONY: clock-picture
+clock-picture: scripts/clock_picture.tcl scripts/clock_view.tcl
+	test -n "$(LAYOUT_PNG)"
+	LAYOUT_DB=$(or $(LAYOUT_DB),$(FINAL_DB)) LAYOUT_PNG=$(LAYOUT_PNG) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/clock_picture.tcl
+
 # FACING CUTS
 .PHONY: check-facing-cuts check-facing-cuts-bad
 check-facing-cuts: scripts/check_facing_cuts.tcl flow/facing_cuts.tcl
