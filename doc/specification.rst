@@ -401,14 +401,32 @@ Clocks and test
 
 There is one clock, ``clk``. Mode ``func`` runs at 11.76 ns and mode ``shift`` at 40 ns with
 ``scan_mode`` = ``scan_en`` = 1. Every flop is a scan flop in one of 8 chains, stitched by placement.
-Four groups of registers are clock-gated: the line datapath (coordinates, tap request logic, filters and
-output pipeline), the write packing, the configuration parser and the mesh vertical interpolation. The five
-macros and their pin-edge registers stay on the free-running clock, because each macro serves reads and
-writes through one ``A_CLK``, and ``A_MEN`` idles a macro instead.
+Four groups of registers are clock-gated as a whole: the line datapath (coordinates, tap request logic,
+filters and output pipeline), the write packing, the configuration parser and the mesh vertical
+interpolation. The five macros and their pin-edge registers stay on the free-running clock, because
+each macro serves reads and writes through one ``A_CLK``, and ``A_MEN`` idles a macro instead.
 
-The clock tree is rooted at the west edge. The macros, their pin-edge registers and the free-running
-registers hang on the ungated branch, and the four clock gates drive their own branches. IHP's fanout
-limit of 8 holds on the clock nets too, so the tree uses clusters of at most 8 sinks.
+Release 1.2 adds 28 gates on registers that load on an enable, each a group of 20 flops or more:
+
+- each of the 5 crossing register slots of each tap cache (64 flops), below the line gate
+- each of the 2 write buffer entries of each tap fetch (93 flops) and its write pointer (18 flops)
+- the line period (20 flops) and the row context (40 flops) of the line control
+
+Every gate is an ``sg13g2_slgcp_1`` behind ``rect_clock_gate``, and ``scan_en`` opens it in shift.
+
+The clock tree is planned by level. A leaf cluster holds at most 8 sinks, the kit's fanout limit,
+within 100 um, and is driven by an ``sg13g2_buf_2``. Over all flops of the placed database the
+seventh-nearest flop lies 23 um away in the median and 30 um at the 90th percentile, but a branch
+holds only part of them. With a limit of 60 um the free-running branch formed 240 clusters of its
+1,263 sinks, 5.3 on average, and with 100 um it forms 183 (6.9 on average), while the line branch
+forms 511 of 3,976 (7.8). Trunks use ``sg13g2_buf_8`` every 200 um, which keeps a trunk's slew within about
+0.2 ns at the slow corner, and no dummy load is added. A leaf whose registers would see more than
+0.19 ns of clock slew at the slow corner is upsized to ``sg13g2_buf_4``, because the sign-off holds
+every clock pin to 150 ps at the typical corner and the slow corner's slew is about 1.4 times the
+typical one here. Each clock gate is moved to the centroid of its sinks before the tree is built.
+The macros, their pin-edge registers and the free-running registers hang on the ungated branch, and
+each macro's ``A_CLK`` is fed from one level above the leaf of its wrapper's registers, so that it
+is never later than those registers.
 
 Floorplan
 ---------
@@ -455,3 +473,59 @@ supplies (VDD! and VDDARRAY! on VDD, VSS! on VSS) are upright Metal4 straps, so 
 wide at a 40 um pitch, cross every macro and connect up to TopMetal1. The 40 um pitch puts a VDD stripe
 inside the 38.8 um periphery strip of each macro, the only place that VDD! reaches. Static IR drop must
 stay within 3% on each rail.
+
+Power
+-----
+
+Power is the sign-off's figure: the final netlist with extracted parasitics at the typical corner, and
+the activity of a gate-level run of the workload (``+test=workload``, 60 frames a second, rows of 1,728
+cycles). ``make power-report`` breaks the sign-off's per-instance table down by kind, by clock branch
+and by unit.
+
+Release 1.1 (run 12, 36.09 mW) by kind:
+
+=====================  ======  ======
+kind                    cells      mW
+=====================  ======  ======
+clock-tree buffers      1,395  16.807
+dummy loads               359   0.792
+clock gates                 4   0.011
+flops                   5,818  12.020
+combinational          51,082   5.018
+macros                      5   1.447
+=====================  ======  ======
+
+Every tree buffer was an ``sg13g2_buf_16``. The clock network (tree, dummy loads and gates) drew
+17.61 mW. By branch, with each gate's open fraction on the workload:
+
+=====================  =====  =====  ========  ==========  =======
+branch                  open  flops  flops mW  tree cells  tree mW
+=====================  =====  =====  ========  ==========  =======
+free-running           1.000  1,263     4.199         543    8.192
+line gate              0.522  3,980     7.279       1,020    8.688
+mesh gate              0.263    259     0.245          83    0.304
+write gate             0.730    112     0.263          32    0.422
+configuration gate     0.001    204     0.033          80    0.002
+=====================  =====  =====  ========  ==========  =======
+
+The two tap fetch units drew 9.88 mW of the rest, most of it in flops that are clocked in every cycle
+of their branch but load only on a returned word or a pushed write.
+
+Release 1.2 changes, with the saving expected before each change and the one measured after it:
+
+======================================  ===========================  ==========
+change                                  expected saving              measured
+======================================  ===========================  ==========
+tree by level, no dummy loads           11.1 mW (clock network       see below
+                                        17.57 to 6.50 mW)
+28 gates on 1,748 flops                 3.7 mW in flops, about
+                                        1 mW in their leaves
+macro tie cells shared                  none (908 fewer cells)
+======================================  ===========================  ==========
+
+The tree's figure is ``scripts/clock_power.tcl`` on trial clock-tree databases, which gave 17.57 mW for
+release 1.0's tree against the sign-off's 17.61 mW. The gating figure takes each group's flop power
+per flop from run 12 (1.83 uW on the line gate, 3.32 uW free-running) and the share of clock edges that
+the group loses (from 90.5% to 99.9%). Both are estimates on placement wires. Recovery of power on
+setup slack was not run, because the combinational logic draws about 5 mW and the stage rule would have
+to be held by constraints.
