@@ -331,7 +331,7 @@ check-macro-clocks-bad: $(RESULTS)/4_1_cts.odb scripts/check_macro_clocks.tcl te
 # CLOCK POWER ESTIMATE
 # The clock-tree database timed for power before routing, with placement wires and the activity of the
 # last sign-off workload. Gates that the workload did not have need their open fraction in
-# CLOCK_POWER_FRACTIONS (gate=fraction, space separated).
+# CLOCK_POWER_FRACTIONS (pattern=fraction, space separated, matched against gate names).
 CLOCK_POWER_DB ?= $(RESULTS)/4_2_cts_repair.odb
 CLOCK_POWER_ACTIVITY ?= build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl
 
@@ -339,7 +339,7 @@ CLOCK_POWER_ACTIVITY ?= build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl
 clock-power: scripts/clock_power.tcl
 	mkdir -p $(LOGS)
 	CLOCK_POWER_DB=$(CLOCK_POWER_DB) CLOCK_POWER_ACTIVITY=$(CLOCK_POWER_ACTIVITY) \
-		$(OPENROAD) -log $(LOGS)/clock_power.log scripts/clock_power.tcl
+		CLOCK_POWER_FRACTIONS="$(CLOCK_POWER_FRACTIONS)" $(OPENROAD) -log $(LOGS)/clock_power.log scripts/clock_power.tcl
 
 # POWER REPORT
 # The sign-off run and the database are not prerequisites, so that the report never starts a flow stage.

@@ -26,12 +26,11 @@ detailed_placement
 
 # CLOCK TREE
 # Buffers are chosen by level. A leaf cluster of at most 8 sinks (the kit's fanout limit) within 100 um
-# gets a buf_2, trunks get a buf_8 every 200 um, and no dummy load is added. The flags are spelled out
-# because the tool defaults ignore the fanout limit. The clock-path slew limit lets the net repair
-# upsize a leaf whose sinks would see more than the sign-off's 150 ps at the typical corner (about
-# 220 ps at the slow corner). The root nets get no non-default rule, because timing repair after a tree
-# built with one is known to stop in odb (ODB-0445) on this kit.
-set_max_transition -clock_path 0.22 [all_clocks]
+# gets a buf_2, trunks get a buf_8 every 200 um, and no dummy load is added. The tree builder treats the
+# clock gates as macro sinks, and they are clustered only within 150 um, because with the default
+# diameter it hung five slot gates up to 1.1 mm apart on one leaf. The flags are spelled out because
+# the tool defaults ignore the fanout limit. The root nets get no non-default rule, because timing
+# repair after a tree built with one is known to stop in odb (ODB-0445) on this kit.
 clock_tree_synthesis \
     -root_buf sg13g2_buf_8 \
     -tree_buf sg13g2_buf_8 \
@@ -41,6 +40,7 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 100 \
     -sink_clustering_buffer sg13g2_buf_2 \
     -macro_clustering_size 5 \
+    -macro_clustering_max_diameter 150 \
     -distance_between_buffers 200 \
     -dont_use_dummy_load \
     -repair_clock_nets \
@@ -132,6 +132,21 @@ foreach cell [clock_cells] {
 }
 utl::report "Clock buffers added for the fanout limit: $split"
 
+# GATE CLOCK PINS
+# A gate whose clock pin still sees more than 0.19 ns of slew at the slow corner gets a buf_4 of its own
+# beside it, so that its latch is clocked as sharply as a register.
+estimate_parasitics -placement
+set isolated 0
+foreach gate [get_cells -filter "is_clock_gate == 1"] {
+    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    if {[get_property $clock_pin slew_max] <= 0.19} continue
+    lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_gate_driver_$isolated -net_name clock_gate_driver_net_$isolated
+    incr isolated
+}
+utl::report "Gate clock pins given a buffer of their own: $isolated"
+
 # BRANCH BALANCE
 # The tree builder balances gated branches against the free one only coarsely (more than 1.6 ns of
 # spread at the slow corner with 32 gates). Each gate whose registers arrive early is delayed by a chain
@@ -204,7 +219,8 @@ foreach level {top nested} {
 # 150 ps at the typical corner with some room for the routed wires.
 estimate_parasitics -placement
 set upsized 0
-foreach leaf [get_cells -filter "ref_name == sg13g2_buf_2 && name =~ clkbuf_*"] {
+foreach leaf [clock_cells] {
+    if {[get_property $leaf ref_name] ne "sg13g2_buf_2"} continue
     set output [get_pins -of_objects $leaf -filter "direction == output"]
     set worst 0.0
     foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {

@@ -24,13 +24,13 @@ namespace eval ::so {}
 source $activity_file
 set clock_rate [lindex $::so::activity(clk) 0]
 
-# Open fraction of each gate on the workload, as gate=fraction pairs. A gate that has a GCLK entry in the
-# activity file takes it from there, and one without must be named.
+# Open fraction of each gate on the workload, as pattern=fraction pairs that match gate names. A gate
+# that has a GCLK entry in the activity file takes it from there, and one without must be matched.
 set open_fraction {}
 foreach pair [split [expr {[info exists ::env(CLOCK_POWER_FRACTIONS)] ? $::env(CLOCK_POWER_FRACTIONS) : ""}]] {
     if {$pair eq ""} continue
-    lassign [split $pair =] gate fraction
-    dict set open_fraction $gate $fraction
+    lassign [split $pair =] pattern fraction
+    dict set open_fraction $pattern $fraction
 }
 
 # CLOCK NETWORK
@@ -66,11 +66,16 @@ while {[llength $queue] > 0} {
             }
         } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
             set gate [$inst getName]
-            if {[dict exists $open_fraction $gate]} {
-                set gate_fraction [dict get $open_fraction $gate]
-            } elseif {[info exists ::so::activity($gate.GCLK)]} {
+            set gate_fraction ""
+            if {[info exists ::so::activity($gate.GCLK)]} {
                 set gate_fraction [expr {[lindex $::so::activity($gate.GCLK) 0] / $clock_rate}]
-            } else {
+            }
+            dict for {pattern fraction} $open_fraction {
+                if {[string match $pattern $gate]} {
+                    set gate_fraction $fraction
+                }
+            }
+            if {$gate_fraction eq ""} {
                 utl::error FLW 81 "gate $gate has no open fraction"
             }
             set output [$inst findITerm GCLK]
