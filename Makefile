@@ -378,6 +378,24 @@ power-report-bad: scripts/power_report.py $(POWER_CASES) $(POWER_CASE_INPUTS)
 		build/power_report/bad/unknown_master.log
 	@echo "power-report-bad: the row cut short and the cell of no class were rejected"
 
+# PIN COMPARISON
+# The abstract's pins against release 1.1's, taken from its rebuild by make past-release: names,
+# directions, use, layers and shapes must be equal, and changed antenna figures are listed.
+REFERENCE_LEF ?= build/past/release_1.1/build/handoff_eco1/szeged_rect.lef
+
+.PHONY: compare-pins compare-pins-bad
+compare-pins: scripts/compare_pins.py
+	python3 scripts/compare_pins.py $(REFERENCE_LEF) $(HANDOFF)/szeged_rect.lef
+
+# The clk pin moved up by 0.42 um must fail.
+compare-pins-bad: scripts/compare_pins.py
+	mkdir -p build/handoff_work
+	sed 's/^\(        RECT  0 \)1152.38 0.72 1152.58 ;/\11152.80 0.72 1153.00 ;/' $(REFERENCE_LEF) > build/handoff_work/pin_moved.lef
+	! cmp -s $(REFERENCE_LEF) build/handoff_work/pin_moved.lef
+	! python3 scripts/compare_pins.py $(REFERENCE_LEF) build/handoff_work/pin_moved.lef > build/handoff_work/pin_moved.log
+	grep -q "^  clk: shapes" build/handoff_work/pin_moved.log
+	@echo "compare-pins-bad: the moved clk pin was found"
+
 # CLOCK PICTURE
 # The clock nets over the placement, coloured by branch, for the run records.
 .PHONY: clock-picture
