@@ -26,6 +26,8 @@ foreach library [[ord::get_db] getLibs] {
             set class gate
         } elseif {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} {
             set class repeater
+        } elseif {[regexp {^sg13g2_antennanp} $name]} {
+            set class diode
         } else {
             set class other
         }
@@ -101,6 +103,9 @@ while {$position < [llength $queue]} {
                 dict set kind $name macro
                 dict set branch $name $net_branch
             }
+            diode {
+                continue
+            }
             default {
                 dict set kind $name register
                 dict set branch $name $net_branch
@@ -113,7 +118,7 @@ while {$position < [llength $queue]} {
 # A clock pin that the walk never reached keeps the branch "unreached", which the power report rejects.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $kind $name]} {
+    if {[dict exists $kind $name] || [class_of $inst] eq "diode"} {
         continue
     }
     foreach iterm [$inst getITerms] {
