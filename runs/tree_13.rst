@@ -65,3 +65,43 @@ itself where its registers see more than 0.19 ns at the slow corner (the slow co
 1.4 times the typical one on these nets). f1 became ``flow/cts.tcl`` of commit e07c039. Its upsizing
 matched every ``sg13g2_buf_2`` then, so in run 13 it also upsized 56 data buffers, and the filter was
 narrowed to clock buffers after the run.
+
+Run 13
+------
+
+Run 13 was ``make signoff`` in the working folder at commit e07c039 (tree of f1, shared tie cells, RTL
+of release 1.1), at 4 and 8 threads, alongside other runs. Its synthesis and layout are of that commit.
+Its sign-off run read the RTL of the working folder, which by then held the first clock gates, so the
+function checks of this run belong to that later RTL. The layout figures are the run's own.
+
+=============================  =====================  =====================
+figure                         release 1.1 (run 12)   run 13
+=============================  =====================  =====================
+power                          36.09 mW               24.82 mW
+clock network                  17.61 mW               6.54 mW
+flops                          12.02 mW               11.76 mW
+setup, slow                    +0.147 ns              +0.253 ns
+hold, fast                     +0.049 ns              +0.056 ns
+placed cells                   59,813                 57,879
+cell area                      931,435 um2            864,812 um2
+hold buffers after the tree    not recorded           387
+mean insertion slow, typ,      3.367, 2.138,          3.196, 1.976,
+fast (ns)                      1.458                  1.291
+spread slow, typ, fast (ns)    0.422, 0.261, 0.183    0.631, 0.366, 0.227
+worst stage                    3-4 right1 9.363 ns    3-4 left0 8.987 ns
+IR drop                        0.059%                 0.052%
+=============================  =====================  =====================
+
+::
+
+    SIGNOFF FAIL szeged_rect (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+        fail power_mw: 24.818, recorded as 36.092 (within 0.722)
+
+Every check but ``record`` passed, and ``record`` failed only because the figures moved from those of
+``runs/signoff.csv``. Of the own checks only the power report failed: it gave the antenna diodes on
+clock nets the register kind and stopped on them, which was fixed after the run. The tree alone met the
+power goal by 0.18 mW, too little margin for the release, so the clock gates followed (see
+``gating_14.rst``). The insertion fell by about 0.17 ns at every corner.
+
+``runs/clock_13.png`` shows the routed clock nets of run 13 (green free-running, yellow the line gate,
+magenta the other gates), and ``runs/clock_12.png`` those of release 1.1.
