@@ -396,6 +396,12 @@ compare-pins-bad: scripts/compare_pins.py
 	grep -q "^  clk: shapes" build/handoff_work/pin_moved.log
 	@echo "compare-pins-bad: the moved clk pin was found"
 
+# PIN POSITIONS
+# flow/pins.tcl holds release 1.1's pin places, written from its abstract.
+.PHONY: pin-positions
+pin-positions: scripts/pin_positions.py
+	python3 scripts/pin_positions.py $(REFERENCE_LEF) flow/pins.tcl "the abstract of release 1.1 (run 12)"
+
 # CLOCK PICTURE
 # The clock nets over the placement, coloured by branch, for the run records.
 .PHONY: clock-picture

@@ -184,26 +184,9 @@ foreach inst $macros {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-set band_height [expr {[[[find_macro u_band_left_even] getMaster] getHeight] / double($dbu)}]
-set channel_ly [expr {$core_ly + $band_height + $macro_halo}]
-set channel_uy [expr {$core_uy - $band_height - $macro_halo}]
-
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    return $names
-}
-
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$channel_ly-$channel_uy
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$channel_ly-$channel_uy
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2
+# The pins keep the places of release 1.1, which the SoC's floorplan holds. flow/pins.tcl is written from
+# that release's abstract (make pin-positions), and every pin is placed fixed.
+source flow/pins.tcl
 
 report_design_area
 save_stage 2_1_floorplan

@@ -12,9 +12,6 @@ global_connect
 # Timing-driven mode stays off, as it must on IHP with scan flops in the netlist.
 global_placement -density $place_density -routability_driven
 
-# PIN ORDER
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2
-
 estimate_parasitics -placement
 report_design_area
 save_stage 3_1_place_global
