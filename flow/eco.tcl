@@ -152,11 +152,16 @@ global_connect
 detailed_route -output_drc $reports_dir/${eco_to}_drc.rpt -verbose 1
 
 # ANTENNAS
-if {[check_antennas -report_file $reports_dir/${eco_to}_antennas.log] > 0} {
+# Each repair round needs another routing pass. A violation left after three rounds stops the stage,
+# because the final database has no later repair.
+set antenna_rounds 0
+while {[check_antennas -report_file $reports_dir/${eco_to}_antennas.log] > 0} {
+    if {[incr antenna_rounds] > 3} {
+        utl::error FLW 62 "Antenna violations left after three repair rounds, see $reports_dir/${eco_to}_antennas.log"
+    }
     repair_antennas sg13g2_antennanp
     global_connect
     detailed_route -output_drc $reports_dir/${eco_to}_drc.rpt -verbose 1
-    check_antennas -report_file $reports_dir/${eco_to}_antennas.log
 }
 
 # FILLER CELLS

@@ -55,6 +55,9 @@ for {set round 1} {1} {incr round} {
 }
 
 if {$rerouted == 0} {
+    if {[check_antennas -report_file $reports_dir/5_6_antennas.log] > 0} {
+        utl::error FLW 61 "Antenna violations in the routed database, see $reports_dir/5_6_antennas.log"
+    }
     utl::report "Facing cuts: none, the database is kept as routed"
     file copy -force $results_dir/5_5_eco.odb $results_dir/5_6_reroute.odb
     exit
