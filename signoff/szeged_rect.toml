@@ -66,6 +66,15 @@ top = "szeged_rect_cut_tb"
 files = ["tb/szeged_rect_cut_tb.sv"]
 plusargs = ["+release=1.1"]
 
+# Power goals of release 1.2 on the sign-off workload.
+[[goal]]
+figure = "power_mw"
+max = 25.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 8.0
+
 # Each clock-gate check must stop the bench when its gate enable misses a load.
 
 [[fault]]
