@@ -23,6 +23,9 @@ run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  
 11   51f8178  make signoff    +0.147    0          +0.049 fast   0         0    0.93  59,809
 12   5fa42dc  make signoff    +0.147    0          +0.049 fast   0         0    0.93  59,809
 12   5fa42dc  ECO 1, GDS      +0.147    0          +0.049 fast   0         0    0.93  59,813
+13   e07c039  make signoff    +0.253    0          +0.056 fast   0         0    0.86  57,879
+14   408f664  stopped at route  n/a     n/a        n/a           n/a       n/a  n/a   n/a
+16   4de7623  GDS, sign-off   +0.089    0          +0.049 fast   0         0    0.85  54,452
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
 
 Area is the placed standard-cell area, and cells are placed standard cells without taps or fill.
@@ -55,3 +58,12 @@ Area is the placed standard-cell area, and cells are placed standard cells witho
   release 1.0 with every stage equal to run 11, then built the functional ECO (variant ``eco1``) on its
   final database: 4 cells added, none moved, 11 nets rerouted. Both configurations gave SIGNOFF PASS
   with every own check, and ``signoff run --release`` passed on release 1.1.
+- Run 13 (``tree_13.rst``) built release 1.1's function with the clock tree planned by level and shared
+  macro tie cells: 24.82 mW against 36.09, clock network 6.54 mW against 17.61. The clock-tree trials
+  that chose the plan are in the same record.
+- Run 14 (``gating_14.rst``) added the 28 new clock gates and was stopped after its clock-tree stage,
+  whose gated branches spread over 1.67 ns and broke the fanout limit. The record gives the trials of
+  the fanout split and branch balance that followed.
+- Run 16 (``route_16.rst``) built the gated layout to GDS: 20.66 mW, clock network 5.34 mW. It had pins
+  moved from release 1.1's places and one antenna violation left by the ECO stage, both fixed in the
+  flow after it.
