@@ -25,6 +25,7 @@ run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  
 12   5fa42dc  ECO 1, GDS      +0.147    0          +0.049 fast   0         0    0.93  59,813
 13   e07c039  make signoff    +0.253    0          +0.056 fast   0         0    0.86  57,879
 14   408f664  stopped at route  n/a     n/a        n/a           n/a       n/a  n/a   n/a
+15   5fa42dc  past release    +0.147    0          +0.049 fast   0         0    0.93  59,813
 16   4de7623  GDS, sign-off   +0.089    0          +0.049 fast   0         0    0.85  54,452
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
 
@@ -64,6 +65,9 @@ Area is the placed standard-cell area, and cells are placed standard cells witho
 - Run 14 (``gating_14.rst``) added the 28 new clock gates and was stopped after its clock-tree stage,
   whose gated branches spread over 1.67 ns and broke the fanout limit. The record gives the trials of
   the fanout split and branch balance that followed.
+- Run 15 (``past_15.rst``) rebuilt release 1.1, and release 1.0 before it, from commit 5fa42dc with
+  ``make past-release``: both gave SIGNOFF PASS with run 12's figures, and every hand-off file but the
+  GDS and SPEF has run 12's sha256.
 - Run 16 (``route_16.rst``) built the gated layout to GDS: 20.66 mW, clock network 5.34 mW. It had pins
   moved from release 1.1's places and one antenna violation left by the ECO stage, both fixed in the
   flow after it.
