@@ -102,14 +102,14 @@ run 12), and the gate-level row counts of the verification plan (Final netlist) 
   budgets and latencies are release 1.0's (integration notes, Release 1.1).
 - Function: at commit 5fa42dc, `eco/eco1.patch` held the RTL, model and bench change, applied by
   `make eco-source` to a copy, with its own function checks in CI. The patch is now part of the sources.
-- Layout: the variant `eco1` starts from release 1.0's final database. `scripts/eco_patch.py` derives
+- Layout: at commit 5fa42dc, the variant `eco1` starts from release 1.0's final database. `scripts/eco_patch.py` derives
   the netlist change from the frozen and the patched synthesis, and `flow/eco1.tcl` places, routes and
   fills only what it touches (`runs/eco_12.rst`).
 - Signed off by run 12: `make signoff SIGNOFF_JOBS=8` from a clean clone of 5fa42dc with an empty
   build folder gave SIGNOFF PASS for `signoff/szeged_rect.toml` and `signoff/szeged_rect_eco1.toml`, and
   every own check passed on both databases. `signoff run --release` on release 1.1's database gave
   SIGNOFF PASS with `signoff/pending` empty.
-- Hand-off set: `make handoff FLOW_VARIANT=eco1` writes `build/handoff_eco1`, and its manifest is
+- Hand-off set: at commit 5fa42dc, `make handoff FLOW_VARIANT=eco1` writes `build/handoff_eco1`, and its manifest is
   `runs/release_1.1_manifest.txt`. `make check-handoff FLOW_VARIANT=eco1` passed on it.
 - The kit's extra DRC rules: `make FLOW_VARIANT=eco1 drc-extra` passed with every partition clean in
   13,117 s, started alongside the other runs on the ECO's GDS built in the working folder before run 12.
@@ -149,14 +149,15 @@ to them. The derivation stays in the specification (Floorplan).
   was every partition on run 10's GDS (14,515 s), which is run 11's layout apart from its write times.
   The kit's density rules are not run
   (`[decks] density` is off), and the GDS holds no metal fill.
-- Each tied macro pin has a tie cell of its own (1,044), although the floorplan stage asks for a
-  fanout of 8. Sharing them would save about 900 cells and was not done, since it changes the
-  signed-off layout.
+- Releases 1.0 and 1.1 have a tie cell for each tied macro pin (1,044). From release 1.2 on,
+  neighbouring tied pins of one macro share a tie cell, up to the fanout limit of 8 (135 for 1,043
+  pins).
 - `signoff run` checks `record` against `runs/signoff.csv`, written by a `--record` run on run 10's
   database, whose figures runs 11 and 12 repeat. The rows of `szeged_rect_eco1` come from a `--record`
   run on release 1.1's database, which run 12 rebuilt byte for byte.
-- Release 1.1 (variant `eco1`) is built on release 1.0's final database by the ECO stage
-  `flow/eco1.tcl`, and `make signoff` signs off both. Its floorplan check reads the final database,
+- Release 1.1 (variant `eco1`) was built on release 1.0's final database by the ECO stage
+  `flow/eco1.tcl` of commit 5fa42dc, and that commit's `make signoff` signs off both (`make
+  past-release RELEASE=1.1`, run 15). Its floorplan check reads the final database,
   where local density and the chain trace are left to release 1.0's placement, `check_chains.tcl` and
   the scan shift simulation (verification plan, Outline and cell counts).
 - Refused packets: a beat with `s_axis_tuser[1]` clear ends a refused packet, as it ends a parsed one,
@@ -187,6 +188,13 @@ to them. The derivation stays in the specification (Floorplan).
 | `make handoff` | the hand-off set in `build/handoff`, with stand-alone SDC and a manifest |
 | `make check-handoff` | the hand-off set read alone: abstract, netlists, manifest, models against flat timing |
 | `make pin-table RUN_NAME=...` | writes the pin table of the integration notes from the hand-off abstract |
+| `make compare-pins` | the hand-off abstract's pins against release 1.1's (names, directions, use, layers, shapes); lists changed antenna figures |
+| `make pin-positions` | writes `flow/pins.tcl`, release 1.1's pin places, from its abstract |
+| `make check-macro-clocks` | every macro `A_CLK` traced to `clk` through buffers and inverters (`MACRO_CLOCK_DB`, default the final database) |
+| `make clock-power` | clock and sequential power of a clock-tree database on placement wires, with the last workload's activity |
+| `make power-report` | the sign-off power table by kind, clock branch and unit, with each gate's open fraction |
+| `make clock-picture LAYOUT_PNG=...` | the clock nets over the layout, coloured by branch |
+| `make check-cut` | the refused-packet bench (`tb/szeged_rect_cut_tb.sv`) in Icarus |
 | `make signoff` | rebuilds the design to GDS, builds the hand-off set, runs `signoff run` and every own check |
 | `make past-release RELEASE=1.1` | checks out the release's commit in `build/past/release_1.1` and runs that commit's `make signoff` there (release 1.1's builds release 1.0 first); `RELEASE=1.0` builds release 1.0 alone |
 | `make check-floorplan-final-bad` | the floorplan check of a final database must fail on a signal wire above Metal5 |
