@@ -34,9 +34,10 @@ fast corner that the kit gives for them.
 the pin plan, each timing model against the flat block's own timing of the same ports, and the
 netlist against the signed-off database (see Timing models).
 
-Release 1.1 has a set of its own, built from its final database by ``make handoff FLOW_VARIANT=eco1``
-into ``build/handoff_eco1`` with its own manifest, and checked by ``make check-handoff FLOW_VARIANT=eco1``.
-The section Release 1.1 gives what differs from release 1.0.
+Release 1.1 has a set of its own, built from its final database at commit 5fa42dc by ``make handoff
+FLOW_VARIANT=eco1`` into ``build/handoff_eco1`` with its own manifest. ``make past-release RELEASE=1.1``
+rebuilds it in ``build/past/release_1.1``. Release 1.2's set is built by ``make handoff`` on the current
+sources. The sections Release 1.1 and Release 1.2 give what differs.
 
 Outline and pins
 ----------------
