@@ -287,6 +287,81 @@ foreach gate [lsort [dict keys $clock_gates]] {
     lappend lines [format "%-46s %8.3f %9d %8.3f %+8.3f" $gate $arrival $count $branch_mean [expr {$arrival - $branch_mean}]]
 }
 
+# TREE BY LEVEL
+# Level 1 is a cell on the port net, and a gate takes a level like a buffer. An arrival is taken at the
+# cell's output, and wire is the routed length of the net that the cell drives.
+proc wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0.0
+    }
+    set length 0
+    set previous {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]} {
+            set previous {}
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $previous]} {
+                set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) \
+                    + abs([lindex $point 1] - [lindex $previous 1])}]
+            }
+            set previous $point
+        }
+    }
+    return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set sta_cells {}
+foreach cell [get_cells *] {
+    dict set sta_cells [[sta::sta_to_db_inst $cell] getName] $cell
+}
+set by_level {}
+set walk [list [list [[$block findBTerm clk] getNet] 0]]
+while {[llength $walk]} {
+    set walk [lassign $walk entry]
+    lassign $entry net depth
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set is_gate [dict exists $clock_gates [$inst getName]]
+        if {!$is_gate && ![dict get $repeaters $master]} continue
+        if {$is_gate && [[$iterm getMTerm] getName] ne "CLK"} continue
+        set output_pin [get_pins -of_objects [dict get $sta_cells [$inst getName]] -filter "direction == output"]
+        set arrival [expr {([get_property $output_pin arrival_min_rise] + [get_property $output_pin arrival_max_rise]) / 2.0}]
+        set output_net [[sta::sta_to_db_pin $output_pin] getNet]
+        set wire 0.0
+        if {$output_net ne "NULL"} {
+            set wire [wire_length $output_net]
+        }
+        set level [expr {$depth + 1}]
+        dict lappend by_level $level [list $master $arrival $wire]
+        if {$output_net ne "NULL"} {
+            lappend walk [list $output_net $level]
+        }
+    }
+}
+lappend lines ""
+lappend lines [format "%-5s %6s %10s %9s %8s %8s  %s" level cells "wire um" arrival min max masters]
+foreach level [lsort -integer [dict keys $by_level]] {
+    set masters {}
+    set arrivals {}
+    set wire 0.0
+    foreach cell [dict get $by_level $level] {
+        lassign $cell master arrival length
+        dict incr masters [string map {sg13g2_ {}} $master]
+        lappend arrivals $arrival
+        set wire [expr {$wire + $length}]
+    }
+    lassign [summary $arrivals] count low level_mean high spread
+    lappend lines [format "%-5d %6d %10.0f %9.3f %8.3f %8.3f  %s" $level $count $wire $level_mean $low $high \
+        [join [lmap {master number} $masters {set x "$master $number"}] ", "]]
+}
+
 # STRUCTURE
 set faults 0
 lappend lines ""
