@@ -853,11 +853,14 @@ arrival of the rising edge at a clock pin, which takes the OCV derate out. The r
 - the ``A_CLK`` of each macro against the mean of its own wrapper's registers
 - the clock pin of each clock gate against the mean of its branch, which the enable path of the gate
   loses in the clock gating check
+- the tree by level from the port: cells by size, routed wire of the nets they drive, and the mean,
+  earliest and latest arrival at their outputs
 
 The specification gives no limit for insertion delay, spread or offsets, so they are reported only.
 The report fails on structural faults:
 
 - a register or macro clock pin without a clock, or not reached from port ``clk``
+- a clock gate whose clock pin hangs neither on the port's tree nor on another gate's branch
 - a clock pin on the port net, or with no tree buffer between it and its port or clock gate
 - a clock net with more than 8 sinks, the fanout limit that the specification applies to the tree
 - a macro or one of its pin-edge registers on a gated branch
