@@ -313,3 +313,79 @@ case                       pulses, 1.0  pulses, 1.1  output rows, both releases
 ``cut_resumed_after_end``  2            4            2 before the rest of the packet, then none
 ``restore``                0            0            3, new configuration
 =========================  ===========  ===========  ====================================
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function with a clock tree and clock gating planned for
+power, signed off by run 18, whose figures this section gives. Its hand-off set is built by ``make
+handoff`` into ``build/handoff`` with its own manifest (``runs/release_1.2_manifest.txt``).
+
+For the SoC the following stay as in release 1.1:
+
+- function and behaviour at every port, including ``status_error`` and the fixed latencies (line cycles
+  640, line latency 14)
+- die, core, macro placement, supply stripes and pins, routing layers: every pin has the name,
+  direction, use, layer and shape of release 1.1's abstract (``make compare-pins``)
+- the supply pins and the TopMetal2 rule, and the port budgets of the specification, which the
+  stand-alone SDC files state against the block's new clock arrival
+
+The following change and must be taken from the release 1.2 set:
+
+- every file of the set: GDS, netlists, abstract, Liberty models, SPEF and SDC
+- the clock insertion and the ``clk`` pin load (below)
+- the antenna figures of 17 pins, from the new port buffers and diodes (below)
+- power, 20.6 mW at the typical corner on the workload (release 1.1: 36.1 mW), of which the clock
+  network is 5.3 mW (17.6 mW)
+- IR drop of the block's own grid, at most 0.75 mV (0.063%) on a rail (0.71 mV, 0.059%)
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The clock tree now uses small buffers by level and 32 clock gates. Its mean insertion moved by more
+than 0.1 ns at the slow and typical corners, so the SoC must rebalance its tree to the figures below and
+time the block's ports again with the release 1.2 models. Insertion from the ``clk`` pin to the 5,818
+register clock pins (``make clock-report`` on the SPEF of each corner):
+
+=======  ==========  ==========  ==========  ===========  ===========  ==============
+corner   mean, 1.1   mean, 1.2   change      spread, 1.1  spread, 1.2  ``clk`` load,
+                                                                        1.1 / 1.2 (pF)
+=======  ==========  ==========  ==========  ===========  ===========  ==============
+slow     3.367 ns    3.683 ns    +0.316 ns   0.422 ns     0.427 ns     0.153 / 0.134
+typical  2.138 ns    2.271 ns    +0.133 ns   0.261 ns     0.258 ns     0.140 / 0.122
+fast     1.458 ns    1.483 ns    +0.025 ns   0.183 ns     0.149 ns     0.126 / 0.111
+=======  ==========  ==========  ==========  ===========  ===========  ==============
+
+The mean rose most at the slow corner, where cell delay grows most, because the gated branches now pass
+through more cells (the gates below the line gate and the balance buffers in front of the gates).
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+The abstract's antenna areas of these pins differ from release 1.1's, because their port buffers and
+diodes changed. The SoC's router must use the new figures:
+
+=================  ================  ===========  ===========
+pin                figure            release 1.1  release 1.2
+=================  ================  ===========  ===========
+m_axis_tdata[14]   ANTENNADIFFAREA        2.8272       0.7086
+m_axis_tdata[15]   ANTENNADIFFAREA        2.8272       0.7086
+m_axis_tdata[25]   ANTENNADIFFAREA        0.7086       2.8272
+m_axis_tdata[26]   ANTENNADIFFAREA        0.7086       2.8272
+m_axis_tdata[27]   ANTENNADIFFAREA        0.7086       2.8272
+m_axis_tdata[28]   ANTENNADIFFAREA        0.7086       2.8272
+m_axis_tdata[29]   ANTENNADIFFAREA        0.7086       2.8272
+m_axis_tdata[30]   ANTENNADIFFAREA        0.7086       2.8272
+m_axis_tdata[8]    ANTENNADIFFAREA        2.8272       0.7086
+s_axis_tuser[0]    ANTENNAGATEAREA        0.1807       0.1092
+scan_en            ANTENNADIFFAREA       18.1386         none
+scan_en            ANTENNAGATEAREA        0.5421       0.1807
+scan_in[1]         ANTENNAGATEAREA        0.2132       0.3146
+scan_in[3]         ANTENNADIFFAREA        4.0308         none
+scan_in[3]         ANTENNAGATEAREA        0.1092       0.3146
+scan_in[4]         ANTENNADIFFAREA        2.0154         none
+scan_in[6]         ANTENNADIFFAREA          none       2.0154
+scan_in[7]         ANTENNADIFFAREA        2.0154         none
+scan_in[7]         ANTENNAGATEAREA        0.2132       0.3146
+scan_out[1]        ANTENNADIFFAREA        2.8272       0.7068
+=================  ================  ===========  ===========

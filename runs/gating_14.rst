@@ -27,16 +27,16 @@ clock pin towards the mean of the ungated registers (top-level gates first, then
 and leaves are upsized for slew as before. Trials on run 14's cloning-stage database, each with the
 post-tree repair and the clock power estimate (new gates at their measured open fractions):
 
-=====  ========================================  ===============  ===============  =====  =======  ==========
-trial  change                                    slow mean,       fast mean,       hold   clock    slow setup
-                                                 spread (ns)      spread (ns)      bufs   mW       after repair
-=====  ========================================  ===============  ===============  =====  =======  ==========
-g1     fanout split, balance at 0.10 ns a buffer 4.078, 0.854     1.898, 0.424
-g2     balance at 0.06 ns a buffer               4.277, 0.654     1.983, 0.333     834    5.57     -0.215
-g3     g2 and a buffer for a slow gate pin       4.305, 0.654     1.996, 0.337     852    5.62     -0.215
-g4     g3 and gates clustered within 150 um      3.804, 0.624     1.800, 0.392     764    5.30     -0.130
-g5     g4 and every clock buf_2 leaf checked     3.785, 0.493     1.792, 0.337
-=====  ========================================  ===============  ===============  =====  =======  ==========
+=====  ==========================================  ===============  ===============  =====  =======  ==========
+trial  change                                      slow mean,       fast mean,       hold   clock    slow setup
+                                                   spread (ns)      spread (ns)      bufs   mW       after repair
+=====  ==========================================  ===============  ===============  =====  =======  ==========
+g1     fanout split, balance at 0.10 ns a buffer   4.078, 0.854     1.898, 0.424
+g2     balance at 0.06 ns a buffer                 4.277, 0.654     1.983, 0.333     834    5.57     -0.215
+g3     g2 and a buffer for a slow gate pin         4.305, 0.654     1.996, 0.337     852    5.62     -0.215
+g4     g3 and gates clustered within 150 um        3.804, 0.624     1.800, 0.392     764    5.30     -0.130
+g5     g4 and every clock buf_2 leaf checked       3.785, 0.493     1.792, 0.337
+=====  ==========================================  ===============  ===============  =====  =======  ==========
 
 - A buf_2 in front of a gate adds 0.06 ns at the slow corner, not the 0.10 ns first assumed (g1 left
   the configuration branch 0.27 ns early).

@@ -24,7 +24,7 @@ run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  
 12   5fa42dc  make signoff    +0.147    0          +0.049 fast   0         0    0.93  59,809
 12   5fa42dc  ECO 1, GDS      +0.147    0          +0.049 fast   0         0    0.93  59,813
 13   e07c039  make signoff    +0.253    0          +0.056 fast   0         0    0.86  57,879
-14   408f664  stopped at route  n/a     n/a        n/a           n/a       n/a  n/a   n/a
+14   408f664  stopped         n/a       n/a        n/a           n/a       n/a  n/a   n/a
 15   5fa42dc  past release    +0.147    0          +0.049 fast   0         0    0.93  59,813
 16   4de7623  GDS, sign-off   +0.089    0          +0.049 fast   0         0    0.85  54,452
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======

@@ -16,19 +16,19 @@ the post-tree repair.
 Trials on release 1.0's placement
 ---------------------------------
 
-=====  ==================  ========  =======  ===============  ===============  ===============
-trial  root, trunk, leaf   leaf um,  clock    slow mean,       fast mean,       slow setup,
-                           step um   mW       spread (ns)      spread (ns)      hold (ns)
-=====  ==================  ========  =======  ===============  ===============  ===============
-1.0    buf_16 throughout   60, 100   17.57    3.518, 0.330     1.766, 0.290     -0.258, -1.091
-t1     buf_8, buf_4, buf_2 60, 100   6.38     4.633, 0.764     2.100, 0.284     -0.599, -1.295
-t2     buf_8, buf_4, buf_2 100, 200  6.03     3.858, 0.808     1.783, 0.312     -0.526, -1.418
-t3     buf_8, buf_8, buf_4 80, 150   7.54     3.560, 0.566     1.704, 0.291     -0.429, -1.265
-t4     buf_16, buf_8, buf_2 100, 200 7.33     3.191, 0.459     1.565, 0.252     -0.254, -1.071
-t5     t4, gates moved     100, 200  7.25     3.193, 0.487     1.565, 0.254     -0.306, -1.111
-t7     buf_8, buf_8, buf_2 100, 200  6.48     3.144, 0.469     1.521, 0.258     -0.251, -1.033
-t8     buf_8, buf_8, buf_4 100, 200  7.20     3.128, 0.465     1.515, 0.267     -0.227, -1.084
-=====  ==================  ========  =======  ===============  ===============  ===============
+=====  ====================  ========  =======  ===============  ===============  ===============
+trial  root, trunk, leaf     leaf um,  clock    slow mean,       fast mean,       slow setup,
+                             step um   mW       spread (ns)      spread (ns)      hold (ns)
+=====  ====================  ========  =======  ===============  ===============  ===============
+1.0    buf_16 throughout     60, 100   17.57    3.518, 0.330     1.766, 0.290     -0.258, -1.091
+t1     buf_8, buf_4, buf_2   60, 100   6.38     4.633, 0.764     2.100, 0.284     -0.599, -1.295
+t2     buf_8, buf_4, buf_2   100, 200  6.03     3.858, 0.808     1.783, 0.312     -0.526, -1.418
+t3     buf_8, buf_8, buf_4   80, 150   7.54     3.560, 0.566     1.704, 0.291     -0.429, -1.265
+t4     buf_16, buf_8, buf_2  100, 200  7.33     3.191, 0.459     1.565, 0.252     -0.254, -1.071
+t5     t4, gates moved       100, 200  7.25     3.193, 0.487     1.565, 0.254     -0.306, -1.111
+t7     buf_8, buf_8, buf_2   100, 200  6.48     3.144, 0.469     1.521, 0.258     -0.251, -1.033
+t8     buf_8, buf_8, buf_4   100, 200  7.20     3.128, 0.465     1.515, 0.267     -0.227, -1.084
+=====  ====================  ========  =======  ===============  ===============  ===============
 
 Every trial had no dummy loads. The leaf column gives the cluster diameter and the buffer distance on
 trunks. The 1.0 row is release 1.0's own tree at the same point (its clock figure after the post-tree
