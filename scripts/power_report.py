@@ -102,7 +102,8 @@ def read_activity(path, failures):
             try:
                 if not found:
                     raise ValueError(line)
-                activity[found.group(1)] = (number(found.group(2)), number(found.group(3)))
+                # Brackets in a name are escaped for Tcl in the file and bare in the other tables.
+                activity[found.group(1).replace("\\", "")] = (number(found.group(2)), number(found.group(3)))
             except ValueError:
                 failures.append(f"{path} line {line_number}: activity not parsed: {line.strip()}")
     return activity
