@@ -406,10 +406,11 @@ filters and output pipeline), the write packing, the configuration parser and th
 interpolation. The five macros and their pin-edge registers stay on the free-running clock, because
 each macro serves reads and writes through one ``A_CLK``, and ``A_MEN`` idles a macro instead.
 
-Release 1.2 adds 28 gates on registers that load on an enable, each a group of 20 flops or more:
+Release 1.2 adds 28 gates on registers that load on an enable, each a group of 18 flops or more:
 
 - each of the 5 crossing register slots of each tap cache (64 flops), below the line gate
-- each of the 2 write buffer entries of each tap fetch (93 flops) and its write pointer (18 flops)
+- each of the 2 write buffer entries of each tap fetch (88 flops after synthesis) and its write
+  pointer (18 flops)
 - the line period (20 flops) and the row context (40 flops) of the line control
 
 Every gate is an ``sg13g2_slgcp_1`` behind ``rect_clock_gate``, and ``scan_en`` opens it in shift.
@@ -419,7 +420,7 @@ within 100 um, and is driven by an ``sg13g2_buf_2``. Over all flops of the place
 seventh-nearest flop lies 23 um away in the median and 30 um at the 90th percentile, but a branch
 holds only part of them. With a limit of 60 um the free-running branch formed 240 clusters of its
 1,263 sinks, 5.3 on average, and with 100 um it forms 183 (6.9 on average), while the line branch
-forms 511 of 3,976 (7.8). Trunks use ``sg13g2_buf_8`` every 200 um, which keeps a trunk's slew within about
+forms 511 of 3,976 (7.8), in the clock-tree trials of run 13's record. Trunks use ``sg13g2_buf_8`` every 200 um, which keeps a trunk's slew within about
 0.2 ns at the slow corner, and no dummy load is added. A leaf whose registers would see more than
 0.19 ns of clock slew at the slow corner is upsized to ``sg13g2_buf_4``, because the sign-off holds
 every clock pin to 150 ps at the typical corner and the slow corner's slew is about 1.4 times the
@@ -513,15 +514,15 @@ of their branch but load only on a returned word or a pushed write.
 
 Release 1.2 changes, with the saving expected before each change and the one measured after it:
 
-======================================  ===========================  ==========
-change                                  expected saving              measured
-======================================  ===========================  ==========
-tree by level, no dummy loads           11.1 mW (clock network       see below
-                                        17.57 to 6.50 mW)
-28 gates on 1,748 flops                 3.7 mW in flops, about
-                                        1 mW in their leaves
-macro tie cells shared                  none (908 fewer cells)
-======================================  ===========================  ==========
+======================================  ===========================  =============================
+change                                  expected saving              measured saving
+======================================  ===========================  =============================
+tree by level, no dummy loads           11.1 mW (clock network       11.27 mW (run 13: 24.82 mW,
+                                        17.57 to 6.50 mW)            clock network 6.54 mW)
+28 gates on 1,733 flops                 3.7 mW in flops, about       4.23 mW (run 18: 20.59 mW),
+                                        1 mW in their leaves         2.84 mW of it in flops
+macro tie cells shared                  none (908 fewer cells)       none (1,043 tie cells to 135)
+======================================  ===========================  =============================
 
 The tree's figure is ``scripts/clock_power.tcl`` on trial clock-tree databases, which gave 17.57 mW for
 release 1.0's tree against the sign-off's 17.61 mW. The gating figure takes each group's flop power
@@ -529,3 +530,33 @@ per flop from run 12 (1.83 uW on the line gate, 3.32 uW free-running) and the sh
 the group loses (from 90.5% to 99.9%). Both are estimates on placement wires. Recovery of power on
 setup slack was not run, because the combinational logic draws about 5 mW and the stage rule would have
 to be held by constraints.
+
+Release 1.2 (run 18, 20.59 mW) by kind and by branch, the new gates grouped:
+
+=====================  ======  ======
+kind                    cells      mW
+=====================  ======  ======
+clock-tree buffers      1,426   5.241
+clock gates                32   0.041
+flops                   5,818   8.924
+combinational          46,947   4.939
+macros                      5   1.446
+=====================  ======  ======
+
+=====================  =============  =====  ========  ==========  =======
+branch                 open           flops  flops mW  tree cells  tree mW
+=====================  =============  =====  ========  ==========  =======
+free-running           1.000            803     2.769         300    2.619
+line gate              0.522          2,707     5.100         470    2.106
+20 slot gates          0 to 0.031     1,280     0.344         446    0.107
+4 entry gates          0.046            352     0.152          88    0.056
+2 pointer gates        0.095, 0.097      36     0.014          12    0.014
+period, context gates  0.001             65     0.003          16    0.002
+mesh gate              0.263            259     0.242          53    0.115
+write gate             0.730            112     0.263          30    0.263
+configuration gate     0.001            204     0.033          43    0.002
+=====================  =============  =====  ========  ==========  =======
+
+The slot gates open in at most 3.1% of the cycles of ``clk`` and the entry gates in 4.6%, against
+52.2% and 100% for the same flops before. The clock network is now 5.28 mW, of which the free-running
+branch's tree is 2.62 mW and the line gate's 2.11 mW.

@@ -661,7 +661,9 @@ line period                        ``clk``, input row 799                 1     
 row context                        ``clk``, mesh start column of a row    1      40     0.06%
 =================================  =====================================  =====  =====  =======================
 
-The last column counts gated clock edges against the clock edges the group had before, over the
+Flops are counted in the RTL (synthesis keeps 1,733 of the 1,748, 88 of the 93 bits of each write
+buffer entry and 45 row-context flops). The last column counts gated clock edges against the clock
+edges the group had before, over the
 workload run (1,402,833 edges of ``clk``), with edge counters in a scratch copy of the RTL. The write
 pointer loads on ``write_taken``, which comes out of the allocation cone and is too deep for a gate
 enable, so its gate opens whenever the buffer holds a word and the registers keep ``write_taken`` as
