@@ -684,7 +684,8 @@ runs with line cycles 640 and line latency 14, lines 100% and branches 99.4%, an
 and 18 of 20. Its survivors are 12, 19, 92 and 98, which are the survivors 11, 19, 91 and 97 of the
 Mutants section under numbers moved by one, and 109 is no longer drawn. Two drawn mutants sit in the
 new logic (a slot gate's clock stuck at 1, and an inverted slot compare in the load rule), and both
-were caught.
+were caught. The full sign-off runs 16 and 18 drew the same mutants with the same result, and both
+passed the five gate-check faults.
 
 Macro clocks
 ~~~~~~~~~~~~
