@@ -126,7 +126,7 @@ Port budgets
 ------------
 
 The port budgets count from the mean arrival of ``clk`` at the block's registers, not from the clock
-edge at the ``clk`` pin. The signed-off mode constraints take this arrival from a helper of the sign-off
+edge at the ``clk`` pin. The signed-off mode constraints take this arrival from a procedure of the sign-off
 tool, which the SoC does not have. The hand-off SDC of each mode and corner gives it as numbers instead:
 every budget is added to the arrival at the register nearest the mean (its late arrival for ``-max``,
 its early arrival for ``-min``, as the table above gives), and the file reads nothing outside itself.
