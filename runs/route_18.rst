@@ -69,6 +69,8 @@ gate, cyan the 20 slot gates in the channels beside the band macros, magenta the
 name, direction, use, layer and shape, and 20 antenna figures of 17 pins changed (integration notes,
 Release 1.2).
 
+``signoff run --release`` on run 18's database, with ``signoff/pending`` empty, gave SIGNOFF PASS
+(31 checks; frozen, rebuilt and levels not applicable).
+
 Not finished when the release was declared: the kit's extra DRC rules (``make drc-extra``, started on
-run 18's GDS), ``signoff run --release`` on run 18's database, and a clean ``make signoff`` of commit
-9dedc68.
+run 18's GDS) and a clean ``make signoff`` of commit 9dedc68.

@@ -165,8 +165,8 @@ Power by part (sign-off power table of run 18, `make power-report`):
   database, started beside it, gave SIGNOFF PASS and wrote `runs/signoff.csv` before the make's own run
   reached its record check, so that check compared the run with figures of the same database. Every own
   check passed but the power report, which stopped on the escaped brackets of the new gates' names in
-  the activity file. The fixed script passes on run 18's output. `signoff run --release` and a clean
-  run of 9dedc68 are in the run record.
+  the activity file. The fixed script passes on run 18's output. `signoff run --release` on run 18's
+  database gave SIGNOFF PASS with `signoff/pending` empty.
 - Hand-off set: `make handoff` writes `build/handoff`, and its manifest is
   `runs/release_1.2_manifest.txt`. `make check-handoff` passed on it in run 18.
 - What changed:
