@@ -694,7 +694,9 @@ The five macros and their pin-edge registers stay on the free-running clock.
 ``scripts/check_macro_clocks.tcl`` walks back from each ``A_CLK`` and fails unless it reaches ``clk``
 through buffers and inverters only. ``make signoff`` runs it on the clock-tree and the final databases.
 ``make check-macro-clocks-bad`` moves the mesh macro's clock buffer onto the line gate's branch
-(``tests/cases/macro_clock_gated.tcl``), and the check must name the gate.
+(``tests/cases/macro_clock_gated.tcl``), and the check must name the gate. It did so on run 18's
+clock-tree database, and ``make compare-pins-bad`` found the ``clk`` pin moved by 0.42 um in a copy of
+release 1.1's abstract.
 
 Clock power estimate
 ~~~~~~~~~~~~~~~~~~~~
