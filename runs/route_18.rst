@@ -72,5 +72,15 @@ Release 1.2).
 ``signoff run --release`` on run 18's database, with ``signoff/pending`` empty, gave SIGNOFF PASS
 (31 checks; frozen, rebuilt and levels not applicable).
 
+Run 19 was ``make signoff SIGNOFF_JOBS=10`` from a clean clone of commit 9dedc68 with an empty build
+folder. Every stage database and timing view equalled run 18's byte for byte, the hand-off files but
+GDS and SPEF had run 18's sha256, and the GDS and SPEF files equalled run 18's without their date
+fields. Its sign-off run compared its figures with the committed ``runs/signoff.csv``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS szeged_rect: 31 passed; not applicable: frozen, rebuilt, levels
+
+and every own check passed, the power report included.
+
 Not finished when the release was declared: the kit's extra DRC rules (``make drc-extra``, started on
-run 18's GDS) and a clean ``make signoff`` of commit 9dedc68.
+run 18's GDS, which is run 19's layout).

@@ -4,7 +4,7 @@ Runs
 Runs 1 to 3 were made with ``make place-detail`` at 4 threads on the commit named. WNS and TNS are setup
 at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal clocks and placement parasitics in
 runs 1 to 3. Runs 4 and 5 are timed with propagated clocks and global-route parasitics, and their
-overflow is the global router's. Runs 6 to 13, 15, 16 and 18 went to GDS; their figures are those of ``signoff run``
+overflow is the global router's. Runs 6 to 13, 15, 16, 18 and 19 went to GDS; their figures are those of ``signoff run``
 on the routed database after the ECO stage, and DRC is the router's own count after the last pass.
 
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
@@ -28,6 +28,7 @@ run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  
 15   5fa42dc  past release    +0.147    0          +0.049 fast   0         0    0.93  59,813
 16   4de7623  GDS, sign-off   +0.089    0          +0.049 fast   0         0    0.85  54,452
 18   b85bb01  make signoff    +0.118    0          +0.057 fast   0         0    0.85  54,446
+19   9dedc68  make signoff    +0.118    0          +0.057 fast   0         0    0.85  54,446
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
 
 Area is the placed standard-cell area, and cells are placed standard cells without taps or fill.
@@ -74,4 +75,5 @@ Area is the placed standard-cell area, and cells are placed standard cells witho
   flow after it.
 - Run 18 (``route_18.rst``) is the release run of release 1.2: ``make signoff`` from a clean clone gave
   SIGNOFF PASS with 20.59 mW and 5.28 mW of clock, with the pins of release 1.1 and no antenna
-  violation.
+  violation. Run 19 repeated it from a clean clone of 9dedc68, byte for byte, with SIGNOFF PASS and
+  every own check (same record).

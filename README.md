@@ -12,8 +12,8 @@ SG13G2 at 85 MHz (11.76 ns) at the slow corner.
 Release 1.2 is the current release: release 1.1's function on a new layout with the clock tree and clock
 gating planned for power, in release 1.1's outline and pins (picture above, clock nets coloured by
 branch). It draws 20.59 mW on the workload against 36.09 mW, 5.28 mW of it in the clock network against
-17.61 mW. Run 18, `make signoff` from a clean checkout, gave **SIGNOFF PASS** and every own check but
-the power report passed, whose script fault was fixed after the run (see Release 1.2).
+17.61 mW. Run 19, `make signoff` from a clean checkout of 9dedc68, gave **SIGNOFF PASS** with every own
+check passing, and `signoff run --release` passed with nothing pending (see Release 1.2).
 
 Release 1.0 is signed off by run 11, one `make signoff` from a clean checkout with an empty build
 folder: synthesis to GDS, the timing views, the hand-off set, the full `signoff run` in both modes at
@@ -157,9 +157,13 @@ Power by part (sign-off power table of run 18, `make power-report`):
 
 ## Release 1.2
 
-- Commit: 9dedc68. Run 18 (`runs/route_18.rst`) built commit b85bb01, whose flow inputs, constraints
-  and sign-off configuration are those of 9dedc68; the later commits changed the recorded figures
-  (`runs/signoff.csv`), two own check scripts and documents.
+- Commit: 9dedc68, signed off by run 19 (`runs/route_18.rst`): `make signoff SIGNOFF_JOBS=10` from a
+  clean clone with an empty build folder gave SIGNOFF PASS (31 checks, record and the power goals among
+  them) and every own check passed. Every stage database equals run 18's byte for byte. Later commits
+  change only records and documents.
+- Run 18 built commit b85bb01, whose flow inputs, constraints and sign-off configuration are those of
+  9dedc68; the later commits changed the recorded figures (`runs/signoff.csv`), two own check scripts
+  and documents.
 - Sign-off: `make signoff SIGNOFF_JOBS=8` from a clean clone of b85bb01 with an empty build folder gave
   SIGNOFF PASS (31 checks, the power goals among them). A `signoff run --record` on the same final
   database, started beside it, gave SIGNOFF PASS and wrote `runs/signoff.csv` before the make's own run
