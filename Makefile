@@ -50,7 +50,10 @@ $(RESULTS)/3_1_place_global.odb: $(RESULTS)/2_3_pdn.odb flow/place_global.tcl
 
 place-detail: $(RESULTS)/3_3_place_detail.odb
 
-$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_place_global.odb flow/scan_stitch.tcl
+$(RESULTS)/3_1_spares.odb: $(RESULTS)/3_1_place_global.odb flow/spares.tcl $(SETTINGS)
+	$(OPENROAD) -log $(LOGS)/3_1_spares.log flow/spares.tcl
+
+$(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_spares.odb flow/scan_stitch.tcl
 	$(OPENROAD) -log $(LOGS)/3_2_scan_stitch.log flow/scan_stitch.tcl
 
 $(RESULTS)/3_3_place_detail.odb: $(RESULTS)/3_2_scan_stitch.odb flow/place_detail.tcl
@@ -624,6 +627,7 @@ check-handoff-bad: scripts/check_handoff.tcl $(HANDOFF_CASES)
 # does not hold in such a worktree, because the bench of the earlier commit differs from the locked one.
 RELEASE_COMMIT_1.0 := b027010f9d95184e53ed86f931354c0d521cc4bf
 RELEASE_COMMIT_1.1 := 5fa42dc173bc60f488cdc1754dccac7f65560425
+RELEASE_COMMIT_1.2 := 9dedc68e399b4bbe8937be330ad2941b6546e09e
 PAST_DIR = build/past/release_$(RELEASE)
 
 .PHONY: past-release

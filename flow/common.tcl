@@ -39,6 +39,23 @@ set density_tile 100.0
 set density_limit 0.65
 set scan_chain_count 8
 
+# SPARE CELLS
+# The core is cut into 16 x 10 tiles of about 178 um. A tile whose free area outside the macro halos
+# holds at least 5% cell area after global placement gets one spare group at its centre. A group is
+# laid out in three rows, and its inputs are tied low through tie cells of at most 8 loads each.
+set spare_tiles {16 10}
+set spare_fill 0.05
+set spare_group {
+    {flop_a sg13g2_sdfrbpq_1 flop_b sg13g2_sdfrbpq_1}
+    {mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 buf4 sg13g2_buf_4 delay_a sg13g2_dlygate4sd1_1
+        delay_b sg13g2_dlygate4sd1_1 inv_a sg13g2_inv_1 inv_b sg13g2_inv_1}
+    {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 and2 sg13g2_and2_1 or2 sg13g2_or2_1 aoi21 sg13g2_a21oi_1
+        oai21 sg13g2_o21ai_1 diode_a sg13g2_antennanp diode_b sg13g2_antennanp}
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_budget 0.03                    ;# of placed cells and of cell area, ties included
+
 # DATABASE LOADING
 proc read_libraries {} {
     global platform_dir sram_dir sram_masters

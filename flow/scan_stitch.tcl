@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage 3_1_place_global
+load_stage 3_1_spares
 
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
