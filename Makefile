@@ -183,10 +183,36 @@ $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_clone.odb flow/cts.tcl flow/reports.tcl
 $(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl $(CONSTRAINTS)
 	$(OPENROAD) -log $(LOGS)/4_2_cts_repair.log flow/cts_repair.tcl
 
+# CLOCK INSERTION
+# Mean insertion of release 1.2 (run 19) at each corner, at the clock-tree stage with placement
+# parasitics and on the final database with each corner's extracted view. The SoC is balanced to it,
+# so a new layout must stay within 0.1 ns at both stages, and routing does not start until the tree
+# stage has passed.
+INSERTION_CTS := slow:3.746 typ:2.492 fast:1.773
+INSERTION_FINAL := slow:3.683 typ:2.271 fast:1.483
+INSERTION_DIR := build/clock_report$(VARIANT_SUFFIX)/cts
+
+$(RESULTS)/4_2_insertion.rpt: $(RESULTS)/4_2_cts_repair.odb scripts/clock_report.tcl
+	rm -f $@
+	mkdir -p $(INSERTION_DIR)
+	status=0; pids=""; \
+	for pair in $(INSERTION_CTS); do \
+		CLOCK_DB=$(RESULTS)/4_2_cts_repair.odb CLOCK_CORNER=$${pair%%:*} CLOCK_REFERENCE_MEAN=$${pair#*:} \
+			CLOCK_REPORT_DIR=$(INSERTION_DIR) openroad -exit -no_init -threads 1 scripts/clock_report.tcl \
+			> $(INSERTION_DIR)/$${pair%%:*}.log & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^mean insertion" $(INSERTION_DIR)/clock_slow.rpt $(INSERTION_DIR)/clock_typ.rpt $(INSERTION_DIR)/clock_fast.rpt \
+		> $(INSERTION_DIR)/insertion.rpt || status=1; \
+	cat $(INSERTION_DIR)/insertion.rpt; \
+	test $$status -eq 0 && test $$(grep -c "^mean insertion PASS" $(INSERTION_DIR)/insertion.rpt) -eq 3
+	cp $(INSERTION_DIR)/insertion.rpt $@
+
 # ROUTING
 route-global: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_cts_repair.odb flow/route_global.tcl flow/reports.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_cts_repair.odb flow/route_global.tcl flow/reports.tcl | $(RESULTS)/4_2_insertion.rpt
 	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/route_global.tcl
 
 route: $(RESULTS)/5_3_fill.odb
@@ -464,9 +490,9 @@ CLOCK_DB ?= $(RESULTS)/6_final.odb
 # Each corner reads its own extracted view, which is also the one handed off.
 clock-report: scripts/clock_report.tcl
 	status=0; \
-	for corner in slow typ fast; do \
-		CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(RESULTS)/szeged_rect_$$corner.spef \
-			CLOCK_REPORT_DIR=build/clock_report$(VARIANT_SUFFIX) \
+	for pair in $(INSERTION_FINAL); do \
+		CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$${pair%%:*} CLOCK_SPEF=$(RESULTS)/szeged_rect_$${pair%%:*}.spef \
+			CLOCK_REFERENCE_MEAN=$${pair#*:} CLOCK_REPORT_DIR=build/clock_report$(VARIANT_SUFFIX) \
 			$(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
@@ -479,7 +505,11 @@ clock-report-bad: scripts/clock_report.tcl
 	grep -q "^on the port net: *[1-9]" build/clock_report/no_tree/clock_slow.rpt
 	grep -q "^no tree buffer: *[1-9]" build/clock_report/no_tree/clock_slow.rpt
 	grep -q "^CLOCK REPORT FAIL" build/clock_report/no_tree/clock_slow.rpt
-	@echo "clock-report-bad: the database without a tree was rejected"
+	! CLOCK_DB=$(RESULTS)/4_2_cts_repair.odb CLOCK_CORNER=fast CLOCK_REFERENCE_MEAN=1.273 \
+		CLOCK_REPORT_DIR=build/clock_report/late_reference $(OPENROAD) scripts/clock_report.tcl \
+		> build/clock_report/late_reference.log
+	grep -q "^mean insertion FAIL: .* against 1.273 ns" build/clock_report/late_reference/clock_fast.rpt
+	@echo "clock-report-bad: the database without a tree and the insertion off its reference were rejected"
 
 .PHONY: check-scan check-scan-bad
 

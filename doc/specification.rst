@@ -475,6 +475,62 @@ wide at a 40 um pitch, cross every macro and connect up to TopMetal1. The 40 um 
 inside the 38.8 um periphery strip of each macro, the only place that VDD! reaches. Static IR drop must
 stay within 3% on each rail.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries spare cells, so that a late functional fix of the event, enable or
+configuration logic can be made in the metal layers alone. They are placed by ``flow/spares.tcl`` right
+after global placement, before the chains are stitched.
+
+We size the grid from the budget. Spares and their tie cells may take at most 3% of the placed cells
+and of the cell area, which on release 1.2 (54,446 cells, 847,621 um2) is 1,633 cells and 25,429 um2.
+A group of 17 spares and 4 tie cells is 21 cells and 304.8 um2, so the budget allows 77 groups by count
+and 83 by area. The groups go only where global placement has put logic. The core is cut into 16 x 10
+tiles of 178.4 x 178.8 um, and a tile whose area outside the macro halos holds at least 5% cell area
+is filled. 69 tiles are filled, 1.853 mm2, which 77 groups would cover at a pitch of 155 um. We keep
+the tiles' own pitch of about 178 um and put one group at the centre of each filled tile, 69 groups of
+1,449 cells and 21,033 um2. The south of the centre and the corners beside the mesh get none, because a
+spare flop there would stretch the free-running branch of the clock tree and move every register's
+insertion.
+
+Each group holds:
+
+===============================  =====  ==============================================================
+cell                             count  use in a fix
+===============================  =====  ==============================================================
+``sg13g2_inv_1``                 2      polarity of an enable or event
+``sg13g2_nand2_1``, ``nor2_1``   1, 1   enable and event terms
+``sg13g2_and2_1``, ``or2_1``     1, 1   enable and event terms without an inversion
+``sg13g2_a21oi_1``, ``o21ai_1``  1, 1   a term added to an existing condition
+``sg13g2_mux2_1``                1      a configuration field or a next-state choice
+``sg13g2_xor2_1``                1      a polarity that a field selects, an edge detect
+``sg13g2_buf_4``                 1      a long new wire or a new load on a weak net
+``sg13g2_dlygate4sd1_1``         2      hold on a new short path
+``sg13g2_antennanp``             2      antenna on a new long wire
+``sg13g2_sdfrbpq_1``             2      a new register of the event logic, with reset
+``sg13g2_tielo``                 4      ties for the 28 inputs, 8 at most each
+===============================  =====  ==============================================================
+
+A metal-only change can add no cell, so the delay cells and diodes are part of the group. The fix of
+the event logic in release 1.1 needed three gates and one ``sg13g2_dlygate4sd1_1`` for hold at the fast
+corner, and a new long wire may need a diode.
+
+- A group fills three rows about 34 um wide at the nearest place to the tile centre where all three
+  rows are free of halos, and its cells are locked.
+- Every input is tied low and every output left open. The supplies are connected first and then the
+  logic cells, the tie cells and the tie nets are marked dont_touch, because the supply connection
+  passes over dont_touch cells.
+- The flops are scan flops of the design's own type. D is tied low, the clock comes from the
+  free-running branch, the reset from the synchronized reset (a leaf near the flop, built by the
+  placement stage's electrical repair), and the scan enable from ``scan_en``. They are stitched into the
+  eight chains with the other flops and timed for recovery and removal with the rest. They are not
+  dont_touch, since the tree builder stops on a dont_touch sink.
+- Every placed logic cell must lie within 3 tile pitches (535 um, Manhattan) of a group's centre. A cell
+  in a filled tile is within one pitch of its own group, and a cell in a tile next to a filled one, the
+  diagonal ones included, is within three.
+- ``make check-spares`` holds the final database to all of this, and the hand-off set lists every spare
+  with its cell, group and place (integration notes, Release 1.3).
+
 Power
 -----
 

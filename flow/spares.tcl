@@ -38,6 +38,7 @@ foreach inst [$block getInsts] {
 }
 
 set filled {}
+set filled_area 0.0
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         set tile [list $column $row]
@@ -48,10 +49,12 @@ for {set row 0} {$row < $rows} {incr row} {
         set area [expr {[dict exists $cell_area $tile] ? [dict get $cell_area $tile] : 0}]
         if {$free > 0 && $area >= $spare_fill * $free} {
             lappend filled $tile
+            set filled_area [expr {$filled_area + $free}]
         }
     }
 }
-utl::report "Spare groups: [llength $filled] of [expr {$columns * $rows}] tiles hold logic"
+utl::report [format "Spare groups: %d of %d tiles hold logic, %.3f mm2 outside the macro halos" \
+    [llength $filled] [expr {$columns * $rows}] [expr {$filled_area / 1e6}]]
 
 # ROWS
 # Each row piece left by the halo cuts, by its lower edge.

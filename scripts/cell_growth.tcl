@@ -1,10 +1,10 @@
 source flow/common.tcl
 
 set stages {
-    1_synth 2_1_floorplan 2_2_scan_replace 2_3_pdn 3_1_place_global 3_2_scan_stitch 3_3_place_detail
+    1_synth 2_1_floorplan 2_2_scan_replace 2_3_pdn 3_1_place_global 3_1_spares 3_2_scan_stitch 3_3_place_detail
     3_4_clone 4_1_cts 4_2_cts_repair 5_1_grt 5_2_route 5_3_fill 5_4_eco 5_5_eco 5_6_reroute 6_final
 }
-set causes {{abc buffers} {dead logic} {tie cells} {port buffers} {timing repair} clones {clock tree} {hold buffers} antenna {eco buffers}}
+set causes {{abc buffers} {dead logic} {tie cells} {port buffers} spares {timing repair} clones {clock tree} {hold buffers} antenna {eco buffers}}
 set report_file [expr {[info exists ::env(GROWTH_REPORT)] ? $::env(GROWTH_REPORT) : "build/cell_growth.rpt"}]
 
 # Fill cells are not placed cells, and macros are counted apart.
@@ -21,6 +21,7 @@ proc placed_cells {block} {
 }
 
 proc cause_of {stage name master added} {
+    if {$stage eq "3_1_spares" && [string match spare_* $name]} { return spares }
     if {[string match sg13g2_antennanp* $master]} { return antenna }
     if {[string match sg13g2_tie* $master]} { return {tie cells} }
     if {[string match hold* $name]} { return {hold buffers} }

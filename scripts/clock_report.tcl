@@ -388,6 +388,21 @@ if {![$clock is_propagated] || ![dict size $registers]} {
     incr faults
 }
 
+# INSERTION AGAINST THE RELEASE
+# The SoC balances its tree to the block's mean insertion, so a new layout must keep it within a
+# tolerance of the figure that the SoC was last balanced to, at the same stage and parasitics.
+if {[info exists ::env(CLOCK_REFERENCE_MEAN)] && $::env(CLOCK_REFERENCE_MEAN) ne ""} {
+    set reference $::env(CLOCK_REFERENCE_MEAN)
+    set tolerance [expr {[info exists ::env(CLOCK_TOLERANCE)] ? $::env(CLOCK_TOLERANCE) : 0.1}]
+    set offset [expr {$mean - $reference}]
+    set verdict [expr {abs($offset) <= $tolerance ? "PASS" : "FAIL"}]
+    lappend lines [format "mean insertion %s: %.3f ns against %.3f ns, %+.3f ns, tolerance %.3f ns" \
+        $verdict $mean $reference $offset $tolerance]
+    if {$verdict eq "FAIL"} {
+        incr faults
+    }
+}
+
 lappend lines ""
 lappend lines [expr {$faults ? "CLOCK REPORT FAIL" : "CLOCK REPORT PASS"}]
 set report [open $report_file w]
