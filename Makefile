@@ -438,6 +438,13 @@ clock-picture: scripts/clock_picture.tcl scripts/clock_view.tcl
 	test -n "$(LAYOUT_PNG)"
 	LAYOUT_DB=$(or $(LAYOUT_DB),$(FINAL_DB)) LAYOUT_PNG=$(LAYOUT_PNG) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/clock_picture.tcl
 
+# SPARE PICTURE
+# The spare groups over the placement, for the run records.
+.PHONY: spare-picture
+spare-picture: scripts/spare_picture.tcl scripts/spare_view.tcl
+	test -n "$(LAYOUT_PNG)"
+	LAYOUT_DB=$(or $(LAYOUT_DB),$(FINAL_DB)) LAYOUT_PNG=$(LAYOUT_PNG) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/spare_picture.tcl
+
 # FACING CUTS
 .PHONY: check-facing-cuts check-facing-cuts-bad
 check-facing-cuts: scripts/check_facing_cuts.tcl flow/facing_cuts.tcl

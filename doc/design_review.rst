@@ -212,5 +212,66 @@ below changed the plan as stated.
      - the checks of the five gated groups in every bench run, and five sign-off faults (one patch
        each) that must fail the bench
 
+Release 1.3
+-----------
+
+The plan of release 1.3 (spare cells on a new base layout, for a later functional fix in the metal
+layers alone) was read against the requirements, the release 1.2 flow and the sign-off's notes once,
+across operation, limits, mode changes and budgets. The findings below changed the plan as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 27 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 20
+     - The spare count breaks its own budget. 130 to 140 groups of 15 to 17 cells with their tie cells
+       come to 1,950 to 2,380 cells, 3.5 to 4.2% of 54,446, against a budget of 2.5%.
+     - medium
+     - The grid follows from the budget with the tie cells counted: one group in each tile of about
+       178 um that global placement fills, 69 groups, and a budget of 3% of the placed cells and of
+       the cell area (specification, Spare cells).
+     - the count and area items of ``make check-spares`` on the final database
+   * - 21
+     - Spares on empty ground stretch the clock tree. No register sits in the south of the centre or
+       beside the mesh. Spare flops there stretch the free-running branch from about 0.94 to 1.6 mm,
+       and the balancing moves every sink, an estimated 0.15 ns or more of mean insertion at the slow
+       corner against a bound of 0.1 ns.
+     - high
+     - Groups only in tiles that global placement fills. The mean insertion is compared with release
+       1.2's at the clock-tree stage, and routing does not start when it misses by more than 0.1 ns.
+     - the insertion table at three corners on the clock-tree database (``4_2_insertion.rpt``, which
+       global routing waits for) and on the final database (``make clock-report``), ``make
+       clock-report-bad``
+   * - 22
+     - Spare flops keep a tied reset. A register of the asynchronously reset event logic moved onto a
+       spare keeps its value through ``rst_n``. Equivalence fails on resets, and wiring the reset in
+       metal needs a reset leaf with a free load and is timed only after the fix.
+     - medium
+     - Each spare flop's reset pin is on a leaf of the synchronized reset near it, built with the rest
+       of the reset tree, and timed for recovery and removal.
+     - recovery and removal in the sign-off's slack check, and the flop item of ``make check-spares``,
+       which traces every spare flop's reset
+   * - 23
+     - No delay cell or diode in a group. A metal-only change can add no cell, and release 1.1's fix of
+       the same event logic needed a delay cell for hold, while the ECO stage adds diodes for antennas.
+       A spare net running 100 um to its group is exposed to both.
+     - medium
+     - Two ``sg13g2_dlygate4sd1_1`` and two antenna diodes in every group, counted in the budget.
+     - the kinds item of ``make check-spares``, and the metal-only readiness trial (``make
+       spare-trial``)
+   * - 24
+     - dont_touch cuts the supply. The supply connection passes over dont_touch cells, so spares marked
+       first have VDD and VSS on no net and placement stops. In a later fix, reconnecting a marked
+       spare stops as the tree builder does.
+     - medium
+     - Inputs are tied and supplies connected before the marks are set, and a fix clears the mark on
+       the spares that it uses.
+     - the grid and LVS checks of the sign-off, and the tie and supply items of ``make check-spares``
+
 The table records faults and their fixes, not results. The status of each covering test or run is kept
 in the results table of the README and in ``signoff/pending``.
