@@ -381,6 +381,58 @@ power-report-bad: scripts/power_report.py $(POWER_CASES) $(POWER_CASE_INPUTS)
 		build/power_report/bad/unknown_master.log
 	@echo "power-report-bad: the row cut short and the cell of no class were rejected"
 
+# BALANCING CHAINS
+# The database, the SPEF and the sign-off run are not prerequisites, so that the report never starts a flow
+# stage. Each corner runs in a session of its own on its own SPEF, and all three take their power from the
+# sign-off table, which has the typical corner only.
+CHAINS_DB ?= $(FINAL_DB)
+CHAINS_SPEF_DIR ?= $(RESULTS)
+CHAINS_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
+CHAINS_DIR ?= build/balance_chains$(VARIANT_SUFFIX)
+CHAINS_RUN = CHAINS_DB=$(CHAINS_DB) CHAINS_FIGURES=$(CHAINS_SIGNOFF)/report.json $(OPENROAD) scripts/balance_chains.tcl
+
+.PHONY: balance-chains balance-chains-bad
+balance-chains: scripts/balance_chains.tcl
+	mkdir -p $(CHAINS_DIR)
+	rm -f $(CHAINS_DIR)/chains_*.rpt
+	status=0; \
+	pids=""; \
+	for corner in slow typ fast; do \
+		CHAINS_CORNER=$$corner CHAINS_SPEF=$(CHAINS_SPEF_DIR)/szeged_rect_$$corner.spef \
+			CHAINS_POWER=$(CHAINS_SIGNOFF)/power/instances.tsv CHAINS_REPORT_DIR=$(CHAINS_DIR) \
+			$(CHAINS_RUN) > $(CHAINS_DIR)/chains_$$corner.log & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow typ fast; do \
+		if [ -f $(CHAINS_DIR)/chains_$$corner.rpt ]; then cat $(CHAINS_DIR)/chains_$$corner.rpt; \
+		else tail -n 5 $(CHAINS_DIR)/chains_$$corner.log; status=1; fi; \
+		echo; \
+	done; \
+	exit $$status
+
+# A missing SPEF, a power table without one chain buffer and a table with a row cut short must each stop
+# the report.
+CHAINS_BAD := $(CHAINS_DIR)/bad
+CHAINS_TABLE := $(CHAINS_SIGNOFF)/power/instances.tsv
+CHAINS_BAD_RUN = CHAINS_CORNER=typ CHAINS_SPEF=$(2) CHAINS_POWER=$(3) CHAINS_REPORT_DIR=$(CHAINS_BAD)/$(1) \
+	$(CHAINS_RUN) > $(CHAINS_BAD)/$(1).log
+
+balance-chains-bad: scripts/balance_chains.tcl
+	rm -rf $(CHAINS_BAD)
+	mkdir -p $(CHAINS_BAD)
+	! $(call CHAINS_BAD_RUN,no_spef,$(CHAINS_BAD)/missing.spef,$(CHAINS_TABLE))
+	grep -q "^BALANCE CHAINS FAIL: cannot read $(CHAINS_BAD)/missing.spef" $(CHAINS_BAD)/no_spef.log
+	sed '0,/^clock_delay_/{/^clock_delay_/d}' $(CHAINS_TABLE) > $(CHAINS_BAD)/no_chain_buffer.tsv
+	! $(call CHAINS_BAD_RUN,no_chain_buffer,$(CHAINS_SPEF_DIR)/szeged_rect_typ.spef,$(CHAINS_BAD)/no_chain_buffer.tsv)
+	grep -q "^BALANCE CHAINS FAIL: chain buffer clock_delay_[0-9]* not in the power table" \
+		$(CHAINS_BAD)/no_chain_buffer.log
+	sed '5s/\t[^\t]*$$//' $(CHAINS_TABLE) > $(CHAINS_BAD)/unparsed.tsv
+	! $(call CHAINS_BAD_RUN,unparsed,$(CHAINS_SPEF_DIR)/szeged_rect_typ.spef,$(CHAINS_BAD)/unparsed.tsv)
+	grep -q "^BALANCE CHAINS FAIL: $(CHAINS_BAD)/unparsed.tsv line 5: 5 columns, expected 6" $(CHAINS_BAD)/unparsed.log
+	rm -f $(CHAINS_BAD)/*.tsv
+	@echo "balance-chains-bad: the missing SPEF, the missing chain buffer and the short row were rejected"
+
 # PIN COMPARISON
 # The abstract's pins against release 1.1's, taken from its rebuild by make past-release: names,
 # directions, use, layers and shapes must be equal, and changed antenna figures are listed.

@@ -719,6 +719,29 @@ class, an instance missing from the branch table, a gate without activity, and a
 from the sign-off's figures by more than 0.1%. ``make power-report-bad`` must see the first two fail on
 ``tests/cases/power_unparsed.tsv`` and ``power_unknown_master.tsv``.
 
+Balancing chains
+~~~~~~~~~~~~~~~~
+
+``scripts/balance_chains.tcl`` (``make balance-chains``) follows each chain of ``clock_delay_*``
+buffers from its first input to the clock gate it feeds, and reports it at the slow, typical and fast
+corner, each in a session of its own on that corner's SPEF. For every chain it gives the buffers, the
+tree levels they take, the delay to the gate's clock pin, the registers behind the chain by branch, its
+share of the mean insertion, and the worst slacks between those registers and the free-running
+registers and macros, now and with the delay taken off. It adds the chain buffers' power from the
+sign-off table against the clock network's figure, and counts the chain buffers on each level of the
+tree. ``CHAINS_DB``, ``CHAINS_SPEF_DIR`` and ``CHAINS_SIGNOFF`` select the database, the SPEF folder and
+the sign-off run. The report fails on:
+
+- an input it cannot read, a driver that the SPEF leaves unannotated, or a sign-off figure missing
+- a chain cell that is not a buffer, drives more than one pin, ends anywhere but at a gate's clock pin
+  or is not reached from ``clk``
+- a clock pin without a clock, a clock net driven by logic, or a macro behind a chain
+- a power table row that does not parse, a chain buffer missing from the table, or a table total that
+  differs from the sign-off's figure by more than 0.1%
+
+``make balance-chains-bad`` must see a missing SPEF, a table without one chain buffer and a table with
+a row cut short each stop the report. It did so on the data of run 19.
+
 Refused packets resumed after a cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

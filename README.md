@@ -275,6 +275,7 @@ to them. The derivation stays in the specification (Floorplan).
 | `make check-macro-clocks` | every macro `A_CLK` traced to `clk` through buffers and inverters (`MACRO_CLOCK_DB`, default the final database) |
 | `make clock-power` | clock and sequential power of a clock-tree database on placement wires, with the last workload's activity |
 | `make power-report` | the sign-off power table by kind, clock branch and unit, with each gate's open fraction |
+| `make balance-chains` | the buf_2 chains in front of the clock gates at three corners: levels, delay, share of the mean insertion, slacks without them, power |
 | `make clock-picture LAYOUT_PNG=...` | the clock nets over the layout, coloured by branch |
 | `make check-cut` | the refused-packet bench (`tb/szeged_rect_cut_tb.sv`) in Icarus |
 | `make signoff` | rebuilds the design to GDS, builds the hand-off set, runs `signoff run` and every own check |
