@@ -429,6 +429,97 @@ The macros, their pin-edge registers and the free-running registers hang on the 
 each macro's ``A_CLK`` is fed from one level above the leaf of its wrapper's registers, so that it
 is never later than those registers.
 
+Balancing chains
+~~~~~~~~~~~~~~~~
+
+The tree builder balances the gated branches against the free-running one only coarsely. The
+clock-tree stage therefore puts a chain of ``sg13g2_buf_2`` (``clock_delay_*``) in front of the clock
+pin of each gate whose registers arrive early, towards the mean of the ungated registers. Release 1.2
+has 11 chains of 25 buffers, all on the ungated branch. The write gate and the slot gates, which hang
+below the line gate, have none.
+
+``make balance-chains`` reports the chains at each corner on that corner's SPEF, and takes their power
+from the sign-off table at the typical corner. A chain's delay runs from the input of its first buffer
+to the gate's clock pin. Its share is that delay times the registers behind it, divided by all 5,818
+registers, which is how far the mean insertion would fall without the chain. Release 1.2, run 19:
+
+==============  =======  ========  =========  ======  ======  ======  ===========  =======
+gate            buffers  levels    registers  delay (ns)              share, slow  power
+--------------  -------  --------  ---------  ----------------------  -----------  -------
+\                                             slow    typ     fast    (ns)         (uW)
+==============  =======  ========  =========  ======  ======  ======  ===========  =======
+line                  4  6 to 9        3,987   0.432   0.267   0.179        0.296    8.804
+configuration         5  15 to 19        204   0.573   0.354   0.232        0.020   10.968
+mesh                  4  16 to 19        259   0.426   0.263   0.177        0.019    9.291
+period                3  22 to 24         20   0.301   0.188   0.128        0.001    6.755
+context               2  22, 23           45   0.240   0.146   0.096        0.002    4.762
+left entry 0          1  23               88   0.116   0.072   0.048        0.002    2.512
+left entry 1          1  23               88   0.117   0.073   0.048        0.002    2.576
+right entry 0         1  23               88   0.117   0.073   0.048        0.002    2.491
+right entry 1         1  23               88   0.120   0.074   0.049        0.002    2.624
+left pointer          1  25               18   0.127   0.077   0.050        0.000    2.391
+right pointer         2  22, 23           18   0.239   0.146   0.097        0.001    4.729
+total                25                4,903                                0.346   57.903
+==============  =======  ========  =========  ======  ======  ======  ===========  =======
+
+- The line gate's chain takes levels 6 to 9 of the tree, so the line gate sits at level 10, and its
+  2,707 registers and the 1,280 registers of the 20 slot gates below it hang 4 levels deeper. The other
+  chains sit at levels 15 to 25, in front of gates that already hang deep in the tree. The tree is 28
+  levels deep, and would be 27 without the chains.
+- The chains add to the mean insertion at every corner:
+
+  =======  ==============  ===============  ==================
+  corner   mean insertion  added by chains  without the chains
+  =======  ==============  ===============  ==================
+  slow     3.683 ns        0.346 ns         3.336 ns
+  typical  2.271 ns        0.214 ns         2.057 ns
+  fast     1.483 ns        0.143 ns         1.339 ns
+  =======  ==============  ===============  ==================
+
+- The 25 buffers draw 57.9 uW (40.9 uW internal, 17.0 uW switching their nets, 0.005 uW leakage), which
+  is 1.1% of the clock network's 5.28 mW and 0.28% of the block's 20.59 mW. Each chain sits in front of
+  its gate, so it toggles in every cycle whether the gate is open or not.
+
+Without a chain, its registers are clocked earlier by the chain's delay. The report takes that delay off
+their arrival and off the slack of the paths between them and the free-running registers and macros,
+and leaves everything else as it is. Hold slack of the paths out to the free-running clock and setup
+slack of the paths in from it lose the delay:
+
+==============  =====================  =====================  =====================  =====================
+gate            vs ungated mean, slow  hold out, slow         hold out, fast         setup in, slow
+--------------  ---------------------  ---------------------  ---------------------  ---------------------
+\                now / without (ns)     now / without (ns)     now / without (ns)     now / without (ns)
+==============  =====================  =====================  =====================  =====================
+line            -0.038 / -0.470         0.312 / -0.120         0.060 / -0.119         0.298 / -0.134
+configuration   +0.056 / -0.517         0.220 / -0.353         0.062 / -0.171         2.680 / 2.107
+mesh            +0.024 / -0.402         0.321 / -0.104         0.058 / -0.119         4.260 / 3.835
+period          -0.132 / -0.433         0.630 / 0.328          0.270 / 0.141          3.587 / 3.286
+context         -0.017 / -0.257         0.449 / 0.209          0.125 / 0.030          2.483 / 2.243
+left entry 0    -0.058 / -0.174         0.211 / 0.096          0.089 / 0.041          5.015 / 4.899
+left entry 1    -0.070 / -0.187         0.212 / 0.095          0.073 / 0.024          5.241 / 5.124
+right entry 0   -0.095 / -0.212         0.177 / 0.060          0.072 / 0.024          4.631 / 4.513
+right entry 1   -0.078 / -0.198         0.196 / 0.076          0.082 / 0.032          4.652 / 4.532
+left pointer    -0.063 / -0.190         0.194 / 0.067          0.068 / 0.017          3.995 / 3.868
+right pointer   -0.089 / -0.328         0.342 / 0.103          0.092 / -0.005         3.588 / 3.349
+==============  =====================  =====================  =====================  =====================
+
+Shortening the chains would save at most 57.9 uW and one level of the tree. It would cost:
+
+- Hold on the paths from the line, configuration and mesh registers to the free-running registers and
+  macros, which would fail at every corner, and at the fast corner also from the right pointer's
+  registers. Hold repair would have to add delay to those paths, which the report does not estimate.
+- Setup into the line branch, which would fall to -0.134 ns at the slow corner. The paths out of it
+  would gain the same delay, and their 0.118 ns, the block's worst setup slack, would rise to 0.550 ns.
+- The insertion figure. Release 1.3 must hold the mean insertion within 0.1 ns of release 1.2's at each
+  corner (Design review, finding 16). Without every chain the mean falls by more than that at all three
+  corners, and the line chain alone takes 0.296 ns off at the slow corner.
+
+The gate enables lose the delay as well, but keep at least 4.794 ns of setup slack at the slow corner.
+Only the period, context, entry and left pointer chains could go without a hold failure towards the
+free-running clock, and each of them moves the mean by at most 0.002 ns at the slow corner. These
+figures are first order, because a shorter chain also changes the load on its leaf net and the slew at
+its gate's clock pin. Paths between two gated branches are not in the report.
+
 Floorplan
 ---------
 

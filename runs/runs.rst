@@ -77,3 +77,6 @@ Area is the placed standard-cell area, and cells are placed standard cells witho
   SIGNOFF PASS with 20.59 mW and 5.28 mW of clock, with the pins of release 1.1 and no antenna
   violation. Run 19 repeated it from a clean clone of 9dedc68, byte for byte, with SIGNOFF PASS and
   every own check (same record).
+- ``make balance-chains`` on the data of run 19 gives the balancing chains of the clock tree at the
+  three corners (``chains_19.txt``): 11 chains of 25 buffers, which add 0.346 ns to the mean insertion
+  at the slow corner and draw 57.9 uW.
