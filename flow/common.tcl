@@ -163,7 +163,7 @@ proc extract_layout {spef {scales ""}} {
         }
         incr listed
         set net [get_nets -quiet -of_objects [get_pins $name]]
-        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
             incr loaded
         }
     }
