@@ -295,7 +295,7 @@ FINAL_DB := $(RESULTS)/6_final.odb
 SIGNOFF_NAME := szeged_rect$(VARIANT_SUFFIX)
 SIGNOFF_FAILED := build/signoff/$(SIGNOFF_NAME).failed
 OWN_CHECKS := check-floorplan check-scan stage-table clock-report check-facing-cuts check-handoff check-fourstate \
-	check-macro-clocks power-report
+	check-macro-clocks power-report check-spares
 
 .PHONY: signoff-variant
 signoff:
@@ -330,6 +330,39 @@ check-macro-clocks-bad: $(RESULTS)/4_1_cts.odb scripts/check_macro_clocks.tcl te
 		> $(LOGS)/check_macro_clock_gated.log
 	grep -q "^u_mesh.u_macro  *FAIL .*driven through sg13g2_slgcp_1 u_gate_line.u_cell" $(LOGS)/check_macro_clock_gated.log
 	@echo "check-macro-clocks-bad: the macro clock behind the line gate was found"
+
+# SPARE CELLS
+# The spare groups against the spare stage's list: every kind of every group, each cell unmoved, unsized
+# and locked with its dont_touch mark, inputs tied and outputs open, supplies, the flops on their chains,
+# scan enable, free-running clock and synchronized reset, every logic cell within reach of a group, and
+# the budget. The database is not a prerequisite, so that the check never starts a flow stage.
+SPARE_DB ?= $(FINAL_DB)
+SPARE_LIST ?= $(RESULTS)/spares.tsv
+
+.PHONY: check-spares check-spares-bad
+check-spares: scripts/check_spares.tcl $(SETTINGS)
+	SPARE_DB=$(SPARE_DB) SPARE_LIST=$(SPARE_LIST) $(OPENROAD) scripts/check_spares.tcl
+
+# A group removed, a spare input left floating and a spare resized must each fail their own item.
+check-spares-bad: scripts/check_spares.tcl $(SETTINGS) tests/cases/spare_group_removed.tcl \
+		tests/cases/spare_input_floating.tcl tests/cases/spare_resized.tcl
+	mkdir -p $(LOGS)
+	SPARE_DB=$(SPARE_DB) SPARE_BAD_DB=$(RESULTS)/spare_group_removed.odb $(OPENROAD) tests/cases/spare_group_removed.tcl
+	! SPARE_DB=$(RESULTS)/spare_group_removed.odb SPARE_LIST=$(SPARE_LIST) $(OPENROAD) scripts/check_spares.tcl \
+		> $(LOGS)/check_spare_group_removed.log
+	grep -q "^kinds  *FAIL  1 of [0-9]* groups incomplete: x08y05 has none of its " $(LOGS)/check_spare_group_removed.log
+	grep -q "^SPARE CHECK FAIL" $(LOGS)/check_spare_group_removed.log
+	SPARE_DB=$(SPARE_DB) SPARE_BAD_DB=$(RESULTS)/spare_input_floating.odb $(OPENROAD) tests/cases/spare_input_floating.tcl
+	! SPARE_DB=$(RESULTS)/spare_input_floating.odb SPARE_LIST=$(SPARE_LIST) $(OPENROAD) scripts/check_spares.tcl \
+		> $(LOGS)/check_spare_input_floating.log
+	grep -q "^tied  *FAIL  1 of [0-9]* inputs not tied: spare_x07y04_nand2/B floating" $(LOGS)/check_spare_input_floating.log
+	grep -q "^SPARE CHECK FAIL" $(LOGS)/check_spare_input_floating.log
+	SPARE_DB=$(SPARE_DB) SPARE_BAD_DB=$(RESULTS)/spare_resized.odb $(OPENROAD) tests/cases/spare_resized.tcl
+	! SPARE_DB=$(RESULTS)/spare_resized.odb SPARE_LIST=$(SPARE_LIST) $(OPENROAD) scripts/check_spares.tcl \
+		> $(LOGS)/check_spare_resized.log
+	grep -q "^unchanged  *FAIL  .*resized 1 (spare_x09y06_nand2 sg13g2_nand2_1 -> sg13g2_nand2_2)" $(LOGS)/check_spare_resized.log
+	grep -q "^SPARE CHECK FAIL" $(LOGS)/check_spare_resized.log
+	@echo "check-spares-bad: the removed group, the floating input and the resized spare were found"
 
 # CLOCK POWER ESTIMATE
 # The clock-tree database timed for power before routing, with placement wires and the activity of the

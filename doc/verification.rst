@@ -727,6 +727,48 @@ sign-off builds it as an extra bench. ``make check-cut-bad`` runs it on a copy o
 ``tests/cases/cut_reject_lost.patch``, which drops the event of a rejected packet, and must see
 ``BENCH FAIL``.
 
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells for metal-only ECOs. The stage ``3_1_spares`` (``flow/spares.tcl``) places
+a locked group of 17 cells and 4 tie cells at the centre of each tile that holds logic, and records
+them in ``spares.tsv``.
+
+Spare cells
+~~~~~~~~~~~
+
+``scripts/check_spares.tcl`` (``make check-spares``, part of ``make signoff``) reads ``SPARE_DB``, the
+final database unless given, and the stage's list ``SPARE_LIST``. The kinds of a group, the tiles, the
+tie fanout and the budget come from ``flow/common.tcl``. It prints one line for each item, and a
+missing file, an empty list or an unparsed list line fails:
+
+- ``kinds``: every group of the list holds every kind and its ties in the database
+- ``unchanged``: every listed spare has its master, location and orientation and is LOCKED, and its
+  logic cells, ties and tie nets are dont_touch. The first removed, resized or moved spares are named.
+- ``tied``: every input of the logic, delay and diode cells and every flop D is on a net that a spare
+  tie alone drives, with at most 8 loads, and every logic output is open
+- ``supplies``: every spare power and ground pin is on VDD and VSS
+- ``flops``: each spare flop has a chain successor and predecessor, SCE from ``scan_en`` through
+  buffers, CLK from ``clk`` through buffers and inverters with no clock gate, and RESET_B through
+  buffers from the synchronized reset (the scan_mode bypass), from a leaf driver within the reach
+- ``reach``: every placed logic cell lies within 1.5 tile widths plus 1.5 tile heights (536 um,
+  Manhattan, centre to centre) of a group, which is the far corner of a diagonal neighbour tile
+- ``budget``: spares and ties are at most 3% of the placed cells (standard and antenna cells) and of
+  their area
+
+``make check-spares-bad`` writes three faulty copies of the database: group x08y05 removed
+(``tests/cases/spare_group_removed.tcl``), input B of ``spare_x07y04_nand2`` left floating
+(``spare_input_floating.tcl``) and ``spare_x09y06_nand2`` resized to nand2_2 (``spare_resized.tcl``).
+The check must fail on each, on the ``kinds``, ``tied`` and ``unchanged`` lines.
+
+On the final database of a development build of commit 5a7dea2 the check passed in 13 s: 69 groups,
+1,449 spares and ties, 2.58% of 56,106 placed cells and 2.41% of their area. The spare flops hang on
+the free-running register tree 25 or 26 buffers below ``clk``, their reset leaves are driven at most
+347 um away, and the farthest logic cell is 385 um from a group (99% within 168 um). The same build's
+clone, clock-tree, global-route, fill and first ECO databases passed as well. ``make check-spares-bad``
+saw each faulty copy fail on its own items alone (the removed group on ``kinds`` and ``unchanged``).
+
 Layout timing
 -------------
 
