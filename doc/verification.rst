@@ -785,7 +785,7 @@ missing file, an empty list or an unparsed list line fails:
 (``spare_input_floating.tcl``) and ``spare_x09y06_nand2`` resized to nand2_2 (``spare_resized.tcl``).
 The check must fail on each, on the ``kinds``, ``tied`` and ``unchanged`` lines.
 
-On the final database of a development build of commit 5a7dea2 the check passed in 13 s: 69 groups,
+On the final database of run 20 (``runs/spares_20.rst``) the check passed in 13 s: 69 groups,
 1,449 spares and ties, 2.58% of 56,106 placed cells and 2.41% of their area. The spare flops hang on
 the free-running register tree 25 or 26 buffers below ``clk``, their reset leaves are driven at most
 347 um away, and the farthest logic cell is 385 um from a group (99% within 168 um). The same build's
