@@ -637,3 +637,18 @@ past-release:
 	git worktree prune
 	git worktree add --detach $(PAST_DIR) $(RELEASE_COMMIT_$(RELEASE))
 	$(MAKE) -C $(PAST_DIR) signoff FLOW_VARIANT=base SIGNOFF_JOBS=$(SIGNOFF_JOBS)
+
+# SPARE TRIAL
+# One spare gate and one spare flop of release 1.3 are wired by metal alone on a copy of its final
+# database, in the variant trial. The final stage then runs unchanged on the result, and the frozen
+# check compares it with the base database. The base database has no rule here, so a missing one stops
+# the target.
+TRIAL_LOGS := build/flow/logs/ihp-sg13g2/szeged_rect/trial
+BASE_FINAL_DB := build/flow/results/ihp-sg13g2/szeged_rect/base/6_final.odb
+
+.PHONY: spare-trial
+spare-trial: $(BASE_FINAL_DB) flow/spare_trial.tcl flow/final.tcl signoff/szeged_rect_trial.toml
+	mkdir -p $(TRIAL_LOGS)
+	FLOW_VARIANT=trial $(OPENROAD) -log $(TRIAL_LOGS)/5_6_spare_trial.log flow/spare_trial.tcl
+	FLOW_VARIANT=trial $(OPENROAD) -log $(TRIAL_LOGS)/6_final.log flow/final.tcl
+	signoff run signoff/szeged_rect_trial.toml --only frozen --out build/signoff/trial
