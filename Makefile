@@ -223,8 +223,9 @@ $(RESULTS)/szeged_rect_%.lib: $(RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINT
 	VIEW_CORNER=$* $(OPENROAD) -log $(LOGS)/6_views_$*.log flow/views.tcl
 
 # HAND-OFF SET
-# The set for integration, from the final database: GDS, abstract with antenna areas, netlists, timing
-# models, SPEF and a stand-alone SDC for each mode and corner, listed with their sha256 in MANIFEST.
+# The set for integration, from the final database: GDS, abstract with antenna areas, netlists, spare
+# list, timing models, SPEF and a stand-alone SDC for each mode and corner, listed with their sha256 in
+# MANIFEST.
 HANDOFF := build/handoff$(VARIANT_SUFFIX)
 VIEW_LIBS := $(RESULTS)/szeged_rect_slow.lib $(RESULTS)/szeged_rect_typ.lib $(RESULTS)/szeged_rect_fast.lib
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(HANDOFF)/szeged_rect.$(mode).$(corner).sdc))
@@ -233,7 +234,7 @@ HANDOFF_COPIES := $(HANDOFF)/szeged_rect.gds $(foreach corner,slow typ fast,$(HA
 .PHONY: handoff handoff-sdc-bad
 handoff: $(HANDOFF)/MANIFEST
 
-$(HANDOFF)/szeged_rect.lef: $(VIEW_LIBS) flow/handoff.tcl
+$(HANDOFF)/szeged_rect.lef $(HANDOFF)/szeged_rect_spares.tsv &: $(VIEW_LIBS) flow/handoff.tcl
 	mkdir -p $(HANDOFF)
 	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -log $(LOGS)/7_handoff.log flow/handoff.tcl
 
@@ -258,13 +259,13 @@ $(HANDOFF)/szeged_rect_%.spef: $(RESULTS)/szeged_rect_%.lib
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/szeged_rect_$*.spef $@
 
-$(HANDOFF)/MANIFEST: $(HANDOFF)/szeged_rect.lef $(HANDOFF_SDCS) $(HANDOFF_COPIES)
+$(HANDOFF)/MANIFEST: $(HANDOFF)/szeged_rect.lef $(HANDOFF)/szeged_rect_spares.tsv $(HANDOFF_SDCS) $(HANDOFF_COPIES)
 	mkdir -p build/handoff_work
 	commit=$$(git rev-parse HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit=$$commit-modified; fi; \
 	{ echo "commit $$commit"; cd $(HANDOFF) && ls | grep -v '^MANIFEST$$' | xargs sha256sum; } > build/handoff_work/MANIFEST
-	test $$(grep -c '  szeged_rect' build/handoff_work/MANIFEST) -eq 16
-	test $$(wc -l < build/handoff_work/MANIFEST) -eq 17
+	test $$(grep -c '  szeged_rect' build/handoff_work/MANIFEST) -eq 17
+	test $$(wc -l < build/handoff_work/MANIFEST) -eq 18
 	mv build/handoff_work/MANIFEST $@
 	cat $@
 
@@ -382,9 +383,10 @@ power-report-bad: scripts/power_report.py $(POWER_CASES) $(POWER_CASE_INPUTS)
 	@echo "power-report-bad: the row cut short and the cell of no class were rejected"
 
 # PIN COMPARISON
-# The abstract's pins against release 1.1's, taken from its rebuild by make past-release: names,
-# directions, use, layers and shapes must be equal, and changed antenna figures are listed.
-REFERENCE_LEF ?= build/past/release_1.1/build/handoff_eco1/szeged_rect.lef
+# The abstract's pins against release 1.2's, taken from its rebuild by make past-release RELEASE=1.2:
+# names, directions, use, layers and shapes must be equal, and changed antenna figures are listed.
+# Release 1.2 was built as the base variant, so its set is in build/handoff of its worktree.
+REFERENCE_LEF ?= build/past/release_1.2/build/handoff/szeged_rect.lef
 
 .PHONY: compare-pins compare-pins-bad
 compare-pins: scripts/compare_pins.py
@@ -401,9 +403,11 @@ compare-pins-bad: scripts/compare_pins.py
 
 # PIN POSITIONS
 # flow/pins.tcl holds release 1.1's pin places, written from its abstract.
+PIN_SOURCE_LEF ?= build/past/release_1.1/build/handoff_eco1/szeged_rect.lef
+
 .PHONY: pin-positions
 pin-positions: scripts/pin_positions.py
-	python3 scripts/pin_positions.py $(REFERENCE_LEF) flow/pins.tcl "the abstract of release 1.1 (run 12)"
+	python3 scripts/pin_positions.py $(PIN_SOURCE_LEF) flow/pins.tcl "the abstract of release 1.1 (run 12)"
 
 # CLOCK PICTURE
 # The clock nets over the placement, coloured by branch, for the run records.
@@ -599,7 +603,7 @@ check-handoff: scripts/check_handoff.tcl
 # Each case is a copy of the set with one fault, which must fail on the check that the fault belongs to.
 HANDOFF_BAD := $(HANDOFF_CHECK_DIR)/bad
 HANDOFF_CASES := $(addprefix tests/cases/handoff_,copy.tcl pin_north.tcl lef_property.tcl setup_shift.tcl \
-	renamed_instance.tcl stale_manifest.tcl)
+	renamed_instance.tcl stale_manifest.tcl spare_moved.tcl)
 HANDOFF_BAD_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CASE_DIR=$(HANDOFF_BAD)/$(1) $(OPENROAD) tests/cases/handoff_$(1).tcl \
 	> $(HANDOFF_BAD)/$(1)_copy.log && \
 	! HANDOFF_STEP=$(2) HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_BAD)/$(1) HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/$(1)_check \
@@ -619,6 +623,9 @@ check-handoff-bad: scripts/check_handoff.tcl $(HANDOFF_CASES)
 		$(HANDOFF_BAD)/renamed_instance.log
 	$(call HANDOFF_BAD_RUN,stale_manifest,netlist)
 	grep -q "^sha256  *FAIL .*differing from MANIFEST: szeged_rect.func.typ.sdc$$" $(HANDOFF_BAD)/stale_manifest.log
+	$(call HANDOFF_BAD_RUN,spare_moved,netlist)
+	grep -q "^spares  *FAIL .*moved: spare_x[0-9]*y[0-9]*_nand2 at ([0-9.]*, [0-9.]*) in the list, ([0-9.]*, [0-9.]*) in 6_final.odb" \
+		$(HANDOFF_BAD)/spare_moved.log
 	@echo "check-handoff-bad: every faulty copy of the set was rejected"
 
 # PAST RELEASES

@@ -24,6 +24,7 @@ file                             content
 ``szeged_rect_CORNER.lib``       timing model at the slow, typical and fast corner
 ``szeged_rect_CORNER.spef``      extracted parasitics of each corner
 ``szeged_rect.MODE.CORNER.sdc``  stand-alone constraints of mode ``func`` or ``shift`` at each corner
+``szeged_rect_spares.tsv``       spare cells and their places, from release 1.3 (see Spare list)
 ===============================  ==============================================================
 
 The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C, nominal RC) and fast
@@ -32,12 +33,12 @@ fast corner that the kit gives for them.
 
 ``make check-handoff`` reads the set in a fresh session and checks the abstract against the die and
 the pin plan, each timing model against the flat block's own timing of the same ports, and the
-netlist against the signed-off database (see Timing models).
+netlist and the spare list against the signed-off database (see Timing models).
 
 Release 1.1 has a set of its own, built from its final database at commit 5fa42dc by ``make handoff
 FLOW_VARIANT=eco1`` into ``build/handoff_eco1`` with its own manifest. ``make past-release RELEASE=1.1``
-rebuilds it in ``build/past/release_1.1``. Release 1.2's set is built by ``make handoff`` on the current
-sources. The sections Release 1.1 and Release 1.2 give what differs.
+rebuilds it in ``build/past/release_1.1``, and ``make past-release RELEASE=1.2`` rebuilds release 1.2's
+set in ``build/past/release_1.2``. The sections Release 1.1 to Release 1.3 give what differs.
 
 Outline and pins
 ----------------
@@ -389,3 +390,49 @@ scan_in[7]         ANTENNADIFFAREA        2.0154         none
 scan_in[7]         ANTENNAGATEAREA        0.2132       0.3146
 scan_out[1]        ANTENNADIFFAREA        2.8272       0.7068
 =================  ================  ===========  ===========
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells for metal-only ECOs.
+
+Spare list
+~~~~~~~~~~
+
+The core is divided into 16 x 10 tiles of about 178 um. Every tile whose area outside the macro halos
+holds at least 5% cell area after global placement has one group of spares near its centre, which
+gives 69 groups of 21 cells, 1,449 in all. A group fills three rows:
+
+- two scan flops with reset (``sg13g2_sdfrbpq_1``)
+- a mux, an XOR, a buffer, two delay cells and two inverters
+- NAND, NOR, AND, OR, AOI21 and OAI21 gates, two antenna diodes and four tie-low cells
+
+The spares are placed and locked after global placement, ahead of scan stitching and detailed
+placement. ``szeged_rect_spares.tsv`` lists them, one tab-separated row per cell under a header line. It is
+written from the final database, and ``make check-handoff`` fails unless its rows match the spare
+instances of that database in name, cell, place and orientation.
+
+=============  ====================================================================
+column         content
+=============  ====================================================================
+instance       ``spare_<group>_<kind>``
+cell           kit cell
+group          tile as ``xCCyRR``, column and row counted from the south-west corner
+kind           role in the group (``flop_a``, ``nand2``, ``tie_0`` and so on)
+x_um, y_um     lower-left corner of the placed cell in um, as DEF gives it
+orientation    that of the row (``R0`` or ``MX``)
+use            ``free``, or ``used`` once an ECO has taken the cell
+=============  ====================================================================
+
+Every row of a release is ``free``. An ECO should take cells from the group nearest the logic it
+changes, and mark their rows ``used`` in the list of its own release. Note the following:
+
+- The logic cells, diodes and tie cells are dont_touch, so the flow neither sized nor removed them. The
+  flops are not dont_touch.
+- Every input is tied low through the group's tie cells, each of which drives at most 8 inputs on a
+  net named ``spare_<group>_low_<n>``. An ECO cuts the inputs it uses off that net. Logic outputs are
+  left open.
+- The flops are clocked by the free-running ``clk``, behind no clock gate, and are reset by the
+  synchronized reset. Their ``D`` input is tied low. Both flops of each group sit in the scan chains
+  with ``scan_en`` on their ``SCE`` pin, so a flop that an ECO takes must stay in its chain, and its
+  ``Q`` keeps driving the next scan input.

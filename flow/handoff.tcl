@@ -6,6 +6,37 @@ read_db $results_dir/6_final.odb
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $handoff_dir/szeged_rect.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $handoff_dir/szeged_rect.pg.v
 
+# SPARE LIST
+# Rows go group by group, and within a group row by row from the west. The place is the lower-left
+# corner of the placed cell, as DEF gives it. An ECO that takes a spare marks its row used.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spares {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    if {![regexp {^spare_(x[0-9]{2}y[0-9]{2})_([a-z0-9_]+)$} $name -> group kind]} {
+        utl::error FLW 75 "Spare instance $name is not named spare_<group>_<kind>"
+    }
+    lassign [$inst getLocation] x y
+    lappend spares [list $group [expr {double($y) / $dbu}] [expr {double($x) / $dbu}] $name \
+        [[$inst getMaster] getName] $kind [$inst getOrient]]
+}
+if {![llength $spares]} {
+    utl::error FLW 76 "No spare instances in 6_final.odb"
+}
+set stream [open $handoff_dir/szeged_rect_spares.tsv w]
+puts $stream [join {instance cell group kind x_um y_um orientation use} \t]
+foreach spare [lsort -index 0 [lsort -real -index 1 [lsort -real -index 2 $spares]]] {
+    lassign $spare group y x name cell kind orient
+    puts $stream [join [list $name $cell $group $kind [format %.3f $x] [format %.3f $y] $orient free] \t]
+}
+close $stream
+set groups [lsort -unique [lmap spare $spares {lindex $spare 0}]]
+utl::report "Spare list: [llength $spares] cells in [llength $groups] groups"
+
 # ANTENNA AREAS OF THE KIT CELLS
 # Gate and diffusion area of every cell pin, summed over the LEF's statements of that pin.
 set gate_area [dict create]
@@ -38,7 +69,6 @@ foreach lef $lef_files {
 # ANTENNA AREAS OF THE BLOCK PINS
 # Every cell pin on a port's net inside the block counts: inputs give gate area, drivers and diodes
 # give diffusion area. A signal cell pin without antenna data would leave a port's figure short.
-set block [ord::get_db_block]
 set pin_areas [dict create]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} {

@@ -20,7 +20,7 @@ set cell_suffixes {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_suffixes {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set spef_scales {slow 1.12 typ 1.0 fast 0.88}   ;# capacitance unit of each corner's SPEF
 
-set handoff_files {szeged_rect.gds szeged_rect.lef szeged_rect.v szeged_rect.pg.v}
+set handoff_files {szeged_rect.gds szeged_rect.lef szeged_rect.v szeged_rect.pg.v szeged_rect_spares.tsv}
 foreach name $corners {
     lappend handoff_files szeged_rect_$name.lib szeged_rect_$name.spef
 }
@@ -646,6 +646,84 @@ if {$step eq "netlist"} {
         }
         verdict sha256 [expr {![llength $mismatched] && [llength $names]}] \
             "[llength $names] files hashed[listing {differing from MANIFEST} $mismatched { }]"
+
+        # SPARE LIST
+        # Each spare_* instance of the database must have one row with its cell, place and orientation.
+        # An unlocked spare fails too, because a metal-only ECO needs it where the list puts it.
+        set spare_file $handoff_dir/szeged_rect_spares.tsv
+        set spare_lines [split [string trimright [read_text $spare_file] \n] \n]
+        set orientations {R0 R90 R180 R270 MX MY MXR90 MYR90}
+        set spare_rows {}
+        set spare_unparsed {}
+        if {[lindex $spare_lines 0] ne [join {instance cell group kind x_um y_um orientation use} \t]} {
+            lappend spare_unparsed "line 1: [lindex $spare_lines 0]"
+        }
+        set number 1
+        foreach line [lrange $spare_lines 1 end] {
+            incr number
+            set fields [split $line \t]
+            lassign $fields name cell group kind x y orient use
+            if {[llength $fields] != 8 || [dict exists $spare_rows $name]
+                    || ![regexp {^spare_(x[0-9]{2}y[0-9]{2})_([a-z0-9_]+)$} $name -> name_group name_kind]
+                    || $group ne $name_group || $kind ne $name_kind
+                    || ![regexp {^[0-9]+\.[0-9]{3}$} $x] || ![regexp {^[0-9]+\.[0-9]{3}$} $y]
+                    || $orient ni $orientations || $use ni {free used}} {
+                lappend spare_unparsed "line $number: $line"
+                continue
+            }
+            dict set spare_rows $name [list $cell $x $y $orient $use]
+        }
+
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set spare_insts {}
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]]} {
+                dict set spare_insts [$inst getName] $inst
+            }
+        }
+        set spare_unlisted [lmap name [dict keys $spare_insts] {if {[dict exists $spare_rows $name]} continue; set name}]
+        set spare_absent [lmap name [dict keys $spare_rows] {if {[dict exists $spare_insts $name]} continue; set name}]
+        set other_cell {}
+        set moved {}
+        set turned {}
+        set unlocked {}
+        set free 0
+        dict for {name row} $spare_rows {
+            lassign $row cell x y orient use
+            if {$use eq "free"} {
+                incr free
+            }
+            if {![dict exists $spare_insts $name]} {
+                continue
+            }
+            set inst [dict get $spare_insts $name]
+            set master [[$inst getMaster] getName]
+            lassign [$inst getLocation] inst_x inst_y
+            set inst_x [expr {double($inst_x) / $dbu}]
+            set inst_y [expr {double($inst_y) / $dbu}]
+            if {$cell ne $master} {
+                lappend other_cell "$name $cell in the list, $master in [file tail $final_db]"
+            }
+            if {abs($x - $inst_x) > 0.0005 || abs($y - $inst_y) > 0.0005} {
+                lappend moved [format "%s at (%.3f, %.3f) in the list, (%.3f, %.3f) in %s" \
+                    $name $x $y $inst_x $inst_y [file tail $final_db]]
+            }
+            if {$orient ne [$inst getOrient]} {
+                lappend turned "$name $orient in the list, [$inst getOrient] in [file tail $final_db]"
+            }
+            if {[$inst getPlacementStatus] ne "LOCKED"} {
+                lappend unlocked "$name [$inst getPlacementStatus]"
+            }
+        }
+        set groups [lsort -unique [lmap {name row} $spare_rows {regsub {^spare_(x[0-9]{2}y[0-9]{2})_.*$} $name {\1}}]]
+        verdict spares [expr {![llength $spare_unparsed] && [dict size $spare_insts] && ![llength $spare_unlisted]
+                && ![llength $spare_absent] && ![llength $other_cell] && ![llength $moved] && ![llength $turned] && ![llength $unlocked]}] \
+            "[file tail $spare_file]: [dict size $spare_rows] rows in [llength $groups] groups, $free free,\
+                [dict size $spare_insts] spare instances in [file tail $final_db][listing unparsed [lrange $spare_unparsed 0 4]][listing\
+                {not in the list} [lrange $spare_unlisted 0 4] { }][listing {not in the database} [lrange $spare_absent 0 4] { }][listing\
+                {other cell} [lrange $other_cell 0 4]][listing moved [lrange $moved 0 4]][listing\
+                {other orientation} [lrange $turned 0 4]][listing {not locked} [lrange $unlocked 0 4]]"
     } message]} {
         verdict netlist 0 "stopped: $message"
     }

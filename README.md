@@ -267,11 +267,11 @@ to them. The derivation stays in the specification (Floorplan).
 | `make unit-cells` | a synthesis that keeps every module, counted by unit without buffers |
 | `make cell-growth` | every cell that a flow stage adds or removes, by cause, from the stage databases |
 | `make drc-extra` | the kit's extra DRC rules alone (`signoff run --only drc`), which the full run leaves out |
-| `make handoff` | the hand-off set in `build/handoff`, with stand-alone SDC and a manifest |
-| `make check-handoff` | the hand-off set read alone: abstract, netlists, manifest, models against flat timing |
+| `make handoff` | the hand-off set in `build/handoff`, with stand-alone SDC, the spare list and a manifest |
+| `make check-handoff` | the hand-off set read alone: abstract, netlists and spare list against the final database, manifest, models against flat timing |
 | `make pin-table RUN_NAME=...` | writes the pin table of the integration notes from the hand-off abstract |
-| `make compare-pins` | the hand-off abstract's pins against release 1.1's (names, directions, use, layers, shapes); lists changed antenna figures |
-| `make pin-positions` | writes `flow/pins.tcl`, release 1.1's pin places, from its abstract |
+| `make compare-pins` | the hand-off abstract's pins against release 1.2's, from `make past-release RELEASE=1.2` (names, directions, use, layers, shapes); lists changed antenna figures |
+| `make pin-positions` | writes `flow/pins.tcl`, release 1.1's pin places, from its abstract (`PIN_SOURCE_LEF`) |
 | `make check-macro-clocks` | every macro `A_CLK` traced to `clk` through buffers and inverters (`MACRO_CLOCK_DB`, default the final database) |
 | `make clock-power` | clock and sequential power of a clock-tree database on placement wires, with the last workload's activity |
 | `make power-report` | the sign-off power table by kind, clock branch and unit, with each gate's open fraction |
