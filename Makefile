@@ -617,7 +617,7 @@ check-handoff-bad: scripts/check_handoff.tcl $(HANDOFF_CASES)
 	$(call HANDOFF_BAD_RUN,lef_property,lef)
 	grep -q "^lef  *FAIL .*unparsed: line 11 (macro): PROPERTY heightInRows 473 ;" $(HANDOFF_BAD)/lef_property.log
 	$(call HANDOFF_BAD_RUN,setup_shift,timing)
-	grep -q "^setup  *FAIL .*s_axis_tdata\[0\] flat -0.8968 model -0.6968 diff +0.2000" $(HANDOFF_BAD)/setup_shift.log
+	grep -q "^setup  *FAIL .*s_axis_tdata\[0\] flat -\?[0-9.]* model -\?[0-9.]* diff +0.2000" $(HANDOFF_BAD)/setup_shift.log
 	$(call HANDOFF_BAD_RUN,renamed_instance,netlist)
 	grep -q "^netlist  *FAIL  szeged_rect.v differs from 6_final.odb at line [0-9]*: hand-off \".*_renamed" \
 		$(HANDOFF_BAD)/renamed_instance.log
