@@ -408,9 +408,10 @@ gives 69 groups of 21 cells, 1,449 in all. A group fills three rows:
 - NAND, NOR, AND, OR, AOI21 and OAI21 gates, two antenna diodes and four tie-low cells
 
 The spares are placed and locked after global placement, ahead of scan stitching and detailed
-placement. ``szeged_rect_spares.tsv`` lists them, one tab-separated row per cell under a header line. It is
-written from the final database, and ``make check-handoff`` fails unless its rows match the spare
-instances of that database in name, cell, place and orientation.
+placement. ``szeged_rect_spares.tsv`` lists them, one tab-separated row per cell under a header
+line. It is written from the final database, and ``make check-handoff`` fails unless its rows match
+the spare instances of that database in name, cell, place and orientation and every spare is still
+locked.
 
 =============  ====================================================================
 column         content
