@@ -249,8 +249,9 @@ $(RESULTS)/szeged_rect_%.lib: $(RESULTS)/6_final.gds flow/views.tcl $(CONSTRAINT
 	VIEW_CORNER=$* $(OPENROAD) -log $(LOGS)/6_views_$*.log flow/views.tcl
 
 # HAND-OFF SET
-# The set for integration, from the final database: GDS, abstract with antenna areas, netlists, timing
-# models, SPEF and a stand-alone SDC for each mode and corner, listed with their sha256 in MANIFEST.
+# The set for integration, from the final database: GDS, abstract with antenna areas, netlists, spare
+# list, timing models, SPEF and a stand-alone SDC for each mode and corner, listed with their sha256 in
+# MANIFEST.
 HANDOFF := build/handoff$(VARIANT_SUFFIX)
 VIEW_LIBS := $(RESULTS)/szeged_rect_slow.lib $(RESULTS)/szeged_rect_typ.lib $(RESULTS)/szeged_rect_fast.lib
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(HANDOFF)/szeged_rect.$(mode).$(corner).sdc))
@@ -259,7 +260,7 @@ HANDOFF_COPIES := $(HANDOFF)/szeged_rect.gds $(foreach corner,slow typ fast,$(HA
 .PHONY: handoff handoff-sdc-bad
 handoff: $(HANDOFF)/MANIFEST
 
-$(HANDOFF)/szeged_rect.lef: $(VIEW_LIBS) flow/handoff.tcl
+$(HANDOFF)/szeged_rect.lef $(HANDOFF)/szeged_rect_spares.tsv &: $(VIEW_LIBS) flow/handoff.tcl
 	mkdir -p $(HANDOFF)
 	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -log $(LOGS)/7_handoff.log flow/handoff.tcl
 
@@ -284,13 +285,13 @@ $(HANDOFF)/szeged_rect_%.spef: $(RESULTS)/szeged_rect_%.lib
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/szeged_rect_$*.spef $@
 
-$(HANDOFF)/MANIFEST: $(HANDOFF)/szeged_rect.lef $(HANDOFF_SDCS) $(HANDOFF_COPIES)
+$(HANDOFF)/MANIFEST: $(HANDOFF)/szeged_rect.lef $(HANDOFF)/szeged_rect_spares.tsv $(HANDOFF_SDCS) $(HANDOFF_COPIES)
 	mkdir -p build/handoff_work
 	commit=$$(git rev-parse HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit=$$commit-modified; fi; \
 	{ echo "commit $$commit"; cd $(HANDOFF) && ls | grep -v '^MANIFEST$$' | xargs sha256sum; } > build/handoff_work/MANIFEST
-	test $$(grep -c '  szeged_rect' build/handoff_work/MANIFEST) -eq 16
-	test $$(wc -l < build/handoff_work/MANIFEST) -eq 17
+	test $$(grep -c '  szeged_rect' build/handoff_work/MANIFEST) -eq 17
+	test $$(wc -l < build/handoff_work/MANIFEST) -eq 18
 	mv build/handoff_work/MANIFEST $@
 	cat $@
 
@@ -493,9 +494,10 @@ balance-chains-bad: scripts/balance_chains.tcl
 	@echo "balance-chains-bad: the missing SPEF, the missing chain buffer and the short row were rejected"
 
 # PIN COMPARISON
-# The abstract's pins against release 1.1's, taken from its rebuild by make past-release: names,
-# directions, use, layers and shapes must be equal, and changed antenna figures are listed.
-REFERENCE_LEF ?= build/past/release_1.1/build/handoff_eco1/szeged_rect.lef
+# The abstract's pins against release 1.2's, taken from its rebuild by make past-release RELEASE=1.2:
+# names, directions, use, layers and shapes must be equal, and changed antenna figures are listed.
+# Release 1.2 was built as the base variant, so its set is in build/handoff of its worktree.
+REFERENCE_LEF ?= build/past/release_1.2/build/handoff/szeged_rect.lef
 
 .PHONY: compare-pins compare-pins-bad
 compare-pins: scripts/compare_pins.py
@@ -512,9 +514,11 @@ compare-pins-bad: scripts/compare_pins.py
 
 # PIN POSITIONS
 # flow/pins.tcl holds release 1.1's pin places, written from its abstract.
+PIN_SOURCE_LEF ?= build/past/release_1.1/build/handoff_eco1/szeged_rect.lef
+
 .PHONY: pin-positions
 pin-positions: scripts/pin_positions.py
-	python3 scripts/pin_positions.py $(REFERENCE_LEF) flow/pins.tcl "the abstract of release 1.1 (run 12)"
+	python3 scripts/pin_positions.py $(PIN_SOURCE_LEF) flow/pins.tcl "the abstract of release 1.1 (run 12)"
 
 # CLOCK PICTURE
 # The clock nets over the placement, coloured by branch, for the run records.
@@ -721,7 +725,7 @@ check-handoff: scripts/check_handoff.tcl
 # Each case is a copy of the set with one fault, which must fail on the check that the fault belongs to.
 HANDOFF_BAD := $(HANDOFF_CHECK_DIR)/bad
 HANDOFF_CASES := $(addprefix tests/cases/handoff_,copy.tcl pin_north.tcl lef_property.tcl setup_shift.tcl \
-	renamed_instance.tcl stale_manifest.tcl)
+	renamed_instance.tcl stale_manifest.tcl spare_moved.tcl)
 HANDOFF_BAD_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CASE_DIR=$(HANDOFF_BAD)/$(1) $(OPENROAD) tests/cases/handoff_$(1).tcl \
 	> $(HANDOFF_BAD)/$(1)_copy.log && \
 	! HANDOFF_STEP=$(2) HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_BAD)/$(1) HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/$(1)_check \
@@ -735,12 +739,15 @@ check-handoff-bad: scripts/check_handoff.tcl $(HANDOFF_CASES)
 	$(call HANDOFF_BAD_RUN,lef_property,lef)
 	grep -q "^lef  *FAIL .*unparsed: line 11 (macro): PROPERTY heightInRows 473 ;" $(HANDOFF_BAD)/lef_property.log
 	$(call HANDOFF_BAD_RUN,setup_shift,timing)
-	grep -q "^setup  *FAIL .*s_axis_tdata\[0\] flat -0.8968 model -0.6968 diff +0.2000" $(HANDOFF_BAD)/setup_shift.log
+	grep -q "^setup  *FAIL .*s_axis_tdata\[0\] flat -\?[0-9.]* model -\?[0-9.]* diff +0.2000" $(HANDOFF_BAD)/setup_shift.log
 	$(call HANDOFF_BAD_RUN,renamed_instance,netlist)
 	grep -q "^netlist  *FAIL  szeged_rect.v differs from 6_final.odb at line [0-9]*: hand-off \".*_renamed" \
 		$(HANDOFF_BAD)/renamed_instance.log
 	$(call HANDOFF_BAD_RUN,stale_manifest,netlist)
 	grep -q "^sha256  *FAIL .*differing from MANIFEST: szeged_rect.func.typ.sdc$$" $(HANDOFF_BAD)/stale_manifest.log
+	$(call HANDOFF_BAD_RUN,spare_moved,netlist)
+	grep -q "^spares  *FAIL .*moved: spare_x[0-9]*y[0-9]*_nand2 at ([0-9.]*, [0-9.]*) in the list, ([0-9.]*, [0-9.]*) in 6_final.odb" \
+		$(HANDOFF_BAD)/spare_moved.log
 	@echo "check-handoff-bad: every faulty copy of the set was rejected"
 
 # PAST RELEASES
