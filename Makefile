@@ -322,7 +322,7 @@ FINAL_DB := $(RESULTS)/6_final.odb
 SIGNOFF_NAME := szeged_rect$(VARIANT_SUFFIX)
 SIGNOFF_FAILED := build/signoff/$(SIGNOFF_NAME).failed
 OWN_CHECKS := check-floorplan check-scan stage-table clock-report check-facing-cuts check-handoff check-fourstate \
-	check-macro-clocks power-report check-spares
+	check-macro-clocks power-report check-spares balance-chains
 
 .PHONY: signoff-variant
 signoff:
