@@ -315,7 +315,7 @@ handoff-sdc-bad: $(HANDOFF)/szeged_rect.func.slow.sdc
 	@echo "handoff-sdc-bad: the budget without the clock arrival was rejected"
 
 # SIGN-OFF
-# make signoff builds release 1.2 to its hand-off set and runs signoff run and every own check. Every check
+# make signoff builds release 1.3 to its hand-off set and runs signoff run and every own check. Every check
 # runs even when an earlier one fails, each failure is listed in the failed file, and the target fails if
 # any did. A line that calls make runs nothing else, so that a dry run (make -n) only prints.
 FINAL_DB := $(RESULTS)/6_final.odb
@@ -752,8 +752,8 @@ check-handoff-bad: scripts/check_handoff.tcl $(HANDOFF_CASES)
 
 # PAST RELEASES
 # A past release is rebuilt from its commit in a worktree of its own, with an empty build folder, by that
-# commit's make signoff. Release 1.1's make signoff builds release 1.0 first. The bench lock of release 1.2
-# does not hold in such a worktree, because the bench of the earlier commit differs from the locked one.
+# commit's make signoff. Release 1.1's make signoff builds release 1.0 first. The lock check finds no
+# locked files from such a worktree and is not applicable there.
 RELEASE_COMMIT_1.0 := b027010f9d95184e53ed86f931354c0d521cc4bf
 RELEASE_COMMIT_1.1 := 5fa42dc173bc60f488cdc1754dccac7f65560425
 RELEASE_COMMIT_1.2 := 9dedc68e399b4bbe8937be330ad2941b6546e09e
