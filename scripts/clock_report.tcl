@@ -187,14 +187,20 @@ proc group_arrivals {pattern} {
 }
 
 # CLOCK NETS
+# Antenna diodes are not counted as sinks, as in the sign-off's fanout rule. The antenna repair puts up
+# to six of them on one trunk net, where they add about 1 fF each.
 set fanout_worst 0
 set fanout_over {}
+set diodes 0
 dict for {name net} $clock_nets {
     set sinks 0
     foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            incr sinks
+        if {[$iterm getIoType] ne "INPUT"} continue
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            incr diodes
+            continue
         }
+        incr sinks
     }
     set fanout_worst [expr {max($fanout_worst, $sinks)}]
     if {$sinks > $fanout_limit} {
@@ -366,7 +372,8 @@ foreach level [lsort -integer [dict keys $by_level]] {
 set faults 0
 lappend lines ""
 lappend lines [format "clock pins: %d registers, %d macros" [dict size $registers] [dict size $macros]]
-lappend lines [format "clock nets: %d, worst fanout %d, limit %d" [dict size $clock_nets] $fanout_worst $fanout_limit]
+lappend lines [format "clock nets: %d, worst fanout %d, limit %d, antenna diodes %d" [dict size $clock_nets] $fanout_worst \
+    $fanout_limit $diodes]
 foreach {label list} [list \
         "unclocked" $unclocked \
         "not reached from port clk" $off_tree \
