@@ -75,14 +75,35 @@ read_constraints
 read_spef $spef_file
 
 utl::teeStringBegin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "no parasitic annotation report for $spef_file"
 }
-if {$missing + $partial > 0} {
-    fail "$spef_file leaves $missing drivers unannotated and $partial partially annotated"
+
+# A driver whose net has no load, such as a spare cell's open output, has nothing to annotate.
+set loaded 0
+set listed 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found*" $name] || [string match "*unannotated*" $name]} {
+        continue
+    }
+    if {[llength [get_pins -quiet $name]] != 1} {
+        fail "unparsed line in the annotation report: $line"
+    }
+    incr listed
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        incr loaded
+    }
+}
+if {$listed != $missing} {
+    fail "the annotation report lists $listed of $missing unannotated drivers"
+}
+if {$loaded + $partial > 0} {
+    fail "$spef_file leaves $loaded loaded drivers unannotated and $partial partially annotated"
 }
 
 # CELL CLASSES
