@@ -394,7 +394,57 @@ scan_out[1]        ANTENNADIFFAREA        2.8272       0.7068
 Release 1.3
 -----------
 
-Release 1.3 adds spare cells for metal-only ECOs.
+Release 1.3 is a new layout of release 1.2's function that carries spare cells for metal-only ECOs,
+signed off by run 22, whose figures this section gives. Its hand-off set is built by ``make handoff``
+into ``build/handoff`` with its own manifest (``runs/release_1.3_manifest.txt``).
+
+For the SoC the following stay as in release 1.2:
+
+- function and behaviour at every port, and the fixed latencies (line cycles 640, line latency 14)
+- die, core, macro placement, supply stripes, routing layers and pins: every pin has the name,
+  direction, use, layer and shape of release 1.2's abstract (``make compare-pins``)
+- the clock plan and gating, and the mean clock insertion, which stays within 0.1 ns of release 1.2's
+  at every corner (below), so the SoC keeps the balance that it has for release 1.2
+- the supply pins, the TopMetal2 rule and the port budgets of the specification
+
+The following change and must be taken from the release 1.3 set:
+
+- every file of the set: GDS, netlists, abstract, Liberty models, SPEF and SDC
+- the new spare list ``szeged_rect_spares.tsv`` (below)
+- the antenna figures of 3 pins (below) and the ``clk`` pin load
+- power, 21.4 mW at the typical corner on the workload (release 1.2: 20.6 mW), of which the clock
+  network is 5.6 mW (5.3 mW). The 138 spare flops are clocked in every cycle and draw 0.51 mW of it.
+- IR drop of the block's own grid, at most 0.97 mV (0.081%) on a rail (0.75 mV, 0.063%)
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Insertion from the ``clk`` pin to the register clock pins (``make clock-report`` on the SPEF of each
+corner), 5,956 registers in release 1.3 against 5,818:
+
+=======  ==========  ==========  ==========  ===========  ===========  ==============
+corner   mean, 1.2   mean, 1.3   change      spread, 1.2  spread, 1.3  ``clk`` load,
+                                                                        1.2 / 1.3 (pF)
+=======  ==========  ==========  ==========  ===========  ===========  ==============
+slow     3.683 ns    3.676 ns    -0.007 ns   0.427 ns     0.506 ns     0.134 / 0.122
+typical  2.271 ns    2.271 ns    +0.000 ns   0.258 ns     0.304 ns     0.122 / 0.112
+fast     1.483 ns    1.486 ns    +0.003 ns   0.149 ns     0.175 ns     0.111 / 0.102
+=======  ==========  ==========  ==========  ===========  ===========  ==============
+
+The tree was built anew with 138 more sinks, and its spread grew. The port registers stay within the
+sign-off's bound around the mean, and the stand-alone SDC files state the port budgets against the new
+arrival, as before.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+=================  ================  ===========  ===========
+pin                figure            release 1.2  release 1.3
+=================  ================  ===========  ===========
+scan_in[1]         ANTENNAGATEAREA        0.3146       0.2132
+scan_in[5]         ANTENNADIFFAREA          none       2.0154
+scan_in[7]         ANTENNAGATEAREA        0.3146       0.2132
+=================  ================  ===========  ===========
 
 Spare list
 ~~~~~~~~~~

@@ -520,6 +520,14 @@ free-running clock, and each of them moves the mean by at most 0.002 ns at the s
 figures are first order, because a shorter chain also changes the load on its leaf net and the slew at
 its gate's clock pin. Paths between two gated branches are not in the report.
 
+The tree of release 1.3 was built anew with the 138 spare flops on the free-running branch, which
+now holds 941 registers. The same stage put 12 chains of 33 buffers in front of the gates (the write
+gate has one now, and the entry and pointer gates have two or three), which add 0.353, 0.218 and
+0.146 ns to the mean insertion at the slow, typical and fast corners and draw 76.0 uW, 1.4% of the
+clock network's 5.57 mW. The tree is 29 levels deep, and would be 27 without the chains (``make
+balance-chains`` on run 22). We kept every chain. Without the line, configuration and mesh chains hold
+towards the free-running clock breaks, and the others move the mean by a few picoseconds at most.
+
 Floorplan
 ---------
 
@@ -622,6 +630,16 @@ corner, and a new long wire may need a diode.
 - ``make check-spares`` holds the final database to all of this, and the hand-off set lists every spare
   with its cell, group and place (integration notes, Release 1.3).
 
+On release 1.3's final database (run 22) the spares and ties are 2.58% of 56,106 placed cells and
+2.41% of 870,943 um2 of cell area. The farthest logic cell lies 385 um from a group (an output port
+buffer at the east edge), and 99% lie within 168 um. The spare flops hang 25 or 26 buffers below
+``clk`` on the free-running branch, and the farthest reset leaf that the placement's repair built
+for one of them is driven from 347 um away, which the recovery check of the sign-off times. The worst
+100 um tile of the centre holds 0.645 of cell area after detailed placement (release 1.2: 0.627),
+within the 0.65 of the floorplan check. The mean insertion at the clock-tree stage, on placement
+wires, moved by +0.015, +0.008 and +0.005 ns at the slow, typical and fast corners against release
+1.2's tree.
+
 Power
 -----
 
@@ -707,3 +725,19 @@ configuration gate     0.001            204     0.033          43    0.002
 The slot gates open in at most 3.1% of the cycles of ``clk`` and the entry gates in 4.6%, against
 52.2% and 100% for the same flops before. The clock network is now 5.28 mW, of which the free-running
 branch's tree is 2.62 mW and the line gate's 2.11 mW.
+
+Release 1.3 (run 22, 21.37 mW) adds the spares. Its power by kind, against release 1.2:
+
+=====================  ===============  ===========  ===========
+kind                   cells, 1.2/1.3   1.2 (mW)     1.3 (mW)
+=====================  ===============  ===========  ===========
+clock-tree buffers     1,426 / 1,465    5.241        5.529
+clock gates            32 / 32          0.041        0.041
+flops                  5,818 / 5,956    8.924        9.426
+combinational          46,947 / 47,984  4.939        4.927
+macros                 5 / 5            1.446        1.446
+=====================  ===============  ===========  ===========
+
+The 138 spare flops are clocked in every cycle and draw 0.51 mW. Their leaves add 0.29 mW to the
+free-running branch's tree, which is now 2.91 mW for 941 flops and the macros. The spare logic cells,
+delay cells, diodes and tie cells have tied inputs and draw only leakage, 0.15 uW in all.

@@ -792,6 +792,28 @@ the free-running register tree 25 or 26 buffers below ``clk``, their reset leave
 clone, clock-tree, global-route, fill and first ECO databases passed as well. ``make check-spares-bad``
 saw each faulty copy fail on its own items alone (the removed group on ``kinds`` and ``unchanged``).
 
+Clock insertion against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SoC is balanced to release 1.2's mean insertion, so ``scripts/clock_report.tcl`` takes a reference
+mean for its corner and fails when the mean of all register clock pins is more than 0.1 ns off it. The
+flow runs it at three corners on the clock-tree database with placement wires against release 1.2's
+figures at that stage (3.746, 2.492 and 1.773 ns, run 19's ``4_2_cts_repair.odb``), and global routing
+waits for the result (``4_2_insertion.rpt``), so a tree that misses stops the run there. ``make
+clock-report`` compares the final database on each corner's SPEF with release 1.2's final figures
+(3.683, 2.271 and 1.483 ns). ``make clock-report-bad`` gives the fast corner a reference 0.5 ns off and
+must see the insertion line fail. The report counts antenna diodes on clock nets apart from the sinks,
+as the sign-off's fanout rule does.
+
+Metal-only readiness trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spare-trial`` takes one spare NAND2 and one spare flop into use on a copy of the final database
+by wiring alone and runs ``signoff run --only frozen`` with ``signoff/szeged_rect_trial.toml``, which
+keeps the base layers, pins and outline of the final database. The script stops on any added, removed,
+moved or resized cell, on a routing or antenna violation left and on facing via cuts. It is a trial of
+the spares, not a check of the release, and ``runs/trial_20.rst`` gives its result.
+
 Layout timing
 -------------
 

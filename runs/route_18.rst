@@ -84,3 +84,17 @@ and every own check passed, the power report included.
 
 Not finished when the release was declared: the kit's extra DRC rules (``make drc-extra``, started on
 run 18's GDS, which is run 19's layout).
+
+Extra DRC rules
+---------------
+
+The rules ran after the release was declared, in a clean clone of 9dedc68 on run 19's GDS, with
+``make drc-extra SIGNOFF_JOBS=6``. They passed in 10,919 s (3.0 hours)::
+
+    PASS  drc          3 of 3 items passed, 10919 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+With ``-j 2`` the sign-off runs the kit's extra deck as one single-threaded job, and the earlier attempts
+on runs 16 and 18 had not finished within their sessions. With six jobs it splits the deck into six
+parts, of which the longest took 2 hours 53 minutes.

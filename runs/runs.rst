@@ -4,7 +4,7 @@ Runs
 Runs 1 to 3 were made with ``make place-detail`` at 4 threads on the commit named. WNS and TNS are setup
 at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal clocks and placement parasitics in
 runs 1 to 3. Runs 4 and 5 are timed with propagated clocks and global-route parasitics, and their
-overflow is the global router's. Runs 6 to 13, 15, 16, 18 and 19 went to GDS; their figures are those of ``signoff run``
+overflow is the global router's. Runs 6 to 13, 15, 16 and 18 to 21 went to GDS; their figures are those of ``signoff run``
 on the routed database after the ECO stage, and DRC is the router's own count after the last pass.
 
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
@@ -29,6 +29,8 @@ run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  
 16   4de7623  GDS, sign-off   +0.089    0          +0.049 fast   0         0    0.85  54,452
 18   b85bb01  make signoff    +0.118    0          +0.057 fast   0         0    0.85  54,446
 19   9dedc68  make signoff    +0.118    0          +0.057 fast   0         0    0.85  54,446
+20   5a7dea2  GDS, --record   +0.089    0          +0.053 fast   0         0    0.87  56,106
+21   9dedc68  past release    +0.118    0          +0.057 fast   0         0    0.85  54,446
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
 
 Area is the placed standard-cell area, and cells are placed standard cells without taps or fill.
@@ -80,3 +82,9 @@ Area is the placed standard-cell area, and cells are placed standard cells witho
 - ``make balance-chains`` on the data of run 19 gives the balancing chains of the clock tree at the
   three corners (``chains_19.txt``): 11 chains of 25 buffers, which add 0.346 ns to the mean insertion
   at the slow corner and draw 57.9 uW.
+- Run 20 (``spares_22.rst``) built release 1.3's layout with 69 spare groups in the working folder:
+  the mean insertion within 0.015 ns of release 1.2's at the clock-tree stage, SIGNOFF PASS in its
+  ``--record`` run with 21.37 mW. The metal-only readiness trial ran on its final database
+  (``trial_20.rst``).
+- Run 21 (``past_21.rst``) rebuilt release 1.2 from commit 9dedc68 with ``make past-release``: SIGNOFF
+  PASS with run 19's figures and byte-identical stage databases.

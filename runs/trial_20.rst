@@ -1,11 +1,11 @@
 Spare trial on release 1.3
 ==========================
 
-Run 20 is a draft trial, not a release. It asks whether a functional fix on release 1.3 can be made in
-the metal layers alone, using its spare cells. We took a copy of release 1.3's final database
-(variant ``base``, sha256 cc037adc) and ran ``make spare-trial`` at commit ee2aa3c with 4 threads. It
-took 11.5 minutes, of which 7.5 went to ``flow/spare_trial.tcl``, 2.7 to the unchanged final stage in
-the variant ``trial`` and 80 s to the frozen check.
+The trial asks whether a functional fix on release 1.3 can be made in the metal layers alone, using
+its spare cells. It is not a release. We took a copy of run 20's final database (variant ``base``,
+sha256 cc037adc), which is release 1.3's layout (``spares_22.rst``), and ran ``make spare-trial`` at
+commit ee2aa3c with 4 threads. It took 11.5 minutes, of which 7.5 went to ``flow/spare_trial.tcl``, 2.7
+to the unchanged final stage in the variant ``trial`` and 80 s to the frozen check.
 
 Change
 ------
@@ -94,8 +94,9 @@ Warnings and open points
 - GRT-0300 (timing not available) comes from the trial session, which loads no Liberty or SDC. The
   incremental global route then has no critical nets, which does not matter for four short nets.
 - DRT-0349 (LEF58_ENCLOSURE without CUTCLASS, 10 lines) appears in every routing stage of the flow.
-- STA-0101 (object 'NULL' not found) appears 896 times in the final stage's extraction, once for each
-  spare output without a net. The base final stage gives 897.
+- STA-0101 (object 'NULL' not found) appeared 896 times in the final stage's extraction, once for each
+  spare output without a net (897 in the base final stage). The extraction check has since stopped
+  asking the timer for the net of a pin that has none.
 - The new path from the tapped register to the spare flop is timed only through the block's worst
   slack, which did not change. Its own slack was not reported.
 - Only the frozen check ran. DRC, LVS, sign-off antenna and routing checks and timing at sign-off were

@@ -7,13 +7,17 @@ band of 25 input rows per camera in four 2048 x 64 SRAMs, looks up each output p
 per cycle on a 32-bit AXI4-Stream to the disparity engine. It is one flat block, `szeged_rect`, in IHP
 SG13G2 at 85 MHz (11.76 ns) at the slow corner.
 
-![Routed layout of release 1.2 with its clock nets](runs/clock_18.png)
+![Release 1.3: spare groups over the placed cells](runs/spares_22.png)
 
-Release 1.2 is the current release: release 1.1's function on a new layout with the clock tree and clock
-gating planned for power, in release 1.1's outline and pins (picture above, clock nets coloured by
-branch). It draws 20.59 mW on the workload against 36.09 mW, 5.28 mW of it in the clock network against
-17.61 mW. Run 19, `make signoff` from a clean checkout of 9dedc68, gave **SIGNOFF PASS** with every own
-check passing, and `signoff run --release` passed with nothing pending (see Release 1.2).
+Release 1.3 is the current release: release 1.2's function, outline, pins and clock plan on a new
+layout with 69 groups of spare cells for metal-only ECOs (picture above, spare cells highlighted over
+the placement). The mean clock insertion is within 0.01 ns of release 1.2's at every corner, and the
+block draws 21.37 mW on the workload. Run 22, `make signoff` from a clean checkout of 28483d4, gave
+**SIGNOFF PASS** with every own check passing, and `signoff run --release` passed with nothing pending
+(see Release 1.3).
+
+Release 1.2 (run 19) planned the clock tree and clock gating for power: 20.59 mW against release
+1.1's 36.09 mW.
 
 Release 1.0 is signed off by run 11, one `make signoff` from a clean checkout with an empty build
 folder: synthesis to GDS, the timing views, the hand-off set, the full `signoff run` in both modes at
@@ -95,7 +99,7 @@ Release 1.2 differs from release 1.1 in these figures (run 18, and the own check
 | clock insertion, mean slow, typical, fast | 3.367, 2.138, 1.458 ns | 3.683, 2.271, 1.483 ns (the SoC must rebalance) |
 | clock spread, slow, typical, fast | 0.422, 0.261, 0.183 ns | 0.427, 0.258, 0.149 ns |
 | pins in the abstract | release 1.1's | names, directions, use, layers and shapes equal; 20 antenna figures of 17 pins changed (`make compare-pins`) |
-| DRC, extra rules | passed | started on run 18's GDS, not finished (see Release 1.2) |
+| DRC, extra rules | passed | passed on run 19's GDS (`make drc-extra`, 10,919 s) |
 
 Power by part (sign-off power table of run 18, `make power-report`):
 
@@ -107,6 +111,30 @@ Power by part (sign-off power table of run 18, `make power-report`):
 | combinational | 51,082 / 46,947 | 5.02 | 4.94 |
 | SRAM macros | 5 / 5 | 1.45 | 1.45 |
 | total | | 36.09 | 20.59 |
+
+Release 1.3 differs from release 1.2 in these figures (run 22, and the own checks of `make signoff`):
+
+| target | release 1.2 | release 1.3 |
+|---|---|---|
+| spare cells, own budget at most 3% of cells and of area | none | 69 groups, 1,449 cells with their ties: 2.58% of 56,106 cells, 2.41% of the area (`make check-spares`) |
+| power, own goal at most 25.0 mW | 20.59 mW | 21.37 mW (spare flops 0.51 mW) |
+| clock network power, own goal at most 8.0 mW | 5.28 mW | 5.57 mW |
+| clock, setup | WNS +0.118 ns | WNS +0.089 ns |
+| hold, slow, typical and fast | +0.175, +0.109, +0.057 ns | +0.180, +0.125, +0.053 ns |
+| shift mode, setup | +14.08 ns | +13.33 ns |
+| placed cells | 54,446 | 56,106 |
+| cell area | 847,621 um2 | 870,943 um2 |
+| 90% stage rule | worst 3-4 left1 at 8.847 ns of 10.584 | worst 3-4 right0 at 8.770 ns |
+| local density, worst 100 um tile | 0.627 | 0.645 (limit 0.65) |
+| IR drop | 0.063% (0.75 mV) | 0.081% (0.97 mV) |
+| scan chains | 727 or 728 flops | 744 or 745 flops, spare flops included |
+| clock insertion, mean slow, typical, fast (within 0.1 ns of release 1.2) | 3.683, 2.271, 1.483 ns | 3.676, 2.271, 1.486 ns |
+| the same at the clock-tree stage, placement wires | 3.746, 2.492, 1.773 ns | 3.761, 2.500, 1.778 ns |
+| clock spread, slow, typical, fast | 0.427, 0.258, 0.149 ns | 0.506, 0.304, 0.175 ns |
+| `clk` pin load, slow, typical, fast | 0.134, 0.122, 0.111 pF | 0.122, 0.112, 0.102 pF |
+| balancing chains | 11 chains of 25 buf_2, 0.346 ns of the slow mean | 12 chains of 33 buf_2, 0.353 ns |
+| pins in the abstract | release 1.1's | release 1.2's in names, directions, use, layers and shapes; 3 antenna figures changed (`make compare-pins`) |
+| DRC, extra rules | see Release 1.2 | see Release 1.3 |
 
 ## Release 1.0
 
@@ -194,9 +222,47 @@ Power by part (sign-off power table of run 18, `make power-report`):
 - Past releases: `make past-release RELEASE=1.1` rebuilds releases 1.0 and 1.1 from commit 5fa42dc in
   `build/past/release_1.1`. Run 15 did so with run 12's figures. The bench lock of release 1.2 does not
   hold in that worktree, since its bench is an earlier one.
+- The kit's extra DRC rules: `make drc-extra SIGNOFF_JOBS=6` passed on run 19's GDS in 10,919 s, run
+  after the release was declared (`runs/route_18.rst`, Extra DRC rules). With two jobs the sign-off
+  runs the extra deck as one single-threaded job, which had not finished in earlier sessions.
 - Not run: as for release 1.0 (density rules, capture mode and ATPG, dynamic IR drop). Recovery of
-  power on setup slack was not run, because the combinational logic draws under 5 mW. The kit's
-  extra DRC rules were started on run 18's GDS and had not finished when this release was declared.
+  power on setup slack was not run, because the combinational logic draws under 5 mW.
+
+## Release 1.3
+
+- Commit: 28483d4, signed off by run 22 (`runs/spares_22.rst`): `make signoff SIGNOFF_JOBS=8` from a
+  clean clone with an empty build folder gave SIGNOFF PASS (31 checks, record and the power goals among
+  them) and every own check passed, the spare check among them. Later commits change only records and
+  documents. Run 20 built the same layout in the working folder first, and its `signoff run --record`
+  wrote `runs/signoff.csv`.
+- `signoff run --release` on run 22's database gave SIGNOFF PASS with `signoff/pending` empty.
+- Hand-off set: `make handoff` writes `build/handoff`, now with the spare list
+  `szeged_rect_spares.tsv`, and its manifest is `runs/release_1.3_manifest.txt`. `make check-handoff`
+  passed on it in run 22.
+- What changed:
+  - Spare cells: the stage `3_1_spares` (`flow/spares.tcl`) puts a locked group of 17 spare cells and
+    4 tie cells at the centre of each of the 69 tiles of about 178 um that global placement fills, with
+    inputs tied low, supplies connected before the dont_touch marks, and two scan flops on the
+    free-running clock, the synchronized reset and the chains (specification, Spare cells).
+  - `make check-spares` holds the final database to the groups, ties, supplies, flops, reach and budget.
+  - The mean clock insertion is compared with release 1.2's at the clock-tree stage (global routing
+    waits for `4_2_insertion.rpt`) and on the final database (`make clock-report`).
+  - `make balance-chains` reports the buf_2 chains of the clock tree (specification, Balancing chains).
+- What did not change: function and latencies at the ports, die, core, macro placement, supply
+  stripes, routing layers, the pins' names, directions, use, layers and shapes, the clock plan and
+  gating, and the mean clock insertion (within 0.01 ns).
+- For the SoC: every view of the set is new, the spare list joins it, the clock balance of release 1.2
+  stands, 3 pins have new antenna figures and the `clk` pin load is lower (integration notes, Release
+  1.3).
+- Metal-only readiness: `make spare-trial` took one spare NAND2 and one spare flop into use by wiring
+  alone on a copy of the final database, and `signoff run --only frozen` with `base_layers`, `pins` and
+  `outline` kept passed, with 4 nets rerouted and no cell added, moved or resized (`runs/trial_20.rst`).
+  It is not a release.
+- Past releases: `make past-release RELEASE=1.2` rebuilt release 1.2 from commit 9dedc68 in run 21 with
+  run 19's figures and stage databases (`runs/past_21.rst`).
+- The kit's extra DRC rules: `make drc-extra SIGNOFF_JOBS=6` was started on run 20's GDS, which is run 22's layout, and had not finished when this section was written.
+- Not run: as for release 1.0 (density rules, capture mode and ATPG, dynamic IR drop). Recovery of power
+  on setup slack was not run, and no balancing chain was removed (specification, Balancing chains).
 
 ## RTL freeze
 
@@ -253,12 +319,12 @@ to them. The derivation stays in the specification (Floorplan).
 |---|---|
 | `make test` | sign-off function checks: lock, design, bench, coverage, mutants |
 | `make synth` | ORFS synthesis with slow, typical and fast Liberty |
-| `make place-detail` | floorplan, scan replacement, grid, placement, scan stitching, detailed placement |
+| `make place-detail` | floorplan, scan replacement, grid, placement, spare cells, scan stitching, detailed placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | die and core against the fixed outline, utilization, density, keep-outs, pin sides, macros, chains, layers |
 | `make check-fourstate` | four-state Icarus run: no control output unknown after reset |
 | `make clone check-fanout check-chains` | register cloning, fanout through buffers, chain integrity |
-| `make cts route-global route final` | clock tree, repair, routing, fill, the two ECO rounds, the facing-cut reroute, final views and GDS |
+| `make cts route-global route final` | clock tree, repair, the insertion check against release 1.2 (`4_2_insertion.rpt`), routing, fill, the two ECO rounds, the facing-cut reroute, final views and GDS |
 | `make views` | SPEF, timing model and abstract LEF, one session a corner |
 | `make stage-table clock-report check-scan` | 90% stage table, clock insertion and spread, scan shift simulation |
 | `make rc-correlation` | fits the wire values of global route to extraction (writes `flow/rc.tcl`) |
@@ -277,17 +343,20 @@ to them. The derivation stays in the specification (Floorplan).
 | `make power-report` | the sign-off power table by kind, clock branch and unit, with each gate's open fraction |
 | `make balance-chains` | the buf_2 chains in front of the clock gates at three corners: levels, delay, share of the mean insertion, slacks without them, power |
 | `make clock-picture LAYOUT_PNG=...` | the clock nets over the layout, coloured by branch |
+| `make check-spares` | spare groups, kinds, ties, supplies, flops, reach and budget on the final database against the spare stage's list |
+| `make spare-picture LAYOUT_PNG=...` | the spare cells over the placement |
+| `make spare-trial` | metal-only trial on a copy of the final database: one spare gate and flop wired in, routed, checked by `signoff run --only frozen` |
 | `make check-cut` | the refused-packet bench (`tb/szeged_rect_cut_tb.sv`) in Icarus |
 | `make signoff` | rebuilds the design to GDS, builds the hand-off set, runs `signoff run` and every own check |
-| `make past-release RELEASE=1.1` | checks out the release's commit in `build/past/release_1.1` and runs that commit's `make signoff` there (release 1.1's builds release 1.0 first); `RELEASE=1.0` builds release 1.0 alone |
+| `make past-release RELEASE=1.2` | checks out the release's commit in `build/past/release_1.2` and runs that commit's `make signoff` there; `RELEASE=1.1` builds releases 1.0 and 1.1, `RELEASE=1.0` release 1.0 alone |
 | `make check-floorplan-final-bad` | the floorplan check of a final database must fail on a signal wire above Metal5 |
 
 Each own check has a target ending in `-bad` that must see its check fail on a bad input. The tests are
 run by `make test`. CI (`.ci/run`) runs it, the flow through detailed placement, the early sign-off,
 the floorplan check with its three bad inputs, the four-state check with its bad input and the unit
 count's bad input, the cut bench and its bad input, and the power report's bad inputs. A clean CI run of
-commit b4093d3 with an empty HOME took 7 minutes. `make signoff` runs outside CI. On run 18 it took 89
-minutes, alongside other runs, and `make past-release RELEASE=1.1` took 182 minutes in run 15.
+commit 28483d4 with an empty HOME took 6 minutes. `make signoff` runs outside CI. On run 22 it took 85
+minutes, alongside other runs, and `make past-release RELEASE=1.2` took 92 minutes in run 21.
 
 ## Required tools
 
