@@ -4,7 +4,7 @@ Runs
 Runs 1 to 3 were made with ``make place-detail`` at 4 threads on the commit named. WNS and TNS are setup
 at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal clocks and placement parasitics in
 runs 1 to 3. Runs 4 and 5 are timed with propagated clocks and global-route parasitics, and their
-overflow is the global router's. Runs 6 to 13, 15, 16 and 18 to 21 went to GDS; their figures are those of ``signoff run``
+overflow is the global router's. Runs 6 to 13, 15, 16 and 18 to 22 went to GDS; their figures are those of ``signoff run``
 on the routed database after the ECO stage, and DRC is the router's own count after the last pass.
 
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
@@ -31,6 +31,7 @@ run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  
 19   9dedc68  make signoff    +0.118    0          +0.057 fast   0         0    0.85  54,446
 20   5a7dea2  GDS, --record   +0.089    0          +0.053 fast   0         0    0.87  56,106
 21   9dedc68  past release    +0.118    0          +0.057 fast   0         0    0.85  54,446
+22   28483d4  make signoff    +0.089    0          +0.053 fast   0         0    0.87  56,106
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
 
 Area is the placed standard-cell area, and cells are placed standard cells without taps or fill.
@@ -88,3 +89,6 @@ Area is the placed standard-cell area, and cells are placed standard cells witho
   (``trial_20.rst``).
 - Run 21 (``past_21.rst``) rebuilt release 1.2 from commit 9dedc68 with ``make past-release``: SIGNOFF
   PASS with run 19's figures and byte-identical stage databases.
+- Run 22 (``spares_22.rst``) is the release run of release 1.3: ``make signoff`` from a clean clone gave
+  SIGNOFF PASS with every own check, byte for byte run 20's layout, and ``signoff run --release``
+  passed.
