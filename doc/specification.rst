@@ -620,11 +620,11 @@ corner, and a new long wire may need a diode.
   logic cells, the tie cells and the tie nets are marked dont_touch, because the supply connection
   passes over dont_touch cells.
 - The flops are scan flops of the design's own type. D is tied low, the clock comes from the
-  free-running branch, the reset from the synchronized reset (a leaf near the flop, built by the
-  placement stage's electrical repair), and the scan enable from ``scan_en``. They are stitched into the
+  free-running branch, the reset from the synchronized reset (on a leaf that the placement stage's
+  electrical repair builds with the rest of the reset tree), and the scan enable from ``scan_en``. They are stitched into the
   eight chains with the other flops and timed for recovery and removal with the rest. They are not
   dont_touch, since the tree builder stops on a dont_touch sink.
-- Every placed logic cell must lie within 3 tile pitches (535 um, Manhattan) of a group's centre. A cell
+- Every placed logic cell must lie within 3 tile pitches (536 um, Manhattan) of a group's centre. A cell
   in a filled tile is within one pitch of its own group, and a cell in a tile next to a filled one, the
   diagonal ones included, is within three.
 - ``make check-spares`` holds the final database to all of this, and the hand-off set lists every spare
