@@ -40,13 +40,13 @@ apart are 0.21 um apart after the first step, so they merge into one contact tha
 pins and both Metal2 wires. We checked this with a small GDS of three pairs of Via1 cuts, each cut with
 its own Metal1 and Metal2 and a label, read and extracted by Magic with the kit's start-up file:
 
-==========================================  ==========================
-pair                                        Magic's extraction
-==========================================  ==========================
-0.22 um apart, face to face                 one node (``equiv``)
-0.23 um apart, face to face                 two nodes
-0.22 um apart, offset 0.1 um along the edge two nodes
-==========================================  ==========================
+==============================================  ==========================
+pair                                            Magic's extraction
+==============================================  ==========================
+0.22 um apart, face to face                     one node (``equiv``)
+0.23 um apart, face to face                     two nodes
+0.22 um apart, offset 0.1 um along the edge     two nodes
+==============================================  ==========================
 
 The layout is legal, and the kit's KLayout DRC passes it. Run 7 had no such pair, and run 8's second
 reroute happened to make one.
