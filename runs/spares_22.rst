@@ -113,4 +113,8 @@ Extra DRC rules
 ---------------
 
 ``make drc-extra SIGNOFF_JOBS=6`` was started on run 20's GDS as soon as it was written, which is run
-22's layout (equal without the date fields). It had not finished when this record was written.
+22's layout (equal without the date fields). It passed in 11,655 s (3.2 hours)::
+
+    PASS  drc          3 of 3 items passed, 11655 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked

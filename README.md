@@ -134,7 +134,7 @@ Release 1.3 differs from release 1.2 in these figures (run 22, and the own check
 | `clk` pin load, slow, typical, fast | 0.134, 0.122, 0.111 pF | 0.122, 0.112, 0.102 pF |
 | balancing chains | 11 chains of 25 buf_2, 0.346 ns of the slow mean | 12 chains of 33 buf_2, 0.353 ns |
 | pins in the abstract | release 1.1's | release 1.2's in names, directions, use, layers and shapes; 3 antenna figures changed (`make compare-pins`) |
-| DRC, extra rules | see Release 1.2 | see Release 1.3 |
+| DRC, extra rules | passed on run 19's GDS (10,919 s) | passed on run 20's GDS, run 22's layout (11,655 s) |
 
 ## Release 1.0
 
@@ -260,7 +260,7 @@ Release 1.3 differs from release 1.2 in these figures (run 22, and the own check
   It is not a release.
 - Past releases: `make past-release RELEASE=1.2` rebuilt release 1.2 from commit 9dedc68 in run 21 with
   run 19's figures and stage databases (`runs/past_21.rst`).
-- The kit's extra DRC rules: `make drc-extra SIGNOFF_JOBS=6` was started on run 20's GDS, which is run 22's layout, and had not finished when this section was written.
+- The kit's extra DRC rules: `make drc-extra SIGNOFF_JOBS=6` passed on run 20's GDS, which is run 22's layout (equal without the date fields), in 11,655 s (`runs/spares_22.rst`, Extra DRC rules).
 - Not run: as for release 1.0 (density rules, capture mode and ATPG, dynamic IR drop). Recovery of power
   on setup slack was not run, and no balancing chain was removed (specification, Balancing chains).
 
