@@ -30,6 +30,11 @@ OUTSIDE = (
     ("barrel 0.6, zoom 0.5", 0.0, 0.5, -0.6),
 )
 
+# x step (1/32 pixel) while the source rises (y+) and while it falls (y-) in y, for the turn meshes
+TURN_STEPS = ((48, 48), (40, 40), (32, 32), (28, 48), (48, 28))
+TURN_WIDTH = 192
+TURN_HEIGHT = 512
+
 
 # MESHES
 def lane_split_mapping():
@@ -54,13 +59,39 @@ def far_right_mapping():
     return lambda x, y: (x + 1023.5, y)
 
 
-def mapping_of(spec):
+def turn_mapping(rising, falling, band):
+    """y zigzag of +-1/8 pixel per pixel with a peak at x = 64 and a valley at x = 128, and an x step
+    of rising or falling (1/32 pixel) while y rises or falls. From row to row the turns move by 1/8 pixel
+    in y, up and down over 64 rows, and by 1/8 pixel in x every 8 rows. Over 512 rows each turn meets
+    every pair of depth under a row boundary and x position in the word, both in 1/8 pixel (with B = 23;
+    with a smaller B the source lies partly above the frame in the first 22 - B rows)."""
+
+    def mapping(x, y):
+        # x starts at 16 3/32 pixels, the offset at which no two rows repeat a pair
+        period, part = divmod(x, 128)
+        sx = (515 + y / 2.0 + 64 * period * (rising + falling) + rising * min(part, 64)
+              + falling * max(part - 64, 0)) / 32.0
+        sy = y + band - 22 + mg.triangle(y, 64, 8) + mg.triangle(x, 64, 8)
+        return sx, sy
+
+    return mapping
+
+
+def mesh_of(spec, band):
+    """(width, height, words) of a case."""
     kind = spec[0]
+    if kind == "concrete turn":
+        return 646, 28, mg.build_mesh(mg.grid_mesh(mg.row_turn), mg.grid_mesh(mg.all_border))
+    if kind == "turn":
+        mapping = turn_mapping(spec[1], spec[2], band)
+        return TURN_WIDTH, TURN_HEIGHT, mg.build_mesh(mapping, mapping)
     if kind == "geometric":
-        return mg.geometric(spec[1], spec[2], spec[3])
-    if kind == "lane split":
-        return lane_split_mapping()
-    return far_right_mapping()
+        mapping = mg.geometric(spec[1], spec[2], spec[3])
+    elif kind == "lane split":
+        mapping = lane_split_mapping()
+    else:
+        mapping = far_right_mapping()
+    return 1280, 800, mg.build_mesh(mapping, mapping)
 
 
 def sample_rows(step):
@@ -71,9 +102,8 @@ def sample_rows(step):
 # ONE MESH AND BAND
 def run_case(task):
     name, spec, band, rows, slots, queue_depth, preload_beats = task
-    mapping = mapping_of(spec)
-    words = mg.build_mesh(mapping, mapping)
-    cfg = rm.Config(1280, 800, band, 0, words)
+    width, height, words = mesh_of(spec, band)
+    cfg = rm.Config(width, height, band, 0, words)
     result = {"name": name, "band": band, "rows": 0, "outside": 0, "miss_inside": 0, "miss_outside": 0,
               "beats_missed": 0, "silent": 0, "peak_inside": 0, "peak": 0}
     for n in rows:
@@ -108,6 +138,13 @@ def tasks(step, slots, queue_depth, preload_beats):
     jobs.append(("far right, B = 0", ("far right",), 0, rows, slots, queue_depth, preload_beats))
     for name, rotation, zoom, k1 in OUTSIDE:
         jobs.append((name, ("geometric", rotation, zoom, k1), 11, rows, slots, queue_depth, preload_beats))
+    # the turn meshes are short and run on every row at any step
+    for rising, falling in TURN_STEPS:
+        for band in BANDS:
+            jobs.append((f"turns, dsx {rising} y+ {falling} y-", ("turn", rising, falling), band,
+                         list(range(TURN_HEIGHT)), slots, queue_depth, preload_beats))
+    jobs.append(("turn at x = 640, dsx 48 -> 28", ("concrete turn",), 0, list(range(28)), slots,
+                 queue_depth, preload_beats))
     return jobs
 
 

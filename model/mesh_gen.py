@@ -117,6 +117,38 @@ def growing_load(start, offset, phase, final_step, final_height):
     return mapping
 
 
+# GRID MESHES
+def grid_mesh(values):
+    """Mapping whose mesh holds values(gx, gy) = (dx, dy), in 1/32 pixel, at every grid point."""
+
+    def mapping(x, y):
+        dx, dy = values(round(x / 64.0), round(y / 64.0))
+        return x + dx / 32.0, y + dy / 32.0
+
+    return mapping
+
+
+def all_border(gx, gy):
+    return 0, 32767
+
+
+def four_misses(gx, gy):
+    return 5360 - 2048 * gx, -289 + 128 * gx
+
+
+def row_turn(gx, gy):
+    if gy == 0:
+        return -10240 + 1024 * gx, -412 if gx % 2 == 0 else -156
+    k = gx // 2
+    dx = -7 - 1024 * k if gx % 2 == 0 else -2055 - 1024 * k
+    return dx, (-395, -651, -907, -651)[gx % 4]
+
+
+def row_turn_even(gx, gy):
+    dx, dy = row_turn(gx, gy)
+    return dx, dy + 32
+
+
 # MESHES: name -> (left, right, width, height, band)
 MESHES = {
     "identity": (lambda x, y: (x, y), lambda x, y: (x, y), 1280, 800, 11),
@@ -152,6 +184,10 @@ MESHES = {
     "ramp": (growing_load(0.0, 3.125, 0.0, 4.0, 8.0), growing_load(1.7, 3.375, 64.0, 4.0, 8.0), 1280, 64, 23),
     "ramp_zigzag": (growing_load(0.0, 3.125, 0.0, 3.0, 16.0), growing_load(1.7, 3.375, 64.0, 3.0, 16.0),
                     1280, 64, 23),
+    "four_misses": (grid_mesh(four_misses), grid_mesh(all_border), 1152, 40, 6),
+    "row_turn": (grid_mesh(row_turn), grid_mesh(all_border), 646, 28, 0),
+    "row_turn_b": (grid_mesh(row_turn_even), grid_mesh(row_turn), 646, 28, 0),
+    "barrel": (geometric(0.0, 1.0, -0.06), geometric(0.0, 1.0, -0.06), 1280, 80, 23),
 }
 
 

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rect_model as rm
 
 # SIZES
-SLOTS = 5
+SLOTS = 6
 QUEUE_DEPTH = 2
 BUSY_CYCLES = 4
 WRITE_BUFFER = 2

@@ -46,7 +46,7 @@ module rect_line_control #(
   localparam int PRELOAD_BEAT = 1024;
   localparam int OUTPUT_DELAY = 11;     // stage 1 to stage 12
   localparam int SETTLE_CYCLES = 15;    // stage 12 plus margin for the tap fetch queues
-  localparam int PERIOD_BITS = 20;      // line period below 2^20 cycles
+  localparam int PERIOD_BITS = 24;      // a longer line period saturates at 2^24 - 1
 
   // frame state
   logic                   input_open;   // input rows of the frame still counted
@@ -197,7 +197,7 @@ module rect_line_control #(
         next_row <= next_row + 10'd1;
       end
 
-      count <= (row_end | timed_start) ? PERIOD_BITS'(1) : count + PERIOD_BITS'(1);
+      count <= (row_end | timed_start) ? PERIOD_BITS'(1) : count + PERIOD_BITS'(~&count);
     end
   end
 

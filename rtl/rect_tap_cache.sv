@@ -1,7 +1,7 @@
 // Word cache, miss queue and macro port of one band macro.
 module rect_tap_cache #(
     parameter int MACRO = 0,
-    parameter int SLOTS = 5,
+    parameter int SLOTS = 6,
     parameter int QUEUE_DEPTH = 2,
     parameter int SLOT_BITS = $clog2(SLOTS)
 ) (
@@ -319,7 +319,7 @@ module rect_tap_cache #(
     always_comb begin
         for (int q = 0; q < 4; q++) begin
             if (queue_empty) begin
-                within_limit[q] = q < QUEUE_DEPTH | direct;
+                within_limit[q] = q < QUEUE_DEPTH + 32'(direct);
             end else begin
                 within_limit[q] = q + 32'(queue_count) < QUEUE_DEPTH + 32'(pop);
             end

@@ -1,6 +1,6 @@
 // Band writes, word caches and tap selection of one camera.
 module rect_tap_fetch #(
-    parameter int SLOTS = 5,
+    parameter int SLOTS = 6,
     parameter int QUEUE_DEPTH = 2
 ) (
     input  logic        clk,

@@ -52,12 +52,14 @@ stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
 
 # The testbench again with the probes of internal RTL signals (RECT_PROBES). Coverage and the mutant
-# check build it, gatesim does not. The design's own bench may not look inside the block.
+# check build it, gatesim does not. The design's own bench may not look inside the block. The long line
+# period run takes 3.1 million cycles, about as many as the twelve runs of the design's bench together,
+# so it runs here and not in gatesim.
 [[extra_bench]]
 top = "szeged_rect_tb"
 files = ["tb/szeged_rect_tb.sv"]
 defines = ["RECT_PROBES"]
-plusargs = ["+test=bands", "+test=envelope", "+test=errors", "+test=reset +seed=1"]
+plusargs = ["+test=bands", "+test=envelope", "+test=errors", "+test=reset +seed=1", "+test=long_period"]
 
 # Refused packets cut by pixel beats whose configuration beats resume during the frame, on its last
 # output beat and after it (integration notes, Packets cut by pixel beats).

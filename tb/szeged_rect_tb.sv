@@ -10,6 +10,7 @@ module szeged_rect_tb;
   localparam int PACKET_BEATS = 1180;
   localparam int GRID_COLUMNS = 21;
   localparam int MAX_REPORTS = 20;
+  localparam int LONG_PERIOD = (1 << 20) + 5000;
 
   // CLOCK AND PORTS
   real period_ns = 11.76;
@@ -669,13 +670,33 @@ module szeged_rect_tb;
     configure_and_run(640, 2, 8, "env_b");
     configure_and_run(640, 2, 8, "env_c");
     test_slot_edge();
+    test_four_misses();
+    test_row_turn();
   endtask
 
-  // Row 70 of this mesh needs all five slots of each odd macro, while input row 71 is written to the
+  // Row 70 of this mesh needs five slots of each odd macro, while input row 71 is written to the
   // same macros (B = 0). A slot that stays busy or loses its tag early makes the row miss, and the row
   // is inside the envelope, so it must not be flagged.
   task automatic test_slot_edge();
     configure_and_run(1280, 71, 0, "mutant_slots");
+  endtask
+
+  // The first preload beat of each row from row 10 on needs four words of the even macro in one cycle with
+  // the queue empty. The direct read and the two queue entries take three, so the fourth must stay free
+  // until a later beat asks again. The barrel mesh meets the same case in row 71 and others, and no row of
+  // either mesh leaves the envelope.
+  task automatic test_four_misses();
+    configure_and_run(1152, 40, 6, "four_misses");
+    configure_and_run(1280, 80, 23, "barrel");
+  endtask
+
+  // Row 27 turns in y at x = 640 while its taps cross from rows 8 and 9 to rows 7 and 8 and back, at up to
+  // 1.5 pixels a step in x, so the odd macro loads six words within five cycles. The second mesh moves
+  // the left source one row down onto the even macro and gives the right camera the first mesh's turn,
+  // so three of the four caches meet it.
+  task automatic test_row_turn();
+    configure_and_run(646, 28, 0, "row_turn");
+    configure_and_run(646, 28, 0, "row_turn_b");
   endtask
 
   task automatic test_lanes();
@@ -717,6 +738,18 @@ module szeged_rect_tb;
       drive_gap();
     idle_until(frame_end + 1);
     send_frame(1);
+    wait_frame_done();
+  endtask
+
+  // Input row 799 ends 2^20 + 5000 cycles after row 798, so output row 799 (B = 1) starts that long after
+  // T(799), which a line period counter of 20 bits would wrap.
+  task automatic test_long_period();
+    send_packet(64, 800, 1, 8'h2D, "identity");
+    idle(3);
+    new_frame();
+    send_rows(0, LAST_ROW);
+    idle(LONG_PERIOD - ROW_BEATS);
+    send_row(LAST_ROW);
     wait_frame_done();
   endtask
 
@@ -1278,6 +1311,8 @@ module szeged_rect_tb;
       "band23": cycle_limit = 1150000;
       "stress": cycle_limit = 400000;
       "errors": cycle_limit = 400000;
+      "envelope": cycle_limit = 500000;
+      "long_period": cycle_limit = 3300000;
       default: cycle_limit = 200000;
     endcase
 
@@ -1300,6 +1335,7 @@ module szeged_rect_tb;
       "stress": test_stress();
       "border": test_border();
       "sizes": test_sizes();
+      "long_period": test_long_period();
       "errors": begin
         test_errors();
         test_unconfigured_starts();
