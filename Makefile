@@ -56,7 +56,7 @@ $(RESULTS)/3_1_spares.odb: $(RESULTS)/3_1_place_global.odb flow/spares.tcl $(SET
 $(RESULTS)/3_2_scan_stitch.odb: $(RESULTS)/3_1_spares.odb flow/scan_stitch.tcl
 	$(OPENROAD) -log $(LOGS)/3_2_scan_stitch.log flow/scan_stitch.tcl
 
-$(RESULTS)/3_3_place_detail.odb: $(RESULTS)/3_2_scan_stitch.odb flow/place_detail.tcl
+$(RESULTS)/3_3_place_detail.odb: $(RESULTS)/3_2_scan_stitch.odb flow/place_detail.tcl flow/stage_rule.tcl
 	$(OPENROAD) -log $(LOGS)/3_3_place_detail.log flow/place_detail.tcl
 
 # EARLY SIGN-OFF
@@ -180,7 +180,7 @@ cts: $(RESULTS)/4_2_cts_repair.odb
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_clone.odb flow/cts.tcl flow/reports.tcl
 	$(OPENROAD) -log $(LOGS)/4_1_cts.log flow/cts.tcl
 
-$(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl $(CONSTRAINTS)
+$(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/stage_rule.tcl flow/reports.tcl $(CONSTRAINTS)
 	$(OPENROAD) -log $(LOGS)/4_2_cts_repair.log flow/cts_repair.tcl
 
 # CLOCK INSERTION
@@ -212,7 +212,7 @@ $(RESULTS)/4_2_insertion.rpt: $(RESULTS)/4_2_cts_repair.odb scripts/clock_report
 # ROUTING
 route-global: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_cts_repair.odb flow/route_global.tcl flow/reports.tcl | $(RESULTS)/4_2_insertion.rpt
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_cts_repair.odb flow/route_global.tcl flow/stage_rule.tcl flow/reports.tcl | $(RESULTS)/4_2_insertion.rpt
 	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/route_global.tcl
 
 route: $(RESULTS)/5_3_fill.odb
@@ -227,11 +227,11 @@ $(RESULTS)/5_3_fill.odb: $(RESULTS)/5_2_route.odb flow/fill.tcl
 final: $(RESULTS)/6_final.gds
 
 # ECO
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fill.odb flow/eco.tcl flow/reports.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fill.odb flow/eco.tcl flow/stage_rule.tcl flow/reports.tcl
 	$(OPENROAD_ROUTE) -log $(LOGS)/5_4_eco.log flow/eco.tcl
 
 # Second round: resizing only, on the extracted wires of the first round's routing.
-$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb flow/eco.tcl flow/reports.tcl
+$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb flow/eco.tcl flow/stage_rule.tcl flow/reports.tcl
 	ECO_MODE=size ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD_ROUTE) -log $(LOGS)/5_5_eco.log flow/eco.tcl
 
 # Facing via cuts on different nets, which Magic reads as one contact, are routed again.
@@ -315,7 +315,7 @@ handoff-sdc-bad: $(HANDOFF)/szeged_rect.func.slow.sdc
 	@echo "handoff-sdc-bad: the budget without the clock arrival was rejected"
 
 # SIGN-OFF
-# make signoff builds release 1.3 to its hand-off set and runs signoff run and every own check. Every check
+# make signoff builds release 1.4 to its hand-off set and runs signoff run and every own check. Every check
 # runs even when an earlier one fails, each failure is listed in the failed file, and the target fails if
 # any did. A line that calls make runs nothing else, so that a dry run (make -n) only prints.
 FINAL_DB := $(RESULTS)/6_final.odb
@@ -565,7 +565,8 @@ STAGE_DB ?= $(RESULTS)/6_final.odb
 stage-table: scripts/stage_table.tcl
 	STAGE_DB=$(STAGE_DB) STAGE_REPORT=build/stage_table/stage_table$(VARIANT_SUFFIX).rpt $(OPENROAD) scripts/stage_table.tcl
 
-# The cut clock must push stages past 90% of its period, and the two unmatched stages must be found.
+# The cut clock must push stages past 90% of its period, and the unmatched groups and the registers left
+# in no group must be found.
 stage-table-bad: scripts/stage_table.tcl tests/cases/stage_table_fast.sdc tests/cases/stage_table_unmatched.tcl
 	mkdir -p build/stage_table
 	! STAGE_DB=$(STAGE_DB) STAGE_SDC=tests/cases/stage_table_fast.sdc STAGE_REPORT=build/stage_table/fast.rpt \
@@ -575,10 +576,11 @@ stage-table-bad: scripts/stage_table.tcl tests/cases/stage_table_fast.sdc tests/
 	grep -q "^STAGE TABLE FAIL" build/stage_table/fast.rpt
 	! STAGE_DB=$(STAGE_DB) STAGE_EXTRA=tests/cases/stage_table_unmatched.tcl STAGE_REPORT=build/stage_table/unmatched.rpt \
 		$(OPENROAD) scripts/stage_table.tcl > build/stage_table/unmatched.log
-	grep -q "^3-4 hier .* no registers" build/stage_table/unmatched.rpt
-	grep -q "^4-3 .* no path" build/stage_table/unmatched.rpt
+	grep -q "^3 hier .* no registers" build/stage_table/unmatched.rpt
+	grep -q "^0 reset first stage .* no path" build/stage_table/unmatched.rpt
+	grep -q "^register in no group: u_bilinear_left0.filtered" build/stage_table/unmatched.rpt
 	grep -q "^STAGE TABLE FAIL" build/stage_table/unmatched.rpt
-	@echo "stage-table-bad: the cut clock and both unmatched stages were rejected"
+	@echo "stage-table-bad: the cut clock, the unmatched groups and the registers in no group were rejected"
 
 # CLOCK REPORT
 CLOCK_DB ?= $(RESULTS)/6_final.odb

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/stage_rule.tcl
 source flow/reports.tcl
 load_stage 4_1_cts
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -17,6 +18,12 @@ global_connect
 
 # SETUP REPAIR
 estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -max_passes 10
+global_connect
+
+# STAGE RULE
+estimate_parasitics -placement
+repair_stage_rule -setup_margin 0.2 -max_passes 10
 repair_timing -setup -setup_margin 0.0 -max_passes 10
 global_connect
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/stage_rule.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
 # Each round of the ECO starts from the last routed and filled database.
@@ -117,12 +118,17 @@ utl::report "ECO: $macro_buffers SRAM outputs buffered at the pin"
 if {$eco_mode eq "build"} {
     repair_design -max_wire_length 350 -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.3 -skip_gate_cloning -repair_tns 100
+    repair_stage_rule -setup_margin 0.3 -skip_gate_cloning -repair_tns 100
+    repair_timing -setup -setup_margin 0.3 -skip_gate_cloning -repair_tns 100
 } else {
     # On a database saved after a global route, the router's callbacks are live but hold no routes, and
     # the first resize or pin swap stopped openroad (SIGSEGV in GlobalRouter::addDirtyNet). A global
     # route of the placed block first gives them routes; every wire is removed and routed again below.
     routing_resources
     global_route
+    repair_timing -setup -setup_margin 0.3 -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+        -repair_tns 100
+    repair_stage_rule -setup_margin 0.3 -skip_gate_cloning -skip_buffering -skip_buffer_removal -repair_tns 100
     repair_timing -setup -setup_margin 0.3 -skip_gate_cloning -skip_buffering -skip_buffer_removal \
         -repair_tns 100
 }

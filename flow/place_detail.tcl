@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/stage_rule.tcl
 load_stage 3_2_scan_stitch
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -14,6 +15,15 @@ functional_mode
 # Placed timing is judged before the clock tree, so setup is repaired here on ideal clocks. Hold
 # waits for the tree.
 estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -max_passes 10
+global_connect
+
+# STAGE RULE
+# The tag compare and allocation, the read issue and the tap select have setup slack to spare but
+# came out of setup repair up to 0.97 ns past 90% of the period. The pass keeps 0.2 ns for the tree and
+# the routes, and setup is repaired again behind it.
+estimate_parasitics -placement
+repair_stage_rule -setup_margin 0.2 -max_passes 10
 repair_timing -setup -setup_margin 0.0 -max_passes 10
 global_connect
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/stage_rule.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
 load_stage 4_2_cts_repair
@@ -37,6 +38,8 @@ source flow/rc.tcl
 estimate_parasitics -global_routing
 report_corner_timing
 repair_design
+repair_timing -setup -setup_margin 0.2 -max_passes 10
+repair_stage_rule -setup_margin 0.2 -max_passes 10
 repair_timing -setup -setup_margin 0.2 -max_passes 10
 free_test_controls
 repair_timing -hold -hold_margin 0.03

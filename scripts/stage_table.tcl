@@ -47,50 +47,144 @@ if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
 set period [get_property [get_clocks clk] period]
 set limit [expr {0.9 * $period}]
 
-# STAGES
-# Patterns name register instances, and a stage runs from their CLK pins to their D pins. In each
-# unit %u becomes left0, left1, right0 or right1, %c its camera and %l its lane. Synthesis merges the
-# beat copies of the four coordinate units, so those registers are matched in any unit.
-set stages {
-    "2-3"        {u_mesh_fetch.v_%c_* u_coord_%u.weight_* u_coord_*.beat2_*}  {u_coord_%u.source_* u_coord_%u.beat3_*}
-    "3-4"        {u_coord_%u.source_* u_coord_*.beat3_*}                       {u_coord_%u.look_*}
-    "row to 3-4" {u_line.*}                                                    {u_coord_%u.source_* u_coord_%u.look_*}
-    "11-12"      {u_tap_%c.tap%l_*}                                            {u_bilinear_%u.*}
-    "12-13"      {u_bilinear_%u.*}                                             {u_output.m_axis_tdata*}
+# STAGE GROUPS
+# Every register of the block belongs to the first group whose pattern matches its name, and a stage
+# is every path from a register's CLK pin to the D pin of a register of one group. Numbers are the
+# pipeline stages of the line timing. Register clones keep their original's name as a prefix.
+set groups {
+    "0 input register"           {u_input.*}
+    "1 line control"             {u_line.*}
+    "2 mesh read and multiply"   {u_mesh_fetch.near* u_mesh_fetch.step_ahead* u_mesh_fetch.difference* u_mesh_fetch.partial*
+                                  u_mesh_fetch.top_value* u_mesh_fetch.column* u_mesh_fetch.phase* u_mesh_fetch.busy*
+                                  u_mesh_fetch.fresh* u_mesh_fetch.mesh_rd_*}
+    "2 mesh pin edge"            {u_mesh.*}
+    "2 V registers"              {u_mesh_fetch.v_*}
+    "2 beat copy"                {u_coord_*.weight_* u_coord_*.beat2_*}
+    "3 horizontal multiply-add"  {u_coord_*.source_* u_coord_*.beat3_*}
+    "4 source point and clamps"  {u_coord_*.look_*}
+    "5 cache copy"               {u_tap_*.u_*.need* u_tap_*.u_*.half_row* u_tap_*.u_*.xa_word* u_tap_*.u_*.xb_word*
+                                  u_tap_*.u_*.invalidate_tags* u_tap_*.look_lane* u_tap_*.point_* u_tap_*.preload_run*}
+    "6 tags and queue"           {u_tap_*.u_*.tag_* u_tap_*.u_*.busy* u_tap_*.u_*.slot_pending* u_tap_*.u_*.pending*
+                                  u_tap_*.u_*.queue_* u_tap_*.u_*.head_row*}
+    "6 read issue"               {u_tap_*.u_*.men* u_tap_*.u_*.wen* u_tap_*.u_*.ren* u_tap_*.u_*.addr* u_tap_*.u_*.din*
+                                  u_tap_*.u_*.port_slot*}
+    "6-10 lane pipeline"         {u_tap_*.stage_* u_tap_*.last_lane*}
+    "7-8 read tracking"          {u_tap_*.u_*.read1_* u_tap_*.u_*.arrive_*}
+    "8 pin edge"                 {u_band_*}
+    "9 crossing"                 {u_tap_*.u_*.g_slot*}
+    "11 tap select"              {u_tap_*.tap0_* u_tap_*.tap1_* u_tap_*.tap_miss*}
+    "12 filter"                  {u_bilinear_*}
+    "13 output"                  {u_output.*}
+    "write buffer"               {u_tap_*.g_entry* u_tap_*.buffer_* u_tap_*.commit_* u_tap_*.head_odd* u_tap_*.u_write_pack.*}
+    "configuration"              {u_config.*}
+    "reset synchronizer"         {u_reset.*}
+    "spare flops"                {spare_*}
 }
-set units {left0 left1 right0 right1}
+
+# Macro input pins close the read issue and the write stages, and clock gate enables close the
+# loads of the gated registers.
+set pin_groups {
+    "6 macro inputs"             {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BM* A_DLY A_BIST*}
+    "clock gate enables"         {GATE}
+}
+
 if {[info exists ::env(STAGE_EXTRA)]} {
     source $::env(STAGE_EXTRA)
 }
 
-proc unit_pins {patterns unit pin} {
-    set camera [string range $unit 0 end-1]
-    set lane [string index $unit end]
-    set pins {}
-    foreach pattern $patterns {
-        set name [string map [list %u $unit %c $camera %l $lane] $pattern]
-        foreach found [get_pins -quiet $name/$pin] {
-            lappend pins $found
+# REGISTERS BY GROUP
+set launch_pins {}
+set unclassified {}
+set gates {}
+set macro_cells {}
+array set members {}
+foreach {group patterns} $groups {
+    set members($group) {}
+}
+foreach cell [get_cells *] {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[$master isBlock]} {
+        lappend macro_cells $cell
+        continue
+    }
+    if {[string match "sg13g2_*lgcp*" [$master getName]]} {
+        lappend gates $cell
+        continue
+    }
+    if {![$master isSequential]} {
+        continue
+    }
+    set name [get_full_name $cell]
+    lappend launch_pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set found ""
+    foreach {group patterns} $groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set found $group
+                break
+            }
+        }
+        if {$found ne ""} {
+            break
         }
     }
-    return $pins
+    if {$found eq ""} {
+        lappend unclassified $name
+    } else {
+        lappend members($found) $cell
+    }
 }
 
-# STAGE EXCEPTIONS
-# Each stage gets its own max-delay check at 90% of the period, without clock latency. The check
-# then compares the data path from the launching clock pin plus the capture setup time with the
-# limit, and ranks paths by exactly that sum, which a setup check with skew does not.
-foreach {stage from to} $stages {
-    set from_all {}
-    set to_all {}
-    foreach unit $units {
-        lappend from_all {*}[unit_pins $from $unit CLK]
-        lappend to_all {*}[unit_pins $to $unit D]
+proc unit_of {cell} {
+    set unit [lindex [split [get_full_name $cell] .] 0]
+    return [expr {[string match spare_* $unit] ? "spare groups" : $unit}]
+}
+
+# Endpoint pins of each group and unit: D of a register, or a macro input or clock gate enable.
+set rows {}
+foreach {group patterns} $groups {
+    array unset by_unit
+    foreach cell $members($group) {
+        lappend by_unit([unit_of $cell]) {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
     }
-    if {[llength $from_all] && [llength $to_all]} {
-        set_max_delay -ignore_clock_latency -from [lsort -unique $from_all] -to [lsort -unique $to_all] $limit
+    if {![array size by_unit]} {
+        lappend rows $group - {}
+    }
+    foreach unit [lsort [array names by_unit]] {
+        lappend rows $group $unit $by_unit($unit)
     }
 }
+foreach {group pin_names} $pin_groups {
+    array unset by_unit
+    set cells [expr {$group eq "clock gate enables" ? $gates : $macro_cells}]
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            set pin_name [get_property $pin lib_pin_name]
+            foreach pattern $pin_names {
+                if {[string match $pattern $pin_name] && [[sta::sta_to_db_pin $pin] getNet] ne "NULL"} {
+                    lappend by_unit([unit_of $cell]) $pin
+                    break
+                }
+            }
+        }
+    }
+    if {![array size by_unit]} {
+        lappend rows $group - {}
+    }
+    foreach unit [lsort [array names by_unit]] {
+        lappend rows $group $unit $by_unit($unit)
+    }
+}
+
+# STAGE EXCEPTION
+# One max-delay check at 90% of the period, without clock latency, from every register to every
+# endpoint above. The check then compares the data path from the launching clock pin plus the capture
+# setup time with the limit, and ranks paths by exactly that sum, which a setup check with skew does not.
+set end_pins {}
+foreach {group unit pins} $rows {
+    lappend end_pins {*}$pins
+}
+set_max_delay -ignore_clock_latency -from $launch_pins -to $end_pins $limit
 
 # SRAM reads are outside the requirement, so they are measured the same way and only listed.
 set macros {}
@@ -102,8 +196,9 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
 }
 
 # WORST PATHS
-# The worst path is the one with the least slack to its own max-delay check. A stage that matches no
-# register or no path in a unit counts as failed.
+# The worst path is the one with the least slack to its own max-delay check. A group that matches no
+# register, or a unit whose registers no register reaches, counts as failed. Spare flops have tied
+# inputs, so they have no path and are only counted.
 proc measure {stage unit from_pins to_pins status} {
     global limit
     set ends {}
@@ -116,10 +211,15 @@ proc measure {stage unit from_pins to_pins status} {
         }
     }
     if {![llength $ends]} {
-        set fault [expr {[llength $from_pins] && [llength $to_pins] ? "no path" : "no registers"}]
-        set line [format "%-11s %-10s %5d %7s %6s %7s %7.3f %7s  %-12s (%d from, %d to)" $stage $unit 0 - - - \
-            $limit - $fault [llength $from_pins] [llength $to_pins]]
-        return [list $line 1 {}]
+        set fault [expr {[llength $to_pins] ? "no path" : "no registers"}]
+        set failed 1
+        if {$status ne ""} {
+            set fault $status
+            set failed 0
+        }
+        set line [format "%-26s %-18s %5d %7s %6s %7s %7.3f %7s  %-12s (%d endpoints)" $stage $unit 0 - - - \
+            $limit - $fault [llength $to_pins]]
+        return [list $line $failed {}]
     }
     set worst [lindex $ends 0]
     foreach end $ends {
@@ -127,19 +227,21 @@ proc measure {stage unit from_pins to_pins status} {
             set worst $end
         }
     }
-    set start [[[[$worst path] start_path] pin] instance]
-    set finish [[$worst pin] instance]
+    set start_pin [[[$worst path] start_path] pin]
+    set end_pin [$worst pin]
+    set start [$start_pin instance]
+    set finish [$end_pin instance]
     set slack [expr {[$worst slack] * 1e9}]
     set setup [expr {[$worst margin] * 1e9}]
     set delay [expr {$limit - $slack}]
     set failed 0
-    if {$status eq ""} {
+    if {$status eq "" || $status eq "tied inputs"} {
         set failed [expr {$slack < 0.0}]
         set status [expr {$failed ? "over" : "ok"}]
     }
-    set line [format "%-11s %-10s %5d %7.3f %6.3f %7.3f %7.3f %7.3f  %-12s %s -> %s" $stage $unit [llength $ends] \
+    set line [format "%-26s %-18s %5d %7.3f %6.3f %7.3f %7.3f %7.3f  %-12s %s -> %s" $stage $unit [llength $ends] \
         [expr {$delay - $setup}] $setup $delay $limit $slack $status [get_full_name $start] [get_full_name $finish]]
-    return [list $line $failed [list $slack [get_full_name $start] [get_full_name $finish]]]
+    return [list $line $failed [list $slack $start_pin $end_pin]]
 }
 
 set lines {}
@@ -148,44 +250,39 @@ lappend lines [format "corner slow, clock %s, %s, SDC %s" \
     [expr {$::clock_tree_built ? "propagated" : "ideal (no tree)"}] $parasitics $sdc_file]
 lappend lines [format "period %.3f ns, limit %.3f ns (90%%), delay = data path from the launching CLK pin + setup" \
     $period $limit]
+lappend lines [format "%d registers launch, %d endpoints in %d groups" [llength $launch_pins] [llength $end_pins] \
+    [expr {[llength $groups] / 2 + [llength $pin_groups] / 2}]]
 lappend lines ""
-lappend lines [format "%-11s %-62s %s" stage from to]
-foreach {stage from to} $stages {
-    lappend lines [format "%-11s %-62s %s" $stage $from $to]
-}
-lappend lines [format "%-11s %-62s %s" "sram read" "A_CLK of each macro" "its wrapper's registers"]
-lappend lines ""
-lappend lines [format "%-11s %-10s %5s %7s %6s %7s %7s %7s  %-12s %s" \
+lappend lines [format "%-26s %-18s %5s %7s %6s %7s %7s %7s  %-12s %s" \
     stage unit ends data setup delay limit slack status "worst path"]
 
 set failures 0
 set worst_paths {}
-foreach {stage from to} $stages {
-    set stage_worst {}
-    foreach unit $units {
-        lassign [measure $stage $unit [unit_pins $from $unit CLK] [unit_pins $to $unit D] ""] line failed worst
-        lappend lines $line
-        incr failures $failed
-        if {[llength $worst] && (![llength $stage_worst] || [lindex $worst 0] < [lindex $stage_worst 0])} {
-            set stage_worst $worst
-        }
-    }
-    if {[llength $stage_worst]} {
-        lappend worst_paths $stage $stage_worst
+set stage_worst [dict create]
+foreach {group unit pins} $rows {
+    set status [expr {$group eq "spare flops" ? "tied inputs" : ""}]
+    lassign [measure $group $unit $launch_pins $pins $status] line failed worst
+    lappend lines $line
+    incr failures $failed
+    if {[llength $worst] && (![dict exists $stage_worst $group] || [lindex $worst 0] < [lindex [dict get $stage_worst $group] 0])} {
+        dict set stage_worst $group $worst
     }
 }
 
 foreach macro $macros {
     set wrapper [lindex [split $macro .] 0]
-    set label [string map {u_band_ "" u_ ""} $wrapper]
-    lassign [measure "sram read" $label [get_pins $macro/A_CLK] [get_pins $wrapper.*/D] "left aside"] line
+    lassign [measure "sram read (aside)" $wrapper [get_pins $macro/A_CLK] [get_pins $wrapper.*/D] "left aside"] line
     lappend lines $line
 }
 
 # RESULT
 lappend lines ""
+foreach name $unclassified {
+    lappend lines "register in no group: $name"
+}
+incr failures [llength $unclassified]
 if {$failures} {
-    lappend lines "$failures stage and unit entries over the limit or without a path"
+    lappend lines "$failures entries over the limit, without a path or in no group"
     lappend lines "STAGE TABLE FAIL"
 } else {
     lappend lines "STAGE TABLE PASS"
@@ -198,13 +295,12 @@ foreach line $lines {
 close $report
 
 # WORST PATH OF EACH STAGE
-foreach {stage worst} $worst_paths {
-    lassign $worst slack start finish
+dict for {group worst} $stage_worst {
+    lassign $worst slack start_pin end_pin
     set stream [open $paths_file a]
-    puts $stream "STAGE $stage"
+    puts $stream "STAGE $group"
     close $stream
-    report_checks -path_delay max -from [get_pins $start/CLK] -to [get_pins $finish/D] \
-        -format full_clock_expanded -digits 3 >> $paths_file
+    report_checks -path_delay max -from $start_pin -to $end_pin -format full_clock_expanded -digits 3 >> $paths_file
 }
 
 exit [expr {$failures ? 1 : 0}]

@@ -1,5 +1,9 @@
-# Stage 3-4 written with the hierarchical separator, which the flat netlist does not have
-lappend stages "3-4 hier" {u_coord_%u/source_*} {u_coord_%u/look_*}
+# The filter group dropped, so that its registers belong to no group
+set at [lsearch -exact $groups "12 filter"]
+set groups [lreplace $groups $at [expr {$at + 1}]]
 
-# Stage 3-4 the wrong way round, so that its registers exist but no path joins them
-lappend stages "4-3" {u_coord_%u.look_*} {u_coord_%u.source_*}
+# A group written with the hierarchical separator, which the flat netlist does not have
+lappend groups "3 hier" {u_coord_*/source_*}
+
+# The first synchronizer stage samples a constant, so no register reaches it
+set groups [linsert $groups 0 "0 reset first stage" {u_reset.first_stage*}]
