@@ -233,6 +233,44 @@ foreach leaf [clock_cells] {
 }
 utl::report "Leaf buffers upsized for clock slew: $upsized"
 
+# ROOT DELAY
+# The SoC has balanced its clock to release 1.2's mean insertion, 3.746 ns at the slow corner at this
+# stage on placement wires. A tree whose free branch comes out shallower misses it, and with the 6-slot
+# caches it came out 0.47 ns early. Buffers between the clock port and the root move every sink by the
+# same delay, so they are added one at a time until the register mean reaches that figure, and skew
+# and the register-to-register timing are unchanged. The session holds the slow and the fast corner,
+# so the late arrival, which is the slow corner's with the 5% late derate, stands for the mean.
+set insertion_target 3.746
+set root_step 0.06
+set registers {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        lappend registers $pin
+    }
+}
+
+proc late_mean {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins] / 1.05}]
+}
+
+lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+set root_buffers 0
+estimate_parasitics -placement
+while {[late_mean $registers] < $insertion_target - $root_step / 2.0 && $root_buffers < 20} {
+    set loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {($port_x + 20000) / double($dbu)}] [expr {$port_y / double($dbu)}]] \
+        -buffer_name clock_root_$root_buffers -net_name clock_root_net_$root_buffers
+    incr root_buffers
+    estimate_parasitics -placement
+}
+utl::report [format "Root delay: %d buffers, register mean %.3f ns against %.3f ns" $root_buffers \
+    [late_mean $registers] $insertion_target]
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
