@@ -4,9 +4,10 @@ Design review
 The plan of SZEGED-RECT was reviewed before any design work by reviewers who had no part in it and were
 given only the requirements and the plan. They worked concrete cases through it and reported only
 faults they could show. Findings 1 to 11 come from that review, and the plan and the specification were
-changed as listed. Findings 12 and 13 come from a second review of later changes, and findings 14 to 19
-from the review of the plan of release 1.2. The fix of 12 is in
-the specification, and the fix of 13 is in the cloning stage of the flow.
+changed as listed. Findings 12 and 13 come from a second review of later changes, findings 14 to 19
+from the review of the plan of release 1.2 and findings 20 to 24 from that of release 1.3. Findings 25
+to 28 are faults of release 1.3, which release 1.4 mends. The fix of 12 is in the specification, and
+the fix of 13 is in the cloning stage of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +273,56 @@ across operation, limits, mode changes and budgets. The findings below changed t
      - Inputs are tied and supplies connected before the marks are set, and a fix clears the mark on
        the spares that it uses.
      - the grid and LVS checks of the sign-off, and the tie and supply items of ``make check-spares``
+
+Release 1.4
+-----------
+
+Four faults were found in release 1.3 by working concrete cases through the RTL and the stage table.
+The caches and the line control changed, so the block was laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 27 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 25
+     - A fourth miss of one macro in one beat is lost. With the queue empty, the allocation limit
+       ``q < QUEUE_DEPTH | direct`` let all four misses of a beat take slots while the direct read and
+       the queue hold three. The fourth slot stayed pending, and the queue head was read twice. With
+       W = 1152, B = 6 and the left source at x = 167.5, every row from row 10 on is flagged inside the
+       envelope, and so is row 71 of a camera mesh with barrel distortion (k1 = -0.06).
+     - high
+     - With the queue empty a beat allocates only the direct read and the free queue entries
+       (specification, Preload and tap fetch).
+     - ``+test=envelope`` with the four_misses and barrel meshes
+   * - 26
+     - A turn in y at a row boundary runs the word slots out. In row 27 of the row_turn mesh the odd
+       macro needs six words within five cycles while a slot stays busy four cycles after its last use,
+       so with 5 slots the beat's second miss fails inside the envelope.
+     - medium
+     - 6 slots per macro. The envelope sweep has turn cases at x steps up to 1.5 pixels (specification,
+       Envelope sweep).
+     - ``+test=envelope`` with the row_turn mesh, ``model/envelope_sweep.py``
+   * - 27
+     - The line period wraps at 2^20 cycles. With T(799) - T(798) = 2^20 + 5000 the row after input row
+       799 started 5000 cycles after T(799), and with P = 2^20 + 1 it overlapped the row before it.
+     - medium
+     - P is counted in 24 bits and saturates, so a longer period keeps every row whole and apart
+       (specification, Line timing).
+     - ``+test=long_period`` of the extra bench
+   * - 28
+     - The 90% stage rule was measured on five stage groups only. The tag compare and allocation, the
+       read issue, the write commit and the tap select were not measured, and on the first placement
+       of the 6-slot caches they came out of setup repair up to 0.97 ns past the limit while setup
+       passed.
+     - medium
+     - The stage table measures every register of the block, and the flow repairs against the rule in
+       a pass of its own (specification, Stage rule).
+     - ``make stage-table`` and ``make stage-table-bad``
 
 The table records faults and their fixes, not results. The status of each covering test or run is kept
 in the results table of the README and in ``signoff/pending``.

@@ -68,6 +68,10 @@ rising edges of ``clk``. Output row n starts at
 - S(n) = T(n+B) while n+B <= 799,
 - S(n) = T(799) + (n+B-799) P for the rows after input row 799, with P = T(799) - T(798).
 
+P is counted in 24 bits, which holds every period up to 2^24 - 1 = 16,777,215 cycles (197 ms at 85 MHz).
+A longer period is taken as 16,777,215 cycles, so the rows after input row 799 then start that many
+cycles apart, each one whole and after the one before it, and no event is raised.
+
 The first beat of output row n is sampled by the receiver at edge S(n) + L, with the latency L = 14 for
 every row, lane and camera. The row's W/2 beats follow on consecutive edges. A full-width row therefore
 takes 640 cycles, and at 60 frames per second (1,416,667 cycles per frame) the output is busy 36% of the
@@ -177,7 +181,8 @@ Between horizontally adjacent output pixels of one row the source point of each 
 ``0 <= sx(x+1) - sx(x) <= 48`` and ``|sy(x+1) - sy(x)| <= 4`` (in 1/32 pixel), that is 0 to 1.5 pixels in x and at
 most 1/8 pixel in y. Within the envelope the output never stalls and no row is flagged by a missed read.
 A row that leaves the envelope may be flagged, and a row that is not flagged is always exact. Border pixels
-do not fetch from the band and are free of the envelope.
+do not fetch from the band and are free of the envelope. The bounds apply only between adjacent pixels
+that are both not border.
 
 Micro-architecture
 ------------------
@@ -208,47 +213,47 @@ Wrappers hold the SRAMs with their pin-edge registers (rect_band_ram, rect_mesh_
 Size
 ~~~~
 
-The plan estimated 28,700 synthesized cells and 32,000 to 35,000 placed cells. The frozen RTL gives
-45,835 synthesized cells without the ABC buffers and 59,809 placed cells, so the planned size is
-corrected to these figures. The lane count is the only sizing parameter, and LANES = 2 is the only
-setting that the line timing allows (design review, finding 11), so neither figure is a target that
-the design was padded or cut to.
+The plan estimated 28,700 synthesized cells and 32,000 to 35,000 placed cells. The RTL of release 1.4
+gives 43,358 synthesized cells (638,888 um2) without the ABC buffers, and the planned size is corrected
+to these figures. The lane count is the only sizing parameter, and LANES = 2 is the only setting that the
+line timing allows (design review, finding 11), so neither figure is a target that the design was padded
+or cut to. The outline was fixed at RTL freeze on 45,835 cells of 0.640 mm2, and the same core holds the
+release 1.4 cells at 54.0%.
 
 Flat synthesis leaves no unit boundaries, so the count by unit comes from a second synthesis of the
 same RTL with every module kept (``make unit-cells``, ORFS with ``SYNTH_HIERARCHICAL`` = 1), counted
-without buffers. Its total of 51,064 is 5,229 above the flat figure, because the flat netlist merges
-equal registers across units (5,563 flops against 5,747) and propagates constants and unused outputs
-across module boundaries.
+without buffers. Its total of 48,979 is 5,621 above the flat figure, because the flat netlist merges
+equal registers across units and propagates constants and unused outputs across module boundaries.
 
 =====================  ========  =============  =======  =========================================
 unit                   estimate  kept modules   flops    main cause of the difference
 =====================  ========  =============  =======  =========================================
 rect_input                  400             78       20
 rect_config               1,000            646      206
-rect_line_control           800          1,137      196  line period, timed rows, preload starts
-rect_mesh_fetch           2,500          2,225      437
-rect_coord (x4)           6,500         11,330      592  two 6 x 23 bit multiply-adds a lane
-rect_tap_fetch (x2)      13,000         26,033    3,894  tag compare, allocation, tap select
-rect_bilinear (x4)        3,000          8,144       36  one-cycle filter in carry-save form
+rect_line_control           800          1,235      204  line period, timed rows, preload starts
+rect_mesh_fetch           2,500          2,222      437
+rect_coord (x4)           6,500         11,472      592  two 6 x 23 bit multiply-adds a lane
+rect_tap_fetch (x2)      13,000         23,987    4,238  tag compare, allocation, tap select
+rect_bilinear (x4)        3,000          7,836       36  one-cycle filter in carry-save form
 rect_output                 300            120       39
-wrappers                  1,200          1,350      327
+wrappers                  1,200          1,382      327
 top level                     0              1        0
-total                    28,700         51,064    5,747
+total                    28,700         48,979    6,099
 =====================  ========  =============  =======  =========================================
 
-- The tap fetch holds four word caches of 3,756 to 4,042 cells each and two select and write parts of
-  about 4,900 each. A cache compares four candidate words (two per lane) against five tags and two
+- The tap fetch holds four word caches of 3,488 to 3,616 cells each and two select and write parts of
+  about 4,600 each. A cache compares four candidate words (two per lane) against six tags and two
   queue entries, orders the misses, ranks the free slots and allocates them in the one cycle after
-  the stage 5 copy, and all of it is parallel logic. Its 614 flops are mostly the five 64-bit slots
-  and their crossing copies. The select part carries slot numbers and lane bits through stages 6 to 10
-  and at stage 11 picks, per lane and macro, one 64-bit word out of five slots and the pin-edge
-  bypass, then the tap bytes. The estimate counted the caches at about their flops and a small select.
+  the stage 5 copy, and all of it is parallel logic. Its 700 flops are mostly the six 64-bit slots.
+  The select part carries slot numbers and lane bits through stages 6 to 10 and at stage 11 picks,
+  per lane and macro, one 64-bit word out of six slots and the pin-edge bypass, then the tap bytes.
+  The estimate counted the caches at about their flops and a small select.
 - Each coordinate lane forms dx and dy as 64 V + fx (V(j+1) - V(j)) + 32 x, with six partial products
   of 23 bits and two more terms in a compressor tree, then the source point, the four clamps and the
-  border test. That is 2,738 to 2,907 cells a lane against the 1,625 estimated.
+  border test. That is 2,746 to 2,964 cells a lane against the 1,625 estimated.
 - The filter is one register stage (stage 12), so both passes run in one cycle. The vertical
   pass takes the horizontal sums in carry-save form, which gives it 13 rows of 18 bits instead of 7,
-  and the total ends in an 18-bit carry chain. That is 2,036 cells a lane against 750.
+  and the total ends in an 18-bit carry chain. That is 1,959 cells a lane against 750.
 
 From the synthesized netlist to the routed one, ``make cell-growth`` gives every cell that a stage of
 the flow adds or removes a cause, read from the stage databases. On run 10:
@@ -330,7 +335,7 @@ of output row n are sent through the coordinate pipeline as preload beats. The t
 into its caches and fetches them, so that row n starts with a warm cache. The first preload beat of a row
 clears every tag. The coordinate pipeline then runs D = 7 cycles ahead of the filters.
 
-Each macro has a cache of 5 word slots, tagged with (row >> 1, word). Each cache registers the lookahead point
+Each macro has a cache of 6 word slots, tagged with (row >> 1, word). Each cache registers the lookahead point
 of both lanes at stage 5. In the next cycle the request logic compares the words that the two lanes need in that macro, at most four, with the tags, picks
 victims and decides the issue.
 
@@ -338,7 +343,9 @@ victims and decides the issue.
 - A slot is free when no read is pending for it and no beat has used it for 4 cycles, so every beat in
   flight keeps its word until its stage-11 select.
 - With the queue empty the first miss goes straight to the macro port register. Further misses join a
-  2-entry queue for the macro.
+  2-entry queue for the macro. A beat therefore takes at most three misses of one macro into slots when
+  the queue is empty, and as many as the queue has room for otherwise. A miss beyond these gets no slot
+  and fails.
 - A request for the row being written waits while its word is at or beyond the last word written to the
   macro, buffered words included.
 - The write buffer holds 2 words. It writes in cycles without a read, and when it is full an arriving word
@@ -363,31 +370,44 @@ We proved the envelope with a cycle model of the request logic that matches the 
 (``model/tap_fetch_cycle.py``, swept by ``model/envelope_sweep.py``). The sweep covers rotations of -5,
 -2.5, 0, 2.5 and 5 degrees, zooms of 0.67, 0.8, 1.0, 1.25 and 1.5, barrel, no and pincushion distortion
 (k1 = -0.06, 0, +0.06), band offsets 0, 11 and 23, a lane row change at row 390, B = 0 with dx = +1023.5 at
-grid column 0 (the preload waits for the write pointer), and nine meshes outside the envelope, with input
-rows back to back (P = 1280). The regular run simulates every 24th output row, plus rows 1, 390 and 799,
-and takes about 65 s on 4 cores. The cache size was chosen with it, and the chosen setting was then run on
-every output row of every case (``--step 1``, about 47 minutes on 2 cores).
+grid column 0 (the preload waits for the write pointer), nine meshes outside the envelope, and turn
+meshes, with input rows back to back (P = 1280). In a turn mesh (W = 192, H = 512) the source turns in y
+at grid columns x = 64 and 128, from +1/8 to -1/8 pixel per pixel and back, and crosses a row boundary
+at each turn. The x step is 48, 40 or 32 (1/32 pixel) on both sides of the turn, or 48 on one side and 28
+on the other. From row to row the turns move, so that each meets every depth under the row boundary and
+every x position in its word, both in steps of 1/8 pixel. The turn meshes run at B = 0, 11 and 23, next
+to the case in which the turn was found (W = 646, H = 28, B = 0), where the source of row 27 turns at
+x = 640 while its x step drops from 48 to 28. The regular run simulates every 24th output row of the
+1280 x 800 meshes, plus rows 1, 390 and 799, and every row of the turn meshes, and takes about 2 minutes
+per setting with 6 processes. The cache size was chosen with it, and the chosen setting was then run on
+every output row of every case (``--step 1``, 29 minutes with 6 processes).
 
 ===============  ==============  ===============  ================  =========================
 slots, queue     rows simulated  inside, flagged  outside, flagged  worst queue, inside / all
 ===============  ==============  ===============  ================  =========================
-8, 3             8,812           7,544, 0         1,268, 61         2 / 3
-6, 3             8,812           7,544, 0         1,268, 66         2 / 3
-5, 3             8,812           7,544, 0         1,268, 68         2 / 2
-4, 3             8,812           7,544, 20        1,268, 115        2 / 2
-6, 2             8,812           7,544, 0         1,268, 66         2 / 2
-5, 2             8,812           7,544, 0         1,268, 68         2 / 2
-4, 2             8,812           7,544, 20        1,268, 115        2 / 2
-5, 2, every row  190,400         161,277, 0       29,123, 1,570     2 / 2
+8, 3             16,520          15,252, 0        1,268, 61         3 / 3
+6, 3             16,520          15,252, 0        1,268, 66         3 / 3
+5, 3             16,520          15,252, 13       1,268, 68         3 / 3
+4, 3             16,520          15,252, 2,747    1,268, 115        3 / 3
+6, 2             16,520          15,252, 0        1,268, 66         2 / 2
+5, 2             16,520          15,252, 13       1,268, 68         2 / 2
+4, 2             16,520          15,252, 2,747    1,268, 115        2 / 2
+6, 2, every row  198,108         168,985, 0       29,123, 1,507     2 / 2
 ===============  ==============  ===============  ================  =========================
 
-No setting gave a wrong tap in an unflagged row. We use 5 slots and a 2-entry queue, the smallest
-setting without a flagged row inside the envelope, and the run over every row leaves no unsampled row
-in these cases. With 5 slots, meshes slightly outside the envelope still do not miss. Rotations of 8 to
-20 degrees and zooms of 0.4 to 0.6 give no flag. Misses, each of them flagged, start at a zoom of 0.25,
-at a rotation of 45 degrees with a zoom of 0.5, and at a barrel distortion of 0.6 with a zoom of 0.5.
-Rows further outside the envelope are flagged earlier than with 8 slots. In the stress run of the
-testbench the ramp meshes flag 103 of their 126 rows outside the envelope, against 28 with 8 slots.
+No setting gave a wrong tap in an unflagged row. With 5 slots a turn can fail: in the case in which it
+was found, the odd macro needs row 9 word 70, row 7 words 70 to 72 and then row 9 words 71 and 72 within
+five cycles, a slot stays busy for 4 cycles after its last use, and the second miss of a beat finds no
+free slot, so row 27 is flagged although it is inside the envelope. The turn meshes with x steps of 48
+and 28 flag 2 rows each at every band offset, and no other case flags with 5 slots. We use 6 slots and a
+2-entry queue, the smallest setting without a flagged row inside the envelope, and the run over every
+row leaves no unsampled row in these cases. With the queue empty a beat allocates at most the direct
+read and one miss for each free queue entry. With 6 slots, meshes slightly outside the envelope still do
+not miss. Rotations of 8 to 20 degrees and zooms of 0.4 to 0.6 give no flag. Misses, each of them
+flagged, start at a zoom of 0.25, at a rotation of 45 degrees with a zoom of 0.5, and at a barrel
+distortion of 0.6 with a zoom of 0.5. Rows further outside the envelope are flagged earlier than with 8
+slots. In the stress run of the testbench the ramp meshes flag 47 of their 126 rows outside the envelope,
+the count that the cycle model gives for them row by row, against 103 with 5 slots and 29 with 8.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -395,6 +415,23 @@ Latency budget
 A 2048-word read takes 9.05 ns from the clock to data out at the slow corner. With 5% derate that is
 9.50 ns of the 11.41 ns that remain after 350 ps of uncertainty, so the read data is registered at the
 macro's pin edge and crosses to the filters in the next cycle. The mesh macro needs 6.48 ns.
+
+Stage rule
+~~~~~~~~~~
+
+Every register-to-register stage must arrive within 90% of the period, 10.584 ns at the slow corner,
+with the SRAM reads set aside. The delay of a stage is the data path from the clock pin of the launching
+register plus the setup time of the capturing register, without clock latency or uncertainty, and
+``make stage-table`` measures it for every register of the block (verification plan, Stage table).
+
+The ordinary setup check does not hold this rule. A path that the tree gives a later capture clock
+passes setup with a longer data path, and on the first placement of the 6-slot caches the tag compare,
+the read issue, the write commit and the tap select came out of setup repair 0.5 to 0.97 ns past the
+limit. The flow therefore runs a repair pass of its own after each setup repair, from detailed placement
+to the ECO (``flow/stage_rule.tcl``). It times the block on an ideal clock of 90% of the period without
+uncertainty, keeps the SRAM reads out of it, and reads the constraints again afterwards, so that the
+setup and hold repair behind it work on the true clock. The pass keeps the same margin as the setup
+repair of its stage.
 
 Clocks and test
 ---------------
@@ -406,12 +443,12 @@ filters and output pipeline), the write packing, the configuration parser and th
 interpolation. The five macros and their pin-edge registers stay on the free-running clock, because
 each macro serves reads and writes through one ``A_CLK``, and ``A_MEN`` idles a macro instead.
 
-Release 1.2 adds 28 gates on registers that load on an enable, each a group of 18 flops or more:
+Besides these, 32 gates serve registers that load on an enable, each a group of 18 flops or more:
 
-- each of the 5 crossing register slots of each tap cache (64 flops), below the line gate
+- each of the 6 crossing register slots of each tap cache (64 flops), below the line gate
 - each of the 2 write buffer entries of each tap fetch (88 flops after synthesis) and its write
   pointer (18 flops)
-- the line period (20 flops) and the row context (40 flops) of the line control
+- the line period (24 flops) and the row context (40 flops) of the line control
 
 Every gate is an ``sg13g2_slgcp_1`` behind ``rect_clock_gate``, and ``scan_en`` opens it in shift.
 

@@ -72,6 +72,10 @@ ramp           like corner in grid row 0, rising to an x step of 4 pixels at gri
 ramp_zigzag    like ramp, rising to an x step of 3 pixels and a zigzag of 16 pixels per cell
 mutant_slots   -2.5 degree rotation with barrel distortion (k1 = -0.06), moved up by 320 rows, both
                cameras, written by ``tests/cases/mutant_slots.py``
+four_misses    left source fixed at x = 167.5, y step 1/16 pixel, right camera all border
+barrel         barrel distortion k1 = -0.06 about the image centre, both cameras
+row_turn       left source turning in y every grid column at up to 1.5 pixels a step in x, right
+               camera all border
 =============  ================================================================================
 
 The corner meshes use W = 640, so that an x step of 0 (dx falling by 2048 per cell) and of 1.5 pixels
@@ -97,8 +101,9 @@ run                             content                                         
 ``+test=bands``                 B = 11, 0 and 5 with the rot5, zoom067 and zoom150 meshes, B = 0    46,037
                                 with dx near +1023.5 at grid column 0, random input gaps, then
                                 far_right again with a 60-cycle input pause before beat 1029
-``+test=envelope``              the three corner meshes, then mutant_slots with W = 1280, H = 71    135,704
-                                and B = 0
+``+test=envelope``              the three corner meshes, mutant_slots with W = 1280, H = 71 and     367,400
+                                B = 0, four_misses and barrel (four misses of one macro in a beat),
+                                row_turn (a turn in y at a row boundary)
 ``+test=lanes``                 1 degree rotation with 5% zoom, W = 1280, B = 23                    36,428
 ``+test=outside``               outside mesh, W = 256, H = 60, rows 0-53 outside the envelope       78,156
 ``+test=stress``                corner mesh (H = 32), then ramp and ramp_zigzag (H = 64),           298,667
@@ -111,6 +116,36 @@ run                             content                                         
 ``+test=reset +seed=1``         resets in mid-traffic from random points                            43,499
 ``+test=reset +seed=2``         the same with other reset points and phases                         42,379
 ==============================  ==================================================================  ==========
+
+Tap cache misses
+~~~~~~~~~~~~~~~~
+
+Three meshes of the envelope run hold the word caches at their limits, and every row of them is inside
+the envelope, so none may be flagged:
+
+- four_misses (W = 1152, H = 40, B = 6): from output row 10 on, the first preload beat of every row
+  needs four words of the even left macro in one cycle with the queue empty (rows 0 and 2, words 20 and
+  21). The direct read and the two queue entries take three, and the fourth must get no slot until a
+  later beat asks for it again. A fourth slot allocated without a queue entry would stay pending, and
+  every row from row 10 on would be flagged.
+- barrel (W = 1280, H = 80, B = 23): the barrel distortion of the envelope sweep (k1 = -0.06, no
+  rotation, zoom 1.0) meets the same case in row 71.
+- row_turn (W = 646, H = 28, B = 0): in row 27 the left source turns in y at x = 640 while its taps move
+  from rows 8 and 9 to rows 7 and 8 and back, at up to 1.5 pixels a step in x. The odd macro then needs
+  six words within five cycles, which 5 slots cannot hold.
+
+The right camera of all three points far below the image, so every right pixel is border. The meshes
+are grid values typed in ``model/mesh_gen.py``. On the RTL of release 1.3 the envelope run fails at row
+10 of four_misses, and ``+test=mesh`` runs of the other two fail at row 71 of barrel and row 27 of
+row_turn. With only the allocation mended, row_turn still fails at row 27.
+
+Line period
+~~~~~~~~~~~
+
+``+test=long_period`` sends W = 64, H = 800, B = 1 with the identity mesh and holds input row 799 back,
+so that T(799) - T(798) = 2^20 + 5000 = 1,053,576 cycles. Output row 799 must then start that many
+cycles after T(799), and its first beat must come 14 edges later. A counter of 20 bits starts it 5000
+cycles after T(799), which the RTL of release 1.3 does.
 
 Errors
 ~~~~~~
@@ -278,10 +313,11 @@ The stress run first sends the corner mesh, which keeps both cameras at the wors
 envelope. Every row has 80 lane row changes per camera, and the input rows come back to back so that
 the write buffer competes with the reads in every output row. No row may be flagged.
 
-The two ramp meshes then raise the load row by row. With 5 slots and a 2-entry queue per macro the RTL
-flags rows 9 and 11 to 63 of ramp and 49 rows from row 14 of ramp_zigzag (103 in all). The rows before
-them are outside the envelope but unflagged, so they must be exact. With 8 slots only 28 rows were
-flagged, so this run now checks fewer unflagged rows outside the envelope than it did. Rows near the onset read band rows that were written while the write
+The two ramp meshes then raise the load row by row. With 6 slots and a 2-entry queue per macro the RTL
+flags rows 32 to 39 and 41 to 63 of ramp and rows 47 and 49 to 63 of ramp_zigzag (47 in all). The rows
+before them are outside the envelope but unflagged, so they must be exact. With 5 slots and the
+allocation of release 1.3, 103 rows were flagged, so this run now checks more unflagged rows outside
+the envelope. Rows near the onset read band rows that were written while the write
 buffer of the camera was full, so a buffered word that lands at a wrong address is seen there. In
 ramp_zigzag three or more words of one macro often miss in one cycle while most slots are busy, so a
 slot given to two words is seen as well.
@@ -321,7 +357,7 @@ border frames (checksums of all 1610 rows equal). The bench was also seen to fai
 pixel bit, on a row one cycle late and on a missing error pulse.
 
 On the RTL all twelve runs pass and take about 8 s of Verilator together, 3.8 s of it in the workload
-run and 0.8 s in the stress run. In the outside run the RTL flags rows 1 to 30 and produces every other row exactly.
+run and 0.8 s in the stress run. In the outside run the RTL flags rows 2 to 15 and produces every other row exactly.
 
 Mutants
 -------
@@ -436,9 +472,12 @@ The probes read signals inside the block, which the design's own bench may not d
 elaborate on the gate-level netlists, where the RTL hierarchy is gone. A define in ``design.json``
 would reach every build of the bench, gatesim included. The probes are therefore a block at the end of
 the testbench under ``RECT_PROBES``, and only the extra bench of the sign-off configuration sets that
-define. It runs ``+test=bands``, ``+test=envelope``, ``+test=errors`` and ``+test=reset +seed=1``, which
-took 1.7 s of processor time in the mutant check of that run. The design's twelve runs took 12.8 s
-there, against 10.5 s on the release bench, on a shared machine.
+define. It runs ``+test=bands``, ``+test=envelope``, ``+test=errors``, ``+test=reset +seed=1`` and
+``+test=long_period``. The last one holds the line period of one frame above 2^20 cycles (Line period
+below), which takes 3.1 million cycles, about as many as the twelve runs of the design's bench
+together. It is a run of the extra bench so that the gate-level check does not repeat it eight times.
+Note that it is therefore not among the release bars, and that the gate-level runs do not reach a line
+period above 2^20 cycles.
 
 The probe modules are bound to the RTL module types (``rect_line_control``, ``rect_tap_cache``,
 ``rect_tap_fetch`` and ``rect_mesh_ram``), and a failed check is an ``$error``. The coverage check
@@ -892,44 +931,62 @@ placement set, while skew and uncertainty are charged by the ordinary setup chec
 period. The figure also compares directly between the placed and the routed database, because the
 clock latency that the tree sets is not part of it.
 
-The script gives each stage a max-delay constraint of 90% of the period with
-``-ignore_clock_latency``, in its own session only. The slack to that constraint is the limit minus
-the delay, so the path with the least slack is exactly the longest path of the stage. A setup check
-would rank paths with their skew included and could hide the longest one. On the clock tree
-database we compared the worst path of stage 2-3 with the ordinary setup report of the same path,
-and the data path delays are equal.
+The script puts one max-delay constraint of 90% of the period, with ``-ignore_clock_latency``, on
+every path from the clock pin of a register to the D pin of a register, to a macro input or to a clock
+gate enable, in its own session only. The slack to that constraint is the limit minus the delay, so the
+path with the least slack is exactly the longest path of a stage. A setup check would rank paths with
+their skew included and could hide the longest one. On the clock tree database we compared the worst
+path of a coordinate stage with the ordinary setup report of the same path, and the data path delays
+are equal.
 
-==========  ==================================================  ==========================================
-stage       launching registers                                 capturing registers
-==========  ==================================================  ==========================================
-2-3         V and V step of the camera (``u_mesh_fetch.v_*``),  source point in carry-save form
-            beat copy and weights of the unit (``beat2_*``,     (``source_*``), ``beat3_*``
-            ``weight_*``)
-3-4         ``source_*``, ``beat3_*``                           source point, clamps, border (``look_*``)
-row to 3-4  row index and band limits (``u_line``)              ``source_*`` and ``look_*``
-11-12       selected taps of the lane (``u_tap_*.tap0_*`` or    filtered pixel and border flag
-            ``tap1_*``)                                         (``u_bilinear_*``)
-12-13       filtered pixel and border flag                      output data (``u_output.m_axis_tdata``)
-==========  ==================================================  ==========================================
+A stage is named by the registers that close it. Every register of the block belongs to the first
+group whose name pattern matches it, and the table has one line for each group and unit (the top-level
+instance that holds the registers), with the number of endpoints and the worst path.
 
-Each stage must match at least one path in every coordinate unit and filter lane (left0, left1,
-right0, right1), or it fails like a stage over the limit. Synthesis merges the beat copies of the
-four coordinate units, so ``beat2_*`` and ``beat3_*`` are matched in any unit. Paths from a macro's
-``A_CLK`` through the read into its pin-edge registers are listed as ``sram read`` and not judged.
+=========================  =====================================================================
+group                      capturing registers
+=========================  =====================================================================
+0 input register           ``u_input``
+1 line control             ``u_line``: row start, beat counter, band limits, frame state
+2 mesh read and multiply   the fetch sequencer, mesh address, shared multiplier and difference
+2 mesh pin edge            read data of the mesh macro (``u_mesh``)
+2 V registers              V and V step by grid column (``u_mesh_fetch.v_*``)
+2 beat copy                weights and beat copy of each coordinate unit
+3 horizontal multiply-add  source point in carry-save form (``source_*``, ``beat3_*``)
+4 source point and clamps  lookahead point (``look_*``)
+5 cache copy               the stage-5 copy of the lookahead point in each cache
+6 tags and queue           tags, busy counters, pending bits and miss queue of each cache
+6 read issue               macro port registers (``men``, ``wen``, ``ren``, ``addr``, ``din``, slot)
+6 macro inputs             the macro pins that the port registers drive
+6-10 lane pipeline         the lane state carried to stage 11 (``stage_*``, ``last_lane``)
+7-8 read tracking          read slot and valid after the port register
+8 pin edge                 pin-edge registers of the band macros (``u_band_*``)
+9 crossing                 crossing register slots of each cache (``g_slot``)
+11 tap select              selected taps, weights and tap miss (``tap0_*``, ``tap1_*``)
+12 filter                  filtered pixel and border flag (``u_bilinear_*``)
+13 output                  output registers (``u_output``)
+write buffer               write buffer entries, pointer and commit position of each tap fetch
+configuration              configuration parser (``u_config``)
+reset synchronizer         ``u_reset``
+spare flops                spare groups, inputs tied, so counted without a path
+clock gate enables         the enable of every clock gate
+=========================  =====================================================================
 
-The stages agree with the stage table of the specification (Line timing) with these notes:
+The rule names the coordinate and filter pipelines, which are the groups numbered 1 to 13. We hold the
+other groups to the same limit, because the write buffer and the configuration parser meet it as well
+and one limit for every register keeps the check simple. Paths from a macro's ``A_CLK`` through the
+read into its pin-edge registers are listed as ``sram read (aside)`` and not judged.
 
-- Stage 2 is listed there under rect_mesh_fetch only. The RTL also loads a stage-2 copy of the beat
-  index and the interpolation weights in each rect_coord at the same edge, and it belongs to stage 2-3.
-- The border value is selected after the stage-12 register, so stage 12-13 holds that multiplexer.
-  The paths from ``cfg_border`` and from the output valid of rect_line_control into the output
-  register start at control registers and are not in the table.
-- Stages 5 to 10 belong to the tap fetch and are not checked here.
+A register that matches no pattern, a group that matches no register and a unit whose endpoints no
+register reaches each fail the check, so a renamed register cannot drop out of the table. The flow
+meets the rule with a repair pass of its own in the stages from detailed placement to the ECO
+(specification, Stage rule).
 
 ``make stage-table-bad`` must see two failures: ``tests/cases/stage_table_fast.sdc`` cuts the clock to
-9 ns (limit 8.1 ns), which puts stages 3-4 and 11-12 over, and ``tests/cases/stage_table_unmatched.tcl``
-adds stage 3-4 once with the hierarchical separator, which matches no register, and once reversed,
-which has no path.
+9 ns (limit 8.1 ns), which puts several groups over, and ``tests/cases/stage_table_unmatched.tcl``
+drops the filter group, so that the filter registers belong to no group, adds a group with the
+hierarchical separator, which matches no register, and puts the first synchronizer stage, whose D input
+is a constant, into a group of its own, which has no path.
 
 Clock report
 ~~~~~~~~~~~~
