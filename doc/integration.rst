@@ -4,8 +4,8 @@ SZEGED-RECT integration notes
 SZEGED-RECT is delivered as one flat hard block, ``szeged_rect``, for the stereo camera SoC. It sits
 between the ISP, which abuts its west edge, and the disparity engine across a channel on its east side.
 It runs on one clock, ``clk``, at 85 MHz and holds five SRAM macros. These notes cover what the SoC
-needs to place, connect, time and verify the block. Figures are from run 11, the release run, unless
-another run is named.
+needs to place, connect, time and verify the block. Figures are release 1.4's, from run 24, its release
+run, where a section names no other run.
 
 Hand-off set
 ------------
@@ -95,28 +95,29 @@ IR drop
 ~~~~~~~
 
 The specification allows 3% static drop on each rail, and the drops of the block's grid and of the
-SoC's grid add. The block's own grid, from ideal supplies on its TopMetal1 stripes, drops 0.71 mV
-(0.059%) on each rail with the activity of the workload run. We give the block a share of 0.5% and
+SoC's grid add. The block's own grid, from ideal supplies on its TopMetal1 stripes, drops at most
+0.63 mV (0.053%) on a rail with the activity of the workload run. We give the block a share of 0.5% and
 leave 2.5% (30 mV at 1.2 V) to the SoC's grid up to the TopMetal1 stripes. The block's figure is static,
 at the typical corner, and leaves dynamic drop out.
 
 Clock
 -----
 
-The tree starts at the ``clk`` pin on the west edge. Four clock gates drive the line datapath, the write
-packing, the configuration parser and the mesh vertical interpolation. The macros and their pin-edge
-registers stay on the ungated branch. The model's ``clk`` pin capacitance is 0.153 pF at the slow corner,
-most of it the wire from the pin to the root of the tree.
+The tree starts at the ``clk`` pin on the west edge with five ``sg13g2_buf_4`` in a row next to the
+pin, which hold the mean insertion at release 1.2's figure. Four clock gates drive the line datapath,
+the write packing, the configuration parser and the mesh vertical interpolation. The macros and their
+pin-edge registers stay on the ungated branch. The model's ``clk`` pin capacitance is 8.0 fF at the
+slow corner, the first buffer and the short wire to it.
 
-Insertion delay from the ``clk`` pin to the 5,818 register clock pins, each arrival the mean of its
+Insertion delay from the ``clk`` pin to the 6,335 register clock pins, each arrival the mean of its
 early and late arrival (``make clock-report``, on the SPEF of each corner):
 
 =======  ========  ========  ========  ========  ===================================
 corner   minimum   mean      maximum   spread    register nearest the mean, early / late
 =======  ========  ========  ========  ========  ===================================
-slow     3.147 ns  3.367 ns  3.568 ns  0.422 ns  3.199 / 3.535 ns
-typical  1.999 ns  2.138 ns  2.260 ns  0.261 ns  2.031 / 2.245 ns
-fast     1.361 ns  1.458 ns  1.544 ns  0.183 ns  1.385 / 1.531 ns
+slow     3.321 ns  3.618 ns  3.856 ns  0.535 ns  3.437 / 3.799 ns
+typical  2.058 ns  2.240 ns  2.393 ns  0.335 ns  2.128 / 2.352 ns
+fast     1.358 ns  1.479 ns  1.599 ns  0.241 ns  1.405 / 1.553 ns
 =======  ========  ========  ========  ========  ===================================
 
 The SoC's tree should deliver the clock to the block's pin early by the mean insertion delay, so that the
@@ -146,7 +147,7 @@ uncertainty                     350 ps setup, 50 ps hold
 derate                          5% early and late on cells and nets
 ==============================  ====================================================
 
-In mode ``func`` the worst port slack of the release run is 3.084 ns for setup (``s_axis_tvalid``, slow)
+In mode ``func`` the worst port slack of release 1.0 (run 11) was 3.084 ns for setup (``s_axis_tvalid``, slow)
 and 0.176 ns for hold (``scan_in[3]``, fast) over the stream and scan ports. ``rst_n`` has a hold false
 path, because its release is resampled by the synchronizer.
 
@@ -196,7 +197,8 @@ Reset, modes and scan
 - In mode ``func``, ``scan_mode`` and ``scan_en`` are held low.
 - In mode ``shift`` both are high, ``clk`` runs at 25 MHz (40 ns), ``scan_mode`` bypasses the reset
   synchronizer and opens the clock gates, and the 8 chains run from ``scan_in[i]`` to ``scan_out[i]``.
-  The chains hold 727 flops each, chains 3 and 7 hold 728, which is 5,818 in all.
+  Chain 0 holds 791 flops and chains 1 to 7 hold 792 each, which is 6,335 in all, the 146 spare flops
+  included.
 - Capture with ``scan_mode`` high and ``scan_en`` low is not a signed-off mode. Its functional paths are
   the mode ``func`` paths, but the capture cycle has not been timed on its own, and no ATPG run exists.
 - The SRAM macros and their BIST pins are outside the chains, and the BIST pins are tied off.
@@ -207,26 +209,45 @@ Metal fill and density
 The GDS holds no metal fill, and the kit's density rules were not run on it. Every other rule of the kit's
 DRC deck passed without a waiver. The SoC must fill the block's area with the rest of the chip and check
 density at the chip level. The SPEF and the timing models have no fill capacitance. The worst setup slack
-is 0.147 ns at the slow corner and the worst hold slack 0.049 ns at the fast corner, so fill that adds
+is 0.284 ns at the slow corner and the worst hold slack 0.029 ns at the fast corner, so fill that adds
 capacitance near the block's critical nets must be extracted and the block timed again.
 
 Pipeline stages
 ---------------
 
-Every register-to-register stage of the coordinate and filter pipelines arrives within 90% of the period
-(10.584 ns) at the slow corner, on the SPEF of the final database (``make stage-table``). The table gives
-the worst lane of each stage, and the SRAM reads, which the rule leaves aside, below it.
+Every register-to-register stage of the block arrives within 90% of the period (10.584 ns) at the slow
+corner, on the SPEF of the final database (``make stage-table``). A stage is named by the registers
+that it ends at. The table gives the worst unit of each, and the SRAM reads, which the rule leaves aside,
+last. The delay is the data path from the launching clock pin plus setup, and the slack is to 10.584 ns.
 
-===========  ============  =========  ==========  ========  ===================================================
-stage        worst lane    delay      of limit    slack     content
-===========  ============  =========  ==========  ========  ===================================================
-2-3          left1         5.668 ns   10.584 ns   4.916 ns  mesh weights to the rounded source point
-3-4          right1        9.363 ns   10.584 ns   1.221 ns  source point to the tap lookahead
-row to 3-4   left0         5.611 ns   10.584 ns   4.973 ns  band limits to the tap lookahead
-11-12        right0        8.880 ns   10.584 ns   1.704 ns  taps and weights to the filtered pixel
-12-13        right1        2.846 ns   10.584 ns   7.738 ns  filtered pixel to the output register
-sram read    right_odd     11.065 ns  10.584 ns   -0.481    band macro to its pin-edge register, left aside
-===========  ============  =========  ==========  ========  ===================================================
+==========================  ==================  =========  ========  ============================================================
+stage                       worst unit          delay      slack     content
+==========================  ==================  =========  ========  ============================================================
+0 input register            u_input             3.786 ns   +6.798    stream and test inputs, registered at the west edge
+1 line control              u_line              9.820 ns   +0.764    row start, beat counter, band limits and frame state
+2 mesh read and multiply    u_mesh_fetch        9.963 ns   +0.621    mesh fetch sequencer, address and shared multiplier
+2 mesh pin edge             u_mesh              2.447 ns   +8.137    read issue into the mesh macro's pin-edge register
+2 V registers               u_mesh_fetch        5.757 ns   +4.827    V and V step by grid column
+2 beat copy                 u_coord_left0       4.352 ns   +6.232    weights and beat copy of each coordinate unit
+3 horizontal multiply-add   u_coord_left0       5.874 ns   +4.710    source point in carry-save form
+4 source point and clamps   u_coord_right1      8.908 ns   +1.676    source point, clamps and border (lookahead)
+5 cache copy                u_tap_left          3.529 ns   +7.055    each cache's copy of the lookahead point
+6 tags and queue            u_tap_right         10.506 ns  +0.078    tag compare, allocation and miss queue
+6 read issue                u_tap_right         10.215 ns  +0.369    macro port registers
+6-10 lane pipeline          u_tap_right         8.670 ns   +1.914    slot numbers and lane state to stage 11
+7-8 read tracking           u_tap_right         2.045 ns   +8.539    read slot and valid after the port register
+8 pin edge                  u_band_right_odd    3.813 ns   +6.771    read valid into the pin-edge registers (the read itself is aside)
+9 crossing                  u_tap_right         2.128 ns   +8.456    pin-edge register to the crossing register slots
+11 tap select               u_tap_left          10.504 ns  +0.080    slots and bypass to the selected taps
+12 filter                   u_bilinear_right1   8.455 ns   +2.129    taps and weights to the filtered pixel
+13 output                   u_output            4.021 ns   +6.563    filtered pixel to the output register
+write buffer                u_tap_left          10.572 ns  +0.012    write buffer, pointer and commit position
+configuration               u_config            8.212 ns   +2.372    configuration parser
+reset synchronizer          u_reset             0.685 ns   +9.899    second synchronizer stage
+6 macro inputs              u_band_right_even   2.336 ns   +8.248    port registers to the macro pins
+clock gate enables          u_gate_mesh         4.632 ns   +5.952    enables of the clock gates
+sram read (aside)           u_band_right_even   11.164 ns  -0.580    band macro to its pin-edge register, left aside
+==========================  ==================  =========  ========  ============================================================
 
 The rule leaves the SRAM reads aside, because the 2048-word macros alone take 9.05 ns from clock to data
 at this corner. They meet the full period in the sign-off timing.
@@ -243,9 +264,9 @@ plan, Final netlist).
 Power
 -----
 
-The estimate of the release run's sign-off power check is 36.1 mW at the typical corner with the
-activity of the workload run, a sustained 60 fps frame: 17.6 mW in the clock network, 12.0 mW in the
-registers, 5.0 mW in combinational logic, 1.4 mW in the macros and 0.02 mW leakage. The figure rests on
+The estimate of the release run's sign-off power check is 21.5 mW at the typical corner with the
+activity of the workload run, a sustained 60 fps frame: 5.5 mW in the clock network, 9.7 mW in the
+registers, 4.8 mW in combinational logic, 1.4 mW in the macros and 0.02 mW leakage. The figure rests on
 the kit's Liberty power tables and on the simulated activity, with the macros at their typical
 Liberty power, so it is an estimate.
 
@@ -487,3 +508,40 @@ changes, and mark their rows ``used`` in the list of its own release. Note the f
   synchronized reset. Their ``D`` input is tied low. Both flops of each group sit in the scan chains
   with ``scan_en`` on their ``SCE`` pin, so a flop that an ECO takes must stay in its chain, and its
   ``Q`` keeps driving the next scan input.
+
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of release 1.3 at the ports and holds every register stage to the 90%
+rule, on a new layout signed off by run 24 (``runs/stages_23.rst``). Its hand-off set is built by ``make
+handoff`` into ``build/handoff`` with its own manifest (``runs/release_1.4_manifest.txt``). The sections
+above give its figures.
+
+The ports see these changes, each only in a case that release 1.3 got wrong:
+
+- Rows inside the operating envelope are no longer flagged where one beat needs four new words of one
+  macro with the miss queue empty, or where the source turns in y at a row boundary at full x speed.
+  The first of these flagged rows of a camera mesh with barrel distortion in release 1.3.
+- A line period from T(798) to T(799) of 2^20 cycles or more no longer wraps. Up to 2^24 - 1 cycles the
+  rows after input row 799 start P apart, and a longer period is taken as 2^24 - 1 cycles.
+- Rows outside the envelope are flagged less often (the ramp meshes of the verification plan flag 47
+  rows against 103).
+
+For the SoC the following stay as in release 1.3:
+
+- the fixed latencies (line cycles 640, line latency 14), the operating envelope and every other
+  behaviour at the ports
+- die, core, macro placement, supply stripes, routing layers and pins, which ``flow/pins.tcl`` places
+  as in release 1.2 and 1.3
+- the clock plan and gating, and the mean clock insertion within 0.1 ns of release 1.2's at every
+  corner (3.618, 2.240 and 1.479 ns against 3.683, 2.271 and 1.483 ns), so the SoC keeps its balance
+- the spare grid and the make-up of a group
+
+The following change and must be taken from the release 1.4 set:
+
+- every file of the set: GDS, netlists, abstract, Liberty models, SPEF and SDC
+- the spare list: global placement filled 73 tiles, so there are 73 groups (1,533 cells) against 69
+- the antenna figures in the abstract, which were not compared with release 1.3's, because its abstract
+  was not rebuilt in this run
+- the scan chains, 791 or 792 flops each (Reset, modes and scan)
+

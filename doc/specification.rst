@@ -565,6 +565,14 @@ clock network's 5.57 mW. The tree is 29 levels deep, and would be 27 without the
 balance-chains`` on run 22). We kept every chain. Without the line, configuration and mesh chains hold
 towards the free-running clock breaks, and the others move the mean by a few picoseconds at most.
 
+In release 1.4 the free-running branch came out shallower, the line gate needed one delay buffer
+instead of a chain of 25, and the mean insertion fell 0.47 ns below release 1.2's at the clock-tree
+stage. Five ``sg13g2_buf_4`` between the ``clk`` port and the root now bring the register mean back to
+3.746 ns at the slow corner at that stage (``flow/cts.tcl``, Root delay). The 18 chains hold 37 buffers,
+add 0.162, 0.099 and 0.064 ns to the mean at the slow, typical and fast corners and draw 74.0 uW
+(``make balance-chains`` on run 23). The root buffers move every register by the same delay, so they
+change neither skew nor register-to-register timing.
+
 Floorplan
 ---------
 
@@ -778,3 +786,15 @@ macros                 5 / 5            1.446        1.446
 The 138 spare flops are clocked in every cycle and draw 0.51 mW. Their leaves add 0.29 mW to the
 free-running branch's tree, which is now 2.91 mW for 941 flops and the macros. The spare logic cells,
 delay cells, diodes and tie cells have tied inputs and draw only leakage, 0.15 uW in all.
+
+Release 1.4 (run 23, 21.50 mW) adds a word slot to each cache and 8 spare flops:
+
+=====================  ===============  ===========  ===========
+kind                   cells, 1.3/1.4   1.3 (mW)     1.4 (mW)
+=====================  ===============  ===========  ===========
+clock-tree buffers     1,465 / 1,584    5.529        5.498
+clock gates            32 / 36          0.041        0.044
+flops                  5,956 / 6,335    9.426        9.692
+combinational          47,984 / 49,137  4.927        4.820
+macros                 5 / 5            1.446        1.446
+=====================  ===============  ===========  ===========

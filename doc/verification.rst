@@ -101,9 +101,9 @@ run                             content                                         
 ``+test=bands``                 B = 11, 0 and 5 with the rot5, zoom067 and zoom150 meshes, B = 0    46,037
                                 with dx near +1023.5 at grid column 0, random input gaps, then
                                 far_right again with a 60-cycle input pause before beat 1029
-``+test=envelope``              the three corner meshes, mutant_slots with W = 1280, H = 71 and     367,400
+``+test=envelope``              the three corner meshes, mutant_slots with W = 1280, H = 71 and     404,761
                                 B = 0, four_misses and barrel (four misses of one macro in a beat),
-                                row_turn (a turn in y at a row boundary)
+                                row_turn and row_turn_b (a turn in y at a row boundary)
 ``+test=lanes``                 1 degree rotation with 5% zoom, W = 1280, B = 23                    36,428
 ``+test=outside``               outside mesh, W = 256, H = 60, rows 0-53 outside the envelope       78,156
 ``+test=stress``                corner mesh (H = 32), then ramp and ramp_zigzag (H = 64),           298,667
@@ -484,17 +484,19 @@ The probe modules are bound to the RTL module types (``rect_line_control``, ``re
 builds the extra bench on the RTL, where the binds attach. The mutant check builds it on its flat
 netlist, which has no instance of these modules, so the binds attach nowhere, and gatesim does not
 build it. Extra benches are left out at a release, so the probes are not part of the release bars. Each
-run of the extra bench prints its counts after its verdict. In the coverage check of that run:
+run of the extra bench prints its counts after its verdict. In the coverage check of ``make test`` at
+commit 3bc354e:
 
-==========  ============  ==========  ===========  =========  =============  ===============
-run         cycles held   row starts  column 768   displaced  words in       stage-5 copies
-            by armed                  sites        reads      byte order     checked
-==========  ============  ==========  ===========  =========  =============  ===============
-bands       3,271         13          17           0          9,280          6,904
-envelope    18,018        77          24           0          32,320         124,862
-errors      8,949         37          3            2          13,990         4,772
-reset 1     4,013         17          4            0          6,980          1,700
-==========  ============  ==========  ===========  =========  =============  ===============
+============  ============  ==========  ===========  =========  =============  ===============
+run           cycles held   row starts  column 768   displaced  words in       stage-5 copies
+              by armed                  sites        reads      byte order     checked
+============  ============  ==========  ===========  =========  =============  ===============
+bands         3,271         13          17           0          9,280          6,904
+envelope      59,202        253         53           0          97,920         382,985
+errors        16,673        69          4            2          24,918         11,508
+long_period   1,239,498     800         1            0          256,000        115,128
+reset 1       4,013         17          4            0          6,980          1,700
+============  ============  ==========  ===========  =========  =============  ===============
 
 Words count both cameras. Each held cycle is checked in all four caches.
 
