@@ -38,7 +38,7 @@ netlist and the spare list against the signed-off database (see Timing models).
 Release 1.1 has a set of its own, built from its final database at commit 5fa42dc by ``make handoff
 FLOW_VARIANT=eco1`` into ``build/handoff_eco1`` with its own manifest. ``make past-release RELEASE=1.1``
 rebuilds it in ``build/past/release_1.1``, and ``make past-release RELEASE=1.2`` rebuilds release 1.2's
-set in ``build/past/release_1.2``. The sections Release 1.1 to Release 1.3 give what differs.
+set in ``build/past/release_1.2``. The sections Release 1.1 to Release 1.4 give what differs.
 
 Outline and pins
 ----------------

@@ -356,8 +356,9 @@ whole frames, and compared that stand-in row by row with the Python model over t
 border frames (checksums of all 1610 rows equal). The bench was also seen to fail on a single wrong
 pixel bit, on a row one cycle late and on a missing error pulse.
 
-On the RTL all twelve runs pass and take about 8 s of Verilator together, 3.8 s of it in the workload
-run and 0.8 s in the stress run. In the outside run the RTL flags rows 2 to 15 and produces every other row exactly.
+On the RTL all twelve runs pass. They took 29 s of Verilator together in the sign-off of run 23, on a
+machine shared with other runs, against the sign-off's aim of 40 s. In the outside run the RTL flags rows
+2 to 15 and produces every other row exactly.
 
 Mutants
 -------

@@ -4,7 +4,7 @@ Runs
 Runs 1 to 3 were made with ``make place-detail`` at 4 threads on the commit named. WNS and TNS are setup
 at the slow corner (1.08 V, 125 C) in mode ``func``, with ideal clocks and placement parasitics in
 runs 1 to 3. Runs 4 and 5 are timed with propagated clocks and global-route parasitics, and their
-overflow is the global router's. Runs 6 to 13, 15, 16 and 18 to 22 went to GDS; their figures are those of ``signoff run``
+overflow is the global router's. Runs 6 to 13, 15, 16 and 18 to 24 went to GDS; their figures are those of ``signoff run``
 on the routed database after the ECO stage, and DRC is the router's own count after the last pass.
 
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
@@ -32,6 +32,8 @@ run  commit   stage           WNS (ns)  TNS (ns)   hold (ns)     overflow  DRC  
 20   5a7dea2  GDS, --record   +0.089    0          +0.053 fast   0         0    0.87  56,106
 21   9dedc68  past release    +0.118    0          +0.057 fast   0         0    0.85  54,446
 22   28483d4  make signoff    +0.089    0          +0.053 fast   0         0    0.87  56,106
+23   2bff35a  GDS, --record   +0.284    0          +0.029 fast   0         0    0.91  57,772
+24   95c2938  make signoff    +0.284    0          +0.029 fast   0         0    0.91  57,772
 ===  =======  ==============  ========  =========  ============  ========  ===  ====  =======
 
 Area is the placed standard-cell area, and cells are placed standard cells without taps or fill.
@@ -92,3 +94,11 @@ Area is the placed standard-cell area, and cells are placed standard cells witho
 - Run 22 (``spares_22.rst``) is the release run of release 1.3: ``make signoff`` from a clean clone gave
   SIGNOFF PASS with every own check, byte for byte run 20's layout, and ``signoff run --release``
   passed.
+- Run 23 (``stages_23.rst``) built release 1.4's layout in the working folder. The new stage table found
+  the tap cache and write buffer stages up to 0.97 ns past 90% of the period after ordinary setup
+  repair, and the insertion guard stopped the first tree 0.47 ns early. With the stage-rule repair pass
+  and the root buffers it went to GDS, every stage within the limit, and its ``--record`` run gave
+  SIGNOFF PASS.
+- Run 24 (``stages_23.rst``) is the release run of release 1.4: ``make signoff`` from a clean clone
+  gave SIGNOFF PASS with every own check, byte for byte run 23's layout, and ``signoff run --release``
+  on run 23's database passed.
